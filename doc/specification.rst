@@ -1,0 +1,472 @@
+..
+   ===========================================================================
+   specification.rst : BUCKSAW-SRSE block specification
+   ===========================================================================
+
+==================================
+BUCKSAW-SRSE block specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+The SRS positioning estimator (SRSE) measures the uplink first path of up to
+12 users on 32 receive antennas of a base-station radio. It takes the
+frequency-domain SRS symbol from the FFT block, keeps one comb-4 offset,
+removes the Zadoff-Chu base sequence, transforms every antenna's comb to a
+1,024-tap delay profile, cuts one 64-tap window per user, cancels the
+leakage between neighbouring cyclic shifts and reports one 10-beat record
+per user and symbol.
+
+The design has two levels. ``srse_tile`` is a hardened partition that serves
+eight antennas. ``srse_top`` places four instances of it around the spine,
+which holds the ingress router, the tap crossbar, four joint engines, the
+symbol sequencer, the result formatter and the APB registers. Tile ``t``
+holds antennas ``8t`` to ``8t+7``.
+
+The bit-exact reference is the model in ``model/srse_model.py``. Every
+width, rounding and saturation rule below is the model's, and every record
+of the RTL must equal the model's record bit for bit.
+
+Clocks, resets and modes
+========================
+
+The clocks are listed below. They are asynchronous to each other.
+
+======== ========== ============================================
+clock    period     use
+======== ========== ============================================
+core_clk 813.8 ps   everything but the APB registers (1.2288 GHz)
+apb_pclk 10 ns      APB registers and the APB side of the crossing
+======== ========== ============================================
+
+The modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns,
+``scan_en`` at 1).
+
+Both resets are active low and are sampled by a two-stage synchronizer in
+their own domain, for assertion as well as release. Every flip-flop behind
+a reset therefore enters and leaves reset on a clock edge, and the clock of
+a domain must run while its reset is asserted. Flip-flops use synchronous
+reset, and datapath registers have none. While the core reset is asserted,
+every clock gate is forced open so that gated units see it.
+
+The table below gives each reset's effect and its minimum assertion time.
+A reset shorter than the minimum has no defined effect.
+
+============ ===================== =============================================================
+reset        minimum low time      effect
+============ ===================== =============================================================
+core_rst_n   16 core_clk cycles    Every core-domain register and the tiles return to their reset
+                                   state. The core's user table is cleared, so the core holds no
+                                   committed table. Symbols in flight are lost and produce no
+                                   record. Counters return to zero. ``in_ready`` and
+                                   ``res_valid`` are low from the second core_clk edge after the
+                                   pin falls until the third edge after it rises.
+apb_presetn  4 apb_pclk cycles     Every APB register returns to its reset value and any commit in
+                                   progress is abandoned. ``apb_pready`` is low from the second
+                                   apb_pclk edge after the pin falls until the third after it
+                                   rises. The core keeps its table and goes on processing.
+============ ===================== =============================================================
+
+The 16 core cycles cover the synchronizer (2), the tile's reset register
+(1), the clock-gate enable register and latch (2), and a margin for the
+pipelines, which all clear in one edge once their gate is open.
+
+Interfaces
+==========
+
+The ports of ``srse_top`` are listed in the interface description
+(*BUCKSAW-SRSE interface*, section Ports), which also gives the register
+map and the record format. Every data port is registered at the pin.
+
+Tile ports
+----------
+
+Every tile input except ``core_clk`` and ``scan_en`` is captured by a
+flip-flop next to its pin, and every output is driven by one. All tile pins
+are on the tile's east edge.
+
+========== ===== ===== ==========================================================
+port       dir   width use
+========== ===== ===== ==========================================================
+core_clk   in    1     core clock
+core_rst_n in    1     synchronous reset, active low, from the spine's register
+gw_valid   in    1     grid word valid, at most one in four cycles
+gw_set     in    1     grid set to write
+gw_addr    in    11    antenna (bits 10:8, tile-local) and word (bits 7:0)
+gw_data    in    128   four raw REs, RE ``j`` in bits ``32j+31:32j``
+tr_req     in    1     tap read request
+tr_peak    in    1     read the user's peak vector in place of a tap word
+tr_user    in    4     user (tap bank)
+tr_tap     in    6     tap within the window
+tr_valid   out   1     read data valid, exactly five cycles after tr_req
+tr_data    out   256   eight antennas, antenna ``i`` in bits ``32i+31:32i``
+cor_valid  in    1     correction or peak-capture word valid
+cor_data   in    64    correction or peak-capture word
+cfg_valid  in    1     configuration write valid
+cfg_set    in    1     configuration context (follows the grid set)
+cfg_addr   in    4     configuration item
+cfg_data   in    32    configuration value
+ctl_start  in    1     start transform and window cut of grid set ``ctl_set``
+ctl_set    in    1     grid set for ``ctl_start``
+ctl_done   out   1     one-cycle pulse when the window cut is written
+ctl_idle   out   1     correction queue and correction pipeline empty
+scan_en    in    1     scan enable
+scan_in    in    12    scan chain inputs
+scan_out   out   12    scan chain outputs (tied low in RTL)
+========== ===== ===== ==========================================================
+
+A complex value is 32 bits with the signed 16-bit real part in bits 15:0 and
+the imaginary part in bits 31:16. This holds for ingress REs, grid words,
+tap words and peak vectors.
+
+The configuration items are written per symbol, into the context that
+``cfg_set`` names, before the symbol's first grid word reaches the tile.
+
+======== ============================================================
+cfg_addr cfg_data
+======== ============================================================
+0        root ``q`` in bits 9:0
+1 to 12  user ``cfg_addr-1``: active in bit 15, window start in bits 9:0
+======== ============================================================
+
+The correction bus carries two kinds of word, told apart by bits 63:62.
+
+============ ============================================================================
+bits 63:62   fields
+============ ============================================================================
+01 capture   user ``v`` in 3:0, peak tap ``p`` in 9:4
+10 correct   target user ``u`` in 3:0, tap ``k`` in 9:4, source user ``v`` in 13:10,
+             lambda real part in 31:16, lambda imaginary part in 47:32
+============ ============================================================================
+
+Data flow
+=========
+
+Ingress and router
+------------------
+
+A symbol arrives as 26,112 beats of 128 bits. Beat ``b`` carries REs ``4g``
+to ``4g+3`` of antenna ``b mod 32``, where ``g = b div 32`` runs from 0 to
+815, and ``in_first`` marks beat 0. The router keeps RE ``4g + c`` of every
+beat, where ``c`` is the symbol's comb offset, so antenna ``a`` keeps the
+comb values ``X_a[n]``, ``n = g``, for ``n`` from 0 to 815.
+
+The router holds a four-RE register for each antenna. When the fourth RE
+of a word arrives (``n mod 4 = 3``), the word (``n div 4``, 0 to 203) is
+complete and is sent to the owning tile as ``gw_data`` with the comb values
+``X_a[4w+j]`` in slot ``j``. The eight words of one tile complete in eight
+consecutive beats. The router sends them at one in four cycles per tile, in
+antenna order, so the eighth waits 21 cycles and leaves 11 cycles before its
+antenna's next RE can arrive.
+
+De-spread
+---------
+
+The tile multiplies each comb value by the conjugate of the Zadoff-Chu base
+sequence of prime length 811 and root ``q``, extended cyclically to 816:
+
+* ``m = n mod 811``
+* ``p = (q * m * (m + 1) / 2) mod 811``
+* ``theta = ((p * 5295891) + 32768) >> 16``, a 16-bit binary angle
+  (65,536 is one turn), which is ``2 pi p / 811``
+
+The product ``X * exp(+j theta)`` is formed by a rotation CORDIC:
+
+1. ``x = I << 2`` and ``y = Q << 2`` as 21-bit signed values.
+2. ``s = ((theta + 8192) >> 14) mod 4`` and ``z = theta - 16384 s`` as a
+   signed value in -8,192 to 8,191. The pair is turned by ``s`` quarter
+   turns: (x, y), (-y, x), (-x, -y) or (y, -x) for ``s`` = 0 to 3.
+3. For ``i`` from 0 to 13: where ``z >= 0``, ``x, y, z = x - (y >>> i),
+   y + (x >>> i), z - A[i]``; otherwise ``x + (y >>> i), y - (x >>> i),
+   z + A[i]``. Shifts are arithmetic.
+4. ``I' = sat16((x + 4) >>> 3)`` and ``Q' = sat16((y + 4) >>> 3)``.
+
+``A`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
+which is ``round(atan(2^-i) * 65536 / (2 pi))``. ``sat16`` clamps to
+-32,768 to 32,767. The CORDIC's gain of 1.6468 makes the de-spread gain
+0.8234. The tile de-spreads one RE per cycle and writes the word to grid
+bank (set, antenna) at its word address.
+
+Inverse transform
+-----------------
+
+Each antenna's grid ``x[n]``, ``n`` = 0 to 1,023, is ``X'[n]`` for ``n`` <
+816 and zero above. Words 204 to 255 are supplied as zeros by the first
+pass, which does not read them, because the bank still holds the output of
+an earlier symbol there.
+
+The transform is a radix-4 decimation-in-frequency inverse FFT in five
+passes, in place. Pass ``s`` (0 to 4) has stride ``L = 4^(4-s)`` (256, 64,
+16, 4, 1). For each block base ``b`` (a multiple of ``4L``) and each ``n``
+below ``L``, the inputs ``a_m = x[b + n + mL]``, ``m`` = 0 to 3, give
+
+* ``y0 = a0 + a1 + a2 + a3``
+* ``y1 = a0 + j a1 - a2 - j a3``
+* ``y2 = a0 - a1 + a2 - a3``
+* ``y3 = a0 - j a1 - a2 + j a3``
+
+Each part is scaled as ``sat16((y + 2) >>> 2)``. Output ``k`` is then
+multiplied by the twiddle ``W^e``, ``e = (n k 256 / L) mod 1024``, and
+written to ``x[b + n + kL]``. For ``k = 0`` no multiply takes place. The
+multiply of ``(r + j i)`` by ``(c + j d)`` is
+
+* ``re = sat16((r c - i d + 16384) >>> 15)``
+* ``im = sat16((r d + i c + 16384) >>> 15)``
+
+with ``c = C[e]`` and ``d = S[e]``. The table holds
+``Q[e] = round(32767 cos(2 pi e / 1024))`` for ``e`` = 0 to 256. The full
+circle follows from it exactly: for ``e`` in quadrant ``h = e div 256`` and
+``r = e mod 256``, (C, S) is (Q[r], Q[256-r]), (-Q[256-r], Q[r]),
+(-Q[r], -Q[256-r]) or (Q[256-r], -Q[r]) for ``h`` = 0 to 3.
+
+After the fifth pass, tap ``k`` of the delay profile stands at position
+``rev(k)``, the five base-4 digits of ``k`` reversed, which is word
+``rev(k) div 4``, slot ``rev(k) mod 4``.
+
+Each tile has ``LANES`` transform lanes (default 2, range 1 to 2). With two
+lanes, lane 0 serves antennas 0 to 3 and lane 1 antennas 4 to 7. A lane
+takes two antennas at a time and alternates between their banks, reading
+one and writing the other in every cycle, so each single-port bank is busy
+every cycle. One butterfly of four words takes four reads and four writes.
+
+Window cut
+----------
+
+User ``u``'s window starts at
+``start_u = (P[cs_u] - pre) mod 1024``, with ``P`` = 0, 85, 171, 256, 341,
+427, 512, 597, 683, 768, 853, 939 (``round(cs * 1024 / 12)``) and ``pre``
+the configured pre-cursor offset. Window tap ``i`` (0 to 63) is delay tap
+``(start_u + i) mod 1024``. The window cut reads the eight grid banks of the
+set in parallel and writes one tap word per cycle, holding the tap of all
+eight antennas, to tap bank ``u`` at address ``i``. Inactive users are
+skipped. ``Z_u[a][i]`` names the tap of antenna ``a`` in that word.
+
+Leakage loop
+------------
+
+The loop runs the configured number of iterations (0 to 3). Each iteration
+has a profile pass, a peak capture and a least-squares (LS) pass.
+
+**Profile.** ``P_v[i] = sum over a of (re^2 + im^2)`` of ``Z_v[a][i]``, exact
+in 37 bits. The peak ``p_v`` is the lowest ``i`` at which ``P_v[i]`` is
+largest.
+
+**Peak capture.** Every tile copies ``x_v[a] = Z_v[a][p_v]`` of each active
+user into word ``v``, slot 0, of grid bank ``a`` of the symbol's set. These
+peak vectors stay fixed for the iteration even where a peak lies in a zone
+that the LS pass corrects.
+
+**Neighbours.** For an active user ``v``, the upper neighbour is the active
+user ``u != v`` with the smallest ``(cs_u - cs_v) mod 12`` above zero, and
+the lower neighbour the one with the smallest ``(cs_v - cs_u) mod 12``
+above zero; ties go to the lower user index. A user with no such user has
+no neighbour on that side. Users that share ``v``'s shift are never its
+neighbours.
+
+**LS pass.** For each active ``v``, its upper neighbour ``u`` is corrected
+in taps 0 to 7 and its lower neighbour ``w`` in taps 56 to 63. For each
+such target (user ``t``, tap ``k``):
+
+* ``den = sum over a of |x_v[a]|^2`` (37 bits, unsigned)
+* ``num = sum over a of Z_t[a][k] conj(x_v[a])``, both parts 38-bit signed
+* ``lambda`` = each part of ``num`` divided by ``den`` in Q1.14, rounded
+  half away from zero and saturated:
+  ``|q| = min(32767, floor((|num| * 2^15 + den) / (2 den)))``, with the sign
+  of ``num``; ``lambda = 0`` where ``den = 0``
+* for every antenna, ``c = lambda x_v[a]`` with
+  ``c_re = (l_re x_re - l_im x_im + 8192) >>> 14`` and
+  ``c_im = (l_re x_im + l_im x_re + 8192) >>> 14``, then
+  ``Z_t[a][k] = sat16(Z_t[a][k] - c)`` in each part
+
+Each tap is the target of exactly one lambda: taps 0 to 7 of ``t`` belong to
+``t``'s lower neighbour and taps 56 to 63 to its upper neighbour. Every
+``num`` reads its target before the correction is applied, and every
+correction uses the captured peak vector, so the result does not depend on
+the order in which corrections land.
+
+Report
+------
+
+After the last iteration a final profile pass gives, for each active user:
+
+================ =============================================================
+figure           definition
+================ =============================================================
+peak tap         ``p``, as in the profile pass
+noise floor      ``N = (sum of P[i] for i = 32 to 63) >> 5``
+threshold        ``T = (N * thr) >> 4``, ``thr`` the configured Q4.4 value
+first path       ``f``, the lowest ``i`` with ``P[i] > T``; ``p`` if none
+detected         ``P[p] > T``
+fraction         ``delta`` below, signed Q1.7 taps
+integer delay    ``(start_u + f) mod 1024``
+peak power       ``P[p] >> 5``, the mean over the 32 antennas, 32 bits
+noise power      ``N >> 5``, 32 bits
+phase            ``phi_a`` of ``Z_u[a][f]`` for each antenna, below
+================ =============================================================
+
+The fraction is the vertex of a parabola through ``P[f-1]``, ``P[f]`` and
+``P[f+1]``. With ``num = P[f+1] - P[f-1]`` and
+``den = 2 (2 P[f] - P[f-1] - P[f+1])``, ``delta`` is 0 where ``f`` is 0 or
+63 or ``den <= 0``, and otherwise
+``|delta| = min(64, floor((|num| * 256 + den) / (2 den)))`` with the sign of
+``num``.
+
+The phase is a 16-bit binary angle from a vectoring CORDIC on the tap
+``(I, Q)``:
+
+1. ``x = I << 2`` and ``y = Q << 2`` as 21-bit signed values, ``z = 0``.
+2. Where ``x < 0``: ``x, y = -x, -y`` and ``z = 32768``.
+3. For ``i`` from 0 to 13: where ``y >= 0``, ``x, y, z = x + (y >>> i),
+   y - (x >>> i), z + A[i]``; otherwise ``x - (y >>> i), y + (x >>> i),
+   z - A[i]``.
+4. ``phi = z mod 65536``.
+
+Symbols and grid sets
+=====================
+
+Each tile has two grid sets of eight banks. A set is claimed by the
+``in_first`` beat of a symbol and stays busy until the symbol's last record
+beat has been accepted, because the leakage loop keeps its peak vectors
+there. The twelve tap banks of every tile are claimed the same way by the
+window cut and freed with the set.
+
+================================ ===================================================================
+case                             outcome
+================================ ===================================================================
+normal symbol                    final at its 26,112th beat. Its set is processed once the
+                                 tap banks are free, and freed after its last record beat.
+symbol with no active user       final at its 26,112th beat, and its set is freed then. It
+                                 produces no record and counts as done.
+symbol cut short                 an ``in_first`` before its 26,112th beat drops it. Its set is
+                                 freed at once and the drop is counted. The new ``in_first``
+                                 claims a set as usual.
+beat after the final beat        a beat without ``in_first`` after a symbol is final, or before
+                                 any ``in_first`` since reset, is accepted, discarded and counted.
+                                 It touches no set.
+no free set at ``in_first``      ``in_ready`` is low while no symbol is open and no set is free.
+================================ ===================================================================
+
+A symbol is open from its ``in_first`` until its 26,112th beat. The
+registered ``in_ready`` is high when the core is out of reset and either a
+symbol is open or a set is free. The configuration (user table, comb
+offset, root, pre-cursor offset, threshold, iteration count) is captured at
+``in_first`` and travels with the symbol. Each tile keeps two configuration
+contexts, one for each grid set. Records leave in symbol order and, within
+a symbol, in ascending user index.
+
+Tap read path
+=============
+
+An engine's read of a tap word takes exactly 10 cycles from the engine's
+request register to its data register, for every tile and bank. The spine
+owns five stages (crossbar request, spine edge register on the request side,
+spine edge register and crossbar return on the data side, engine data
+register) and the tile owns five (input register, bank address register,
+SRAM access, bank multiplexer register, output register).
+
+The crossbar is time-division. A free-running two-bit slot counter runs in
+the spine. A request held in engine ``e``'s request register while the slot
+is ``s`` goes to tile ``(e + s) mod 4``. No two engines meet at a tile, so
+the latency never varies, and because eight cycles separate the crossbar's
+request and return stages the return uses the same slot mapping. An
+assertion in ``srse_xbar`` checks the latency of every read.
+
+A tap read (``tr_peak`` low) returns tap bank ``tr_user`` at ``tr_tap``. A
+peak read (``tr_peak`` high) returns ``x_v`` for the tile's eight antennas
+from the grid set. Reads have priority over corrections. A tile applies a
+correction in cycles that carry no read to the banks it needs.
+
+Tile control
+============
+
+The sequencer drives the phases of a symbol in order:
+
+1. When the symbol is final, its grid words have left the router and the tap
+   banks are free, ``ctl_start`` starts the transform and window cut of its
+   set in every tile. The sequencer waits for ``ctl_done`` from all four.
+2. For each iteration: a profile pass in the engines, one capture word per
+   active user on the correction bus, the drain below, an LS pass with its
+   correction words, and the drain below.
+3. A final profile pass, the phases and the records.
+
+**Drain.** A tile's ``ctl_idle`` is high only when its correction queue is
+empty and no correction is in its read-modify-write pipeline. The
+sequencer waits until every engine reports its last correction word sent,
+then for the fixed delay from the spine's correction register to the tile's
+queue (4 cycles), then until ``ctl_idle`` is high at every tile. The same
+rule follows peak capture. The correction queue holds 16 words, and an
+assertion in the tile checks that it never overflows.
+
+Spine units
+===========
+
+The spine's units and the signals between them are listed below. All run
+on core_clk except ``srse_apb_regs`` and the APB side of ``srse_cfg_cdc``.
+
+============== ==============================================================
+unit           function
+============== ==============================================================
+srse_ingress   router, set ownership, configuration writes to the tiles,
+               grid-write pipeline to each tile, counters
+srse_sequencer symbol queue, tile phases, drain, set release
+srse_engine    profile pass, peak, LS lambdas, first path and fraction
+srse_xbar      time-division tap crossbar and the spine edge registers
+srse_result    phase CORDIC, record assembly, result port
+srse_apb_regs  APB registers, shadow and transmit table, interrupt
+srse_cfg_cdc   four-phase commit to the core, status back to APB
+============== ==============================================================
+
+The router and the sequencer meet at the interface below.
+
+============== ===== ====================================================================
+signal         dir   use
+============== ===== ====================================================================
+sym_valid      out   one-cycle pulse: a symbol with an active user is final and its
+                     last grid word has left the router
+sym_set        out   the symbol's grid set
+sym_info       out   ``symbol_t``: the table captured at ``in_first`` and the symbol number
+set_release    in    two bits, one-cycle pulse per set when its last record beat is
+                     accepted
+============== ===== ====================================================================
+
+The router owns the two set-busy flags. It sets one at ``in_first``, and
+clears it on a drop, at the final beat of a symbol with no active user, or
+on ``set_release``. At ``in_first`` it writes the 13 configuration items of
+the symbol to the context ``cfg_set`` of every tile, one a cycle, with the
+window start of each user computed from its shift and the pre-cursor
+offset. The sequencer holds up to two symbols in arrival order.
+
+The commit crossing gives the router ``table_t`` and a valid flag, both
+stable between commits. The DONE, DROPPED and DISCARDED counters are kept
+in the router and sent to the APB side by the status hand-shake.
+
+Schedule
+========
+
+The table below counts cycles from the last beat of a symbol to its last
+record beat, with 12 users, three iterations and no stall at the result
+port. The model's schedule (``model/srse_model.py``, ``schedule()``) gives
+the figures, and the workload run measures the same interval as
+``symbol_cycles``.
+
+=================== ========================================== ========== ==========
+phase               work                                       LANES = 2  LANES = 1
+=================== ========================================== ========== ==========
+router drain        last word into the grid bank               40         40
+transform           8 antennas, 5 passes of 256 words          5,300      10,560
+window              12 users x 64 taps                         800        800
+leakage loop        3 x (profile 800, capture 60, LS 1,620)    7,440      7,440
+report              final profile, first path, phases, records 1,000      1,000
+total               limit 16,000 and 22,000, 5% margin         14,580     19,840
+=================== ========================================== ========== ==========
+
+Both totals lie at least 5% below their limits (15,200 and 20,900).
+
+Floorplan
+=========
+
+The floorplan is given in *BUCKSAW-SRSE floorplan*, with every macro's
+position and every channel width.
