@@ -266,9 +266,12 @@ above zero; ties go to the lower user index. A user with no such user has
 no neighbour on that side. Users that share ``v``'s shift are never its
 neighbours.
 
-**LS pass.** For each active ``v``, its upper neighbour ``u`` is corrected
-in taps 0 to 7 and its lower neighbour ``w`` in taps 56 to 63. For each
-such target (user ``t``, tap ``k``):
+**LS pass.** Every active user ``t`` is corrected in taps 0 to 7 from its
+lower neighbour and in taps 56 to 63 from its upper neighbour. With
+distinct shifts this is the same as correcting, for each active ``v``, its
+upper neighbour's taps 0 to 7 and its lower neighbour's taps 56 to 63.
+Where users share a shift, only the neighbour chosen by the rule above
+corrects. For each target (user ``t``, tap ``k``) and its source ``v``:
 
 * ``den = sum over a of |x_v[a]|^2`` (37 bits, unsigned)
 * ``num = sum over a of Z_t[a][k] conj(x_v[a])``, both parts 38-bit signed
@@ -396,7 +399,8 @@ The sequencer drives the phases of a symbol in order:
 empty and no correction is in its read-modify-write pipeline. The
 sequencer waits until every engine reports its last correction word sent,
 then for the fixed delay from the spine's correction register to the tile's
-queue (4 cycles), then until ``ctl_idle`` is high at every tile. The same
+queue (4 cycles) and the return delay of ``ctl_idle`` (tile output register
+and spine edge register), then until ``ctl_idle`` is high at every tile. The same
 rule follows peak capture. The correction queue holds 16 words, and an
 assertion in the tile checks that it never overflows.
 
