@@ -26,9 +26,10 @@ module srse_fft_ctrl #(
   output logic [1:0]             cmp_output,
   output logic                   cmp_last_pass,
 
-  // twiddle factor of each butterfly unit at the multiplier input
+  // twiddle factor C + jS of each butterfly unit as C, S - C and C + S
   output logic [3:0][16:0]       tw_cos,
-  output logic [3:0][16:0]       tw_sin,
+  output logic [3:0][17:0]       tw_diff,
+  output logic [3:0][17:0]       tw_sum,
 
   // bank writes of the lane results
   output logic                   wr_valid,
@@ -57,8 +58,8 @@ module srse_fft_ctrl #(
   localparam int VIEW_CMP   = 2;
   localparam int VIEW_WRITE = 3;
   localparam int DELAY_CAP  = 2;
-  localparam int DELAY_CMP  = 9;
-  localparam int DELAY_WR   = 15;
+  localparam int DELAY_CMP  = 8;
+  localparam int DELAY_WR   = 17;
 
   logic [DELAY_WR:0]              start_line;
   logic [VIEWS-1:0]               view_active;
@@ -167,9 +168,11 @@ module srse_fft_ctrl #(
                   && view_phase[VIEW_CAP][2:1] == 2'd3
                   && view_group[VIEW_CAP] >= 6'd12;
 
-  assign cmp_side      = view_phase[VIEW_CMP][0];
-  assign cmp_output    = view_phase[VIEW_CMP][2:1];
-  assign cmp_last_pass = view_pass[VIEW_CMP] == 3'd4;
+  always_ff @(posedge clk) begin
+    cmp_side      <= view_phase[VIEW_CMP][0];
+    cmp_output    <= view_phase[VIEW_CMP][2:1];
+    cmp_last_pass <= view_pass[VIEW_CMP] == 3'd4;
+  end
 
   assign wr_valid = view_active[VIEW_WRITE];
   assign wr_local = local_antenna(view_pair[VIEW_WRITE], view_phase[VIEW_WRITE][0]);
@@ -447,6 +450,14 @@ module srse_fft_ctrl #(
   logic [1:0]       exp_output;
   logic [3:0][9:0]  tw_exponent;
   logic [3:0]       tw_bypass;
+  logic [3:0][8:0]  index_near;
+  logic [3:0][8:0]  index_far;
+  logic [3:0][1:0]  index_quadrant;
+  logic [3:0]       index_bypass;
+  logic [3:0][14:0] tw_near;
+  logic [3:0][14:0] tw_far;
+  logic [3:0][1:0]  tw_quadrant;
+  logic [3:0]       tw_unit;
 
   // Output k of butterfly n in pass s takes e = n k 4^s. In pass 4 every n
   // is 0, so outputs 1 to 3 are multiplied by W^0 and only output 0 is not.
@@ -479,34 +490,59 @@ module srse_fft_ctrl #(
     end
   end
 
-  // W^e = C + jS from the quarter table by quadrant. A bypassed output takes
-  // C = 32768, which the 17-bit multiplier passes through exactly.
+  // table indices and lookup
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      logic [16:0] near;
-      logic [16:0] far;
-      near = 17'(quarter_cos({1'b0, tw_exponent[u][7:0]}));
-      far  = 17'(quarter_cos(9'd256 - {1'b0, tw_exponent[u][7:0]}));
-      if (tw_bypass[u]) begin
-        tw_cos[u] <= 17'h08000;
-        tw_sin[u] <= '0;
+      index_near[u]     <= {1'b0, tw_exponent[u][7:0]};
+      index_far[u]      <= 9'd256 - {1'b0, tw_exponent[u][7:0]};
+      index_quadrant[u] <= tw_exponent[u][9:8];
+      index_bypass[u]   <= tw_bypass[u];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      tw_near[u]     <= quarter_cos(index_near[u]);
+      tw_far[u]      <= quarter_cos(index_far[u]);
+      tw_quadrant[u] <= index_quadrant[u];
+      tw_unit[u]     <= index_bypass[u];
+    end
+  end
+
+  // W^e = C + jS by quadrant, with S - C and C + S for the three-product
+  // rotation in the lanes. A bypassed output takes C = 32768 and S = 0,
+  // which the lanes pass through exactly.
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      logic signed [17:0] near;
+      logic signed [17:0] far;
+      near = 18'(tw_near[u]);
+      far  = 18'(tw_far[u]);
+      if (tw_unit[u]) begin
+        tw_cos[u]  <= 17'h08000;
+        tw_diff[u] <= -18'sd32768;
+        tw_sum[u]  <= 18'sd32768;
       end else begin
-        case (tw_exponent[u][9:8])
+        case (tw_quadrant[u])
           2'd0: begin
-            tw_cos[u] <= near;
-            tw_sin[u] <= far;
+            tw_cos[u]  <= 17'(near);
+            tw_diff[u] <= far - near;
+            tw_sum[u]  <= near + far;
           end
           2'd1: begin
-            tw_cos[u] <= -far;
-            tw_sin[u] <= near;
+            tw_cos[u]  <= 17'(-far);
+            tw_diff[u] <= near + far;
+            tw_sum[u]  <= near - far;
           end
           2'd2: begin
-            tw_cos[u] <= -near;
-            tw_sin[u] <= -far;
+            tw_cos[u]  <= 17'(-near);
+            tw_diff[u] <= near - far;
+            tw_sum[u]  <= -near - far;
           end
           default: begin
-            tw_cos[u] <= far;
-            tw_sin[u] <= -near;
+            tw_cos[u]  <= 17'(far);
+            tw_diff[u] <= -near - far;
+            tw_sum[u]  <= far - near;
           end
         endcase
       end

@@ -21,9 +21,10 @@ module srse_fft_lane #(
   input  logic [1:0]            cmp_output,
   input  logic                  cmp_last_pass,
 
-  // twiddle factors at the multiplier input
+  // twiddle factor C + jS as C, S - C and C + S
   input  logic [3:0][16:0]      tw_cos,
-  input  logic [3:0][16:0]      tw_sin,
+  input  logic [3:0][17:0]      tw_diff,
+  input  logic [3:0][17:0]      tw_sum,
 
   // result word, four slots
   output logic [127:0]          wdata
@@ -65,10 +66,13 @@ module srse_fft_lane #(
   // 4 unit u takes the four slots of word k and gives output u.
   logic [3:0][3:0][16:0] term_re;
   logic [3:0][3:0][16:0] term_im;
+  logic [3:0][1:0][17:0] pair_re;
+  logic [3:0][1:0][17:0] pair_im;
   logic [3:0][18:0]      sum_re;
   logic [3:0][18:0]      sum_im;
   logic [3:0][15:0]      scaled_re;
   logic [3:0][15:0]      scaled_im;
+  logic [3:0][16:0]      scaled_sum;
 
   function automatic logic [15:0] sat16(input logic signed [19:0] value);
     if (value > 20'sd32767) begin
@@ -121,17 +125,29 @@ module srse_fft_lane #(
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      sum_re[u] <= 19'($signed(term_re[u][0])) + 19'($signed(term_re[u][1]))
-                 + 19'($signed(term_re[u][2])) + 19'($signed(term_re[u][3])) + 19'd2;
-      sum_im[u] <= 19'($signed(term_im[u][0])) + 19'($signed(term_im[u][1]))
-                 + 19'($signed(term_im[u][2])) + 19'($signed(term_im[u][3])) + 19'd2;
+      for (int p = 0; p < 2; p++) begin
+        pair_re[u][p] <= 18'($signed(term_re[u][2*p])) + 18'($signed(term_re[u][2*p + 1]));
+        pair_im[u][p] <= 18'($signed(term_im[u][2*p])) + 18'($signed(term_im[u][2*p + 1]));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      scaled_re[u] <= sat16(20'($signed(sum_re[u]) >>> 2));
-      scaled_im[u] <= sat16(20'($signed(sum_im[u]) >>> 2));
+      sum_re[u] <= 19'($signed(pair_re[u][0])) + 19'($signed(pair_re[u][1])) + 19'd2;
+      sum_im[u] <= 19'($signed(pair_im[u][0])) + 19'($signed(pair_im[u][1])) + 19'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      logic [15:0] value_re;
+      logic [15:0] value_im;
+      value_re = sat16(20'($signed(sum_re[u]) >>> 2));
+      value_im = sat16(20'($signed(sum_im[u]) >>> 2));
+      scaled_re[u]  <= value_re;
+      scaled_im[u]  <= value_im;
+      scaled_sum[u] <= 17'($signed(value_re)) + 17'($signed(value_im));
     end
   end
 
@@ -139,53 +155,60 @@ module srse_fft_lane #(
   // Twiddle multiply
   // ==========================================================================
 
-  // The 17-bit factors are split into a signed high part (16:8) and an
-  // unsigned low byte, and the partial products are registered.
-  logic [3:0][24:0] part_rc_high;
-  logic [3:0][24:0] part_rc_low;
-  logic [3:0][24:0] part_id_high;
-  logic [3:0][24:0] part_id_low;
-  logic [3:0][24:0] part_rd_high;
-  logic [3:0][24:0] part_rd_low;
-  logic [3:0][24:0] part_ic_high;
-  logic [3:0][24:0] part_ic_low;
+  // (r + ji)(C + jS) from three products, k1 = C (r + i), k2 = r (S - C) and
+  // k3 = i (C + S), with real part k1 - k3 and imaginary part k1 + k2. Each
+  // factor is split into a signed top part (bits 17:12) and two unsigned
+  // 6-bit parts, whose partial products are registered before the sum.
+  typedef struct packed {
+    logic [22:0] top;
+    logic [22:0] middle;
+    logic [22:0] bottom;
+  } partial_t;
+
+  partial_t [3:0]   part_k1;
+  partial_t [3:0]   part_k2;
+  partial_t [3:0]   part_k3;
+  logic [3:0][34:0] product_k1;
+  logic [3:0][34:0] product_k2;
+  logic [3:0][34:0] product_k3;
   logic [3:0][18:0] rotated_re;
   logic [3:0][18:0] rotated_im;
   logic [3:0][15:0] result_re;
   logic [3:0][15:0] result_im;
 
-  function automatic logic [24:0] product_high(input logic [15:0] value, input logic [8:0] factor);
-    return 25'($signed(value) * $signed(factor));
+  function automatic partial_t split_product(input logic [16:0] value, input logic [17:0] factor);
+    partial_t part;
+    part.top    = 23'($signed(value) * $signed(factor[17:12]));
+    part.middle = 23'($signed(value) * $signed({1'b0, factor[11:6]}));
+    part.bottom = 23'($signed(value) * $signed({1'b0, factor[5:0]}));
+    return part;
   endfunction
 
-  function automatic logic [24:0] product_low(input logic [15:0] value, input logic [7:0] factor);
-    return 25'($signed(value) * $signed({1'b0, factor}));
-  endfunction
-
-  function automatic logic [33:0] combine(input logic [24:0] high, input logic [24:0] low);
-    return {{1{high[24]}}, high, 8'b0} + 34'($signed(low));
+  function automatic logic [34:0] join_product(input partial_t part);
+    return {part.top, 12'b0} + 35'($signed({part.middle, 6'b0})) + 35'($signed(part.bottom));
   endfunction
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      part_rc_high[u] <= product_high(scaled_re[u], tw_cos[u][16:8]);
-      part_rc_low[u]  <= product_low(scaled_re[u], tw_cos[u][7:0]);
-      part_id_high[u] <= product_high(scaled_im[u], tw_sin[u][16:8]);
-      part_id_low[u]  <= product_low(scaled_im[u], tw_sin[u][7:0]);
-      part_rd_high[u] <= product_high(scaled_re[u], tw_sin[u][16:8]);
-      part_rd_low[u]  <= product_low(scaled_re[u], tw_sin[u][7:0]);
-      part_ic_high[u] <= product_high(scaled_im[u], tw_cos[u][16:8]);
-      part_ic_low[u]  <= product_low(scaled_im[u], tw_cos[u][7:0]);
+      part_k1[u] <= split_product(scaled_sum[u], 18'($signed(tw_cos[u])));
+      part_k2[u] <= split_product(17'($signed(scaled_re[u])), tw_diff[u]);
+      part_k3[u] <= split_product(17'($signed(scaled_im[u])), tw_sum[u]);
     end
   end
 
-  // (r c - i d + 16384) >>> 15 and (r d + i c + 16384) >>> 15
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      rotated_re[u] <= 19'((combine(part_rc_high[u], part_rc_low[u])
-                          - combine(part_id_high[u], part_id_low[u]) + 34'd16384) >> 15);
-      rotated_im[u] <= 19'((combine(part_rd_high[u], part_rd_low[u])
-                          + combine(part_ic_high[u], part_ic_low[u]) + 34'd16384) >> 15);
+      product_k1[u] <= join_product(part_k1[u]);
+      product_k2[u] <= join_product(part_k2[u]);
+      product_k3[u] <= join_product(part_k3[u]);
+    end
+  end
+
+  // (r C - i S + 16384) >>> 15 and (r S + i C + 16384) >>> 15
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      rotated_re[u] <= 19'((product_k1[u] - product_k3[u] + 35'd16384) >> 15);
+      rotated_im[u] <= 19'((product_k1[u] + product_k2[u] + 35'd16384) >> 15);
     end
   end
 

@@ -250,7 +250,8 @@ module srse_tile #(
   logic [1:0]                fft_cmp_output;
   logic                      fft_cmp_last_pass;
   logic [3:0][16:0]          fft_tw_cos;
-  logic [3:0][16:0]          fft_tw_sin;
+  logic [3:0][17:0]          fft_tw_diff;
+  logic [3:0][17:0]          fft_tw_sum;
   logic                      fft_wr_valid;
   logic [LOCAL_W-1:0]        fft_wr_local;
   logic [7:0]                fft_wr_addr;
@@ -273,7 +274,8 @@ module srse_tile #(
     .cmp_output    (fft_cmp_output),
     .cmp_last_pass (fft_cmp_last_pass),
     .tw_cos        (fft_tw_cos),
-    .tw_sin        (fft_tw_sin),
+    .tw_diff       (fft_tw_diff),
+    .tw_sum        (fft_tw_sum),
     .wr_valid      (fft_wr_valid),
     .wr_local      (fft_wr_local),
     .wr_addr       (fft_wr_addr),
@@ -306,7 +308,8 @@ module srse_tile #(
       .cmp_output    (fft_cmp_output),
       .cmp_last_pass (fft_cmp_last_pass),
       .tw_cos        (fft_tw_cos),
-      .tw_sin        (fft_tw_sin),
+      .tw_diff       (fft_tw_diff),
+      .tw_sum        (fft_tw_sum),
       .wdata         (fft_wdata[l])
     );
   end
@@ -317,6 +320,7 @@ module srse_tile #(
 
   logic                 read_grid_busy;
   logic [11:0]          read_tap_busy;
+  logic                 win_grid_active;
   logic                 win_grid_valid;
   logic                 win_grid_we;
   logic [7:0]           win_grid_addr;
@@ -346,6 +350,7 @@ module srse_tile #(
     .read_tap_busy  (read_tap_busy),
     .grid_rdata     (grid_proc_rdata),
     .tap_rdata      (tap_rdata),
+    .grid_active    (win_grid_active),
     .grid_valid     (win_grid_valid),
     .grid_we        (win_grid_we),
     .grid_addr      (win_grid_addr),
@@ -402,6 +407,7 @@ module srse_tile #(
     .fft_wr_local   (fft_wr_local),
     .fft_wr_addr    (fft_wr_addr),
     .fft_wdata      (fft_wdata),
+    .win_grid_active (win_grid_active),
     .win_grid_valid (win_grid_valid),
     .win_grid_we    (win_grid_we),
     .win_grid_addr  (win_grid_addr),

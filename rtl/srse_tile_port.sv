@@ -39,6 +39,7 @@ module srse_tile_port #(
   input  logic [LANES-1:0][127:0]     fft_wdata,
 
   // window unit, grid banks of the processed set
+  input  logic                        win_grid_active,
   input  logic                        win_grid_valid,
   input  logic                        win_grid_we,
   input  logic [7:0]                  win_grid_addr,
@@ -151,6 +152,9 @@ module srse_tile_port #(
   // Peak reads come first, then the window unit, the lanes and the
   // de-spread. The de-spread meets another source only when grid words
   // arrive for the set being processed, which the assertion below flags.
+  // The address and write data registers load in every cycle, since a bank
+  // reads them only with its enable. Their multiplexers then wait on no
+  // issue decision of the window unit, which the enables alone carry.
   logic [1:0][7:0]        grid_ce_next;
   logic [1:0][7:0]        grid_we_next;
   logic [1:0][7:0][7:0]   grid_addr_next;
@@ -164,6 +168,7 @@ module srse_tile_port #(
         logic lane_write;
         logic [127:0] lane_data;
         logic dsp_hit;
+        logic taken;
         lane_read  = 1'b0;
         lane_write = 1'b0;
         lane_data  = fft_wdata[0];
@@ -178,27 +183,39 @@ module srse_tile_port #(
         end
         dsp_hit = dsp_valid && dsp_set == 1'(s) && dsp_antenna == 3'(a);
 
-        grid_ce_next[s][a]    = 1'b1;
-        grid_we_next[s][a]    = 1'b0;
+        taken = proc_set == 1'(s) && (read_grid_busy || win_grid_valid || lane_read || lane_write);
+        grid_ce_next[s][a] = taken || dsp_hit;
+        grid_we_next[s][a] = dsp_hit;
+        dsp_lost[s][a]     = taken && dsp_hit;
+        if (taken) begin
+          if (read_grid_busy) begin
+            grid_we_next[s][a] = 1'b0;
+          end else if (win_grid_valid) begin
+            grid_we_next[s][a] = win_grid_we;
+          end else begin
+            grid_we_next[s][a] = !lane_read;
+          end
+        end
+
+        // The window unit holds the banks of the processed set from its
+        // cut to its last correction, and the lanes before it.
         grid_addr_next[s][a]  = dsp_addr;
         grid_wdata_next[s][a] = dsp_data;
-        dsp_lost[s][a]        = dsp_hit;
-        if (read_grid_busy && proc_set == 1'(s)) begin
-          grid_addr_next[s][a] = {4'b0, in_user};
-        end else if (win_grid_valid && proc_set == 1'(s)) begin
-          grid_we_next[s][a]    = win_grid_we;
-          grid_addr_next[s][a]  = win_grid_addr;
-          grid_wdata_next[s][a] = {96'b0, win_grid_wdata[a]};
-        end else if (lane_read && proc_set == 1'(s)) begin
-          grid_addr_next[s][a] = fft_rd_addr;
-        end else if (lane_write && proc_set == 1'(s)) begin
-          grid_we_next[s][a]    = 1'b1;
-          grid_addr_next[s][a]  = fft_wr_addr;
-          grid_wdata_next[s][a] = lane_data;
-        end else begin
-          grid_ce_next[s][a] = dsp_hit;
-          grid_we_next[s][a] = dsp_hit;
-          dsp_lost[s][a]     = 1'b0;
+        if (proc_set == 1'(s)) begin
+          if (read_grid_busy) begin
+            grid_addr_next[s][a] = {4'b0, in_user};
+          end else if (lane_read) begin
+            grid_addr_next[s][a] = fft_rd_addr;
+          end else if (lane_write) begin
+            grid_addr_next[s][a] = fft_wr_addr;
+          end else if (win_grid_active && !dsp_hit) begin
+            grid_addr_next[s][a] = win_grid_addr;
+          end
+          if (lane_write) begin
+            grid_wdata_next[s][a] = lane_data;
+          end else if (win_grid_active && !dsp_hit) begin
+            grid_wdata_next[s][a] = {96'b0, win_grid_wdata[a]};
+          end
         end
       end
     end
@@ -215,16 +232,8 @@ module srse_tile_port #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int a = 0; a < 8; a++) begin
-        if (grid_ce_next[s][a]) begin
-          grid_addr[s][a] <= grid_addr_next[s][a];
-        end
-        if (grid_we_next[s][a]) begin
-          grid_wdata[s][a] <= grid_wdata_next[s][a];
-        end
-      end
-    end
+    grid_addr  <= grid_addr_next;
+    grid_wdata <= grid_wdata_next;
   end
 
   always_ff @(posedge clk) begin
@@ -247,15 +256,13 @@ module srse_tile_port #(
     for (int u = 0; u < 12; u++) begin
       tap_ce_next[u]   = 1'b1;
       tap_we_next[u]   = 1'b0;
-      tap_addr_next[u] = in_tap;
+      tap_addr_next[u] = win_tap_rd_addr;
       if (read_tap_busy[u]) begin
         tap_addr_next[u] = in_tap;
       end else if (win_tap_wr_valid && win_tap_wr_bank == 4'(u)) begin
         tap_we_next[u]   = 1'b1;
         tap_addr_next[u] = win_tap_wr_addr;
-      end else if (win_tap_rd_valid && win_tap_rd_bank == 4'(u)) begin
-        tap_addr_next[u] = win_tap_rd_addr;
-      end else begin
+      end else if (!(win_tap_rd_valid && win_tap_rd_bank == 4'(u))) begin
         tap_ce_next[u] = 1'b0;
       end
     end
@@ -272,13 +279,9 @@ module srse_tile_port #(
   end
 
   always_ff @(posedge clk) begin
+    tap_addr <= tap_addr_next;
     for (int u = 0; u < 12; u++) begin
-      if (tap_ce_next[u]) begin
-        tap_addr[u] <= tap_addr_next[u];
-      end
-      if (tap_we_next[u]) begin
-        tap_wdata[u] <= win_tap_wr_data;
-      end
+      tap_wdata[u] <= win_tap_wr_data;
     end
   end
 

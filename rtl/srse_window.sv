@@ -29,6 +29,7 @@ module srse_window (
   input  logic [11:0][255:0]    tap_rdata,
 
   // grid bank requests, processed set
+  output logic                  grid_active,
   output logic                  grid_valid,
   output logic                  grid_we,
   output logic [7:0]            grid_addr,
@@ -231,14 +232,20 @@ module srse_window (
   // ==========================================================================
 
   // A word is issued at most every fourth cycle. After the SRAM read, two
-  // antennas a cycle are selected and go through the products, the
+  // antennas a cycle are selected and go through the partial products, the
   // correction and the subtraction, and the word is written back in the
-  // tenth cycle after its issue.
+  // tenth cycle after its issue. The write back keeps this phase against
+  // the port's read slots, so the pipeline length is not free.
   typedef struct packed {
     logic        correct;
     logic [3:0]  bank;
     logic [5:0]  tap;
   } target_t;
+
+  typedef struct packed {
+    logic [24:0] high;
+    logic [24:0] low;
+  } partial_t;
 
   logic [PIPE_STAGES-1:0]       stage_valid;
   target_t [PIPE_STAGES-1:0]    stage_target;
@@ -261,14 +268,19 @@ module srse_window (
   logic                         select_valid;
   logic [1:0]                   select_index;
   logic                         select_correct;
-  logic [31:0]                  select_lambda;
+  logic [15:0]                  select_lambda_re;
+  logic [16:0]                  select_lambda_sum;
+  logic [16:0]                  select_lambda_diff;
   logic [1:0][31:0]             select_peak;
+  logic [1:0][16:0]             select_peak_sum;
   logic [63:0]                  select_word;
 
   logic                         part_valid;
   logic [1:0]                   part_index;
   logic                         part_correct;
-  logic [1:0][7:0][24:0]        part;
+  partial_t [1:0]               part_k1;
+  partial_t [1:0]               part_k2;
+  partial_t [1:0]               part_k3;
   logic [63:0]                  part_word;
 
   logic                         sum_valid;
@@ -356,17 +368,36 @@ module srse_window (
     end
   end
 
+  // lambda = a + jb and x = c + jd give k1 = a (c + d), k2 = d (a + b) and
+  // k3 = c (b - a), with real part k1 - k2 and imaginary part k1 + k3.
   always_ff @(posedge gated_clk) begin
     if (pair_valid) begin
-      select_index   <= pair_index;
-      select_correct <= read_correct;
-      select_lambda  <= read_lambda;
-      select_peak    <= pair_peak;
-      select_word    <= pair_word;
+      select_index       <= pair_index;
+      select_correct     <= read_correct;
+      select_lambda_re   <= read_lambda[15:0];
+      select_lambda_sum  <= 17'($signed(read_lambda[15:0])) + 17'($signed(read_lambda[31:16]));
+      select_lambda_diff <= 17'($signed(read_lambda[31:16])) - 17'($signed(read_lambda[15:0]));
+      select_peak        <= pair_peak;
+      select_word        <= pair_word;
+      for (int a = 0; a < 2; a++) begin
+        select_peak_sum[a] <= 17'($signed(pair_peak[a][15:0])) + 17'($signed(pair_peak[a][31:16]));
+      end
     end
   end
 
-  // lambda x_v as products of lambda with the high and low bytes of x
+  // Each product takes its second factor as a signed high part (bits 16:8)
+  // and an unsigned low byte.
+  function automatic partial_t split_product(input logic [15:0] value, input logic [16:0] factor);
+    partial_t part;
+    part.high = 25'($signed(value) * $signed(factor[16:8]));
+    part.low  = 25'($signed(value) * $signed({1'b0, factor[7:0]}));
+    return part;
+  endfunction
+
+  function automatic logic [33:0] widen(input partial_t part);
+    return {part.high[24], part.high, 8'b0} + 34'($signed(part.low));
+  endfunction
+
   always_ff @(posedge gated_clk) begin
     if (rst || replay) begin
       part_valid <= 1'b0;
@@ -378,18 +409,9 @@ module srse_window (
   always_ff @(posedge gated_clk) begin
     if (select_valid) begin
       for (int a = 0; a < 2; a++) begin
-        logic signed [15:0] l_re;
-        logic signed [15:0] l_im;
-        l_re = $signed(select_lambda[15:0]);
-        l_im = $signed(select_lambda[31:16]);
-        part[a][0] <= 25'(l_re * $signed(select_peak[a][15:8]));
-        part[a][1] <= 25'(l_re * $signed({1'b0, select_peak[a][7:0]}));
-        part[a][2] <= 25'(l_im * $signed(select_peak[a][31:24]));
-        part[a][3] <= 25'(l_im * $signed({1'b0, select_peak[a][23:16]}));
-        part[a][4] <= 25'(l_re * $signed(select_peak[a][31:24]));
-        part[a][5] <= 25'(l_re * $signed({1'b0, select_peak[a][23:16]}));
-        part[a][6] <= 25'(l_im * $signed(select_peak[a][15:8]));
-        part[a][7] <= 25'(l_im * $signed({1'b0, select_peak[a][7:0]}));
+        part_k1[a] <= split_product(select_lambda_re, select_peak_sum[a]);
+        part_k2[a] <= split_product(select_peak[a][31:16], select_lambda_sum);
+        part_k3[a] <= split_product(select_peak[a][15:0], select_lambda_diff);
       end
       part_index   <= select_index;
       part_correct <= select_correct;
@@ -398,10 +420,6 @@ module srse_window (
   end
 
   // c = (lambda x + 8192) >>> 14
-  function automatic logic [33:0] widen(input logic [24:0] high, input logic [24:0] low);
-    return {high[24], high, 8'b0} + {{9{low[24]}}, low};
-  endfunction
-
   always_ff @(posedge gated_clk) begin
     if (rst || replay) begin
       sum_valid <= 1'b0;
@@ -413,8 +431,8 @@ module srse_window (
   always_ff @(posedge gated_clk) begin
     if (part_valid) begin
       for (int a = 0; a < 2; a++) begin
-        sum_re[a] <= 20'((widen(part[a][0], part[a][1]) - widen(part[a][2], part[a][3]) + 34'd8192) >> 14);
-        sum_im[a] <= 20'((widen(part[a][4], part[a][5]) + widen(part[a][6], part[a][7]) + 34'd8192) >> 14);
+        sum_re[a] <= 20'((widen(part_k1[a]) - widen(part_k2[a]) + 34'd8192) >> 14);
+        sum_im[a] <= 20'((widen(part_k1[a]) + widen(part_k3[a]) + 34'd8192) >> 14);
       end
       sum_index   <= part_index;
       sum_correct <= part_correct;
@@ -479,6 +497,8 @@ module srse_window (
       tap_wr_valid = 1'b1;
     end
   end
+
+  assign grid_active = cutting || stored != '0;
 
   assign busy = fft_finishing || cutting || cor_valid || stored != '0;
 
