@@ -1,0 +1,59 @@
+# ============================================================================
+# srse_tile_shift.sdc : srse_tile scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode holds every scan multiplexer on its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs take 10% either way and their
+# setup checks 10% more.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set tile_inputs  [get_ports {core_rst_n gw_* tr_req tr_peak tr_user* tr_tap* cor_* cfg_* ctl_start ctl_set scan_in*}]
+set tile_outputs [get_ports {tr_valid tr_data* ctl_done ctl_idle scan_out*}]
+
+# Timing views are written without drivers, since a driver on core_clk
+# would be counted into every arc of the view.
+if {![info exists ::tile_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# core_clk interface
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core -max 5000 $tile_inputs
+set_input_delay  {*}$core -min    0 $tile_inputs
+set_output_delay {*}$core -max 5000 $tile_outputs
+set_output_delay {*}$core -min    0 $tile_outputs

@@ -1,0 +1,153 @@
+# ============================================================================
+# floorplan.tcl : srse_tile outline, macros, pins and taps
+# ============================================================================
+
+source flow/srse_tile/setup.tcl
+
+read_lefs $::env(TECH_LEF) [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)]
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design srse_tile
+read_sdc $tile_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+swap_scan_flops scan_en
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core holds cells, taps and macros at 66%. Repair buffers, resizing and
+# taps add about 7% to the cell area of the scan netlist.
+lassign [instance_areas] cell_area macro_area
+set utilization 0.66
+set cell_growth 1.07
+set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
+
+# Four grid banks stand one above the other in each column, two from the north
+# edge and two from the south edge, with a channel of rows between the pairs
+# that also runs along the west edge. The core is at least that tall and
+# otherwise square. The height is a multiple of 2.16 um, so that banks flush
+# with the north edge sit on rows and M4 tracks.
+set grid_bank_width  16.72
+set grid_bank_height 84.0
+set tap_bank_width   33.25
+set tap_bank_height  46.8
+set grid_gap 10.8
+set height [snap_up [expr {max(sqrt($core_area), 4 * $grid_bank_height + $grid_gap)}] 2.16]
+set width  [snap_x [expr {$core_area / $height}]]
+puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# The die snaps to the track grid, so the macros follow its real width.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+# The east strip keeps the port registers beside the pins and is wide enough
+# for taps. The width left beside the macro columns is shared evenly by the
+# two lane channels, the middle channel and the tap channel.
+set east_strip 18.0
+set macro_columns [expr {4 * $grid_bank_width + 2 * $tap_bank_width}]
+set channel [expr {floor(($width - $east_strip - $macro_columns) / 4 / 0.054) * 0.054}]
+if {$channel < 20.0} {
+    error "channels of $channel um are too narrow for the outline"
+}
+
+# ----------------------------------------------------------------------------
+# Grid banks
+# ----------------------------------------------------------------------------
+
+# Four columns in the west. Columns 0 and 1 face the lane 0 channel (antennas
+# 0 to 3), columns 2 and 3 the lane 1 channel (antennas 4 to 7). Column 0 is
+# flush with the west edge, and columns 1 and 2 stand back to back.
+set lane_channel $channel
+set grid_x0 0.0
+set grid_x1 [snap_x [expr {$grid_x0 + $grid_bank_width + $lane_channel}]]
+set grid_x2 [expr {$grid_x1 + $grid_bank_width}]
+set grid_x3 [snap_x [expr {$grid_x2 + $grid_bank_width + $lane_channel}]]
+set grid_east [expr {$grid_x3 + $grid_bank_width}]
+
+# Two banks flush with the north edge and two with the south edge.
+set grid_rows [list \
+    [expr {$height - $grid_bank_height}] \
+    [expr {$height - 2 * $grid_bank_height}] \
+    $grid_bank_height \
+    0.0]
+
+foreach antenna {0 1 2 3} y $grid_rows {
+    place_bank *u_grid_s0_a${antenna}\[./\]* $grid_x0 $y MY
+    place_bank *u_grid_s1_a${antenna}\[./\]* $grid_x1 $y R0
+}
+foreach antenna {4 5 6 7} y $grid_rows {
+    place_bank *u_grid_s0_a${antenna}\[./\]* $grid_x2 $y MY
+    place_bank *u_grid_s1_a${antenna}\[./\]* $grid_x3 $y R0
+}
+
+# ----------------------------------------------------------------------------
+# Tap banks
+# ----------------------------------------------------------------------------
+
+# Two columns near the east edge face the tap channel, which holds the tap
+# multiplexer and the correction pipeline.
+set tap_channel $channel
+set tap_x1 [expr {floor(($width - $east_strip - $tap_bank_width) / 0.054) * 0.054}]
+set tap_x0 [expr {floor(($tap_x1 - $tap_channel - $tap_bank_width) / 0.054) * 0.054}]
+
+set tap_rows {}
+foreach level {1 2 3} {
+    lappend tap_rows [expr {$height - $level * $tap_bank_height}]
+}
+foreach level {2 1 0} {
+    lappend tap_rows [expr {$level * $tap_bank_height}]
+}
+
+foreach user {0 1 2 3 4 5} y $tap_rows {
+    place_bank *u_tap_u${user}\[./\]* $tap_x0 $y MY
+}
+foreach user {6 7 8 9 10 11} y $tap_rows {
+    place_bank *u_tap_u${user}\[./\]* $tap_x1 $y R0
+}
+
+set middle_channel [expr {$tap_x0 - $grid_east}]
+puts [format "channels: lane %.2f, middle %.2f, tap %.2f, east %.2f um" \
+    [expr {$grid_x1 - $grid_bank_width}] $middle_channel \
+    [expr {$tap_x1 - $tap_x0 - $tap_bank_width}] [expr {$width - $tap_x1 - $tap_bank_width}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# All pins on the east edge, with gw_, cfg_ and ctl_ in the north, tr_ and
+# core_clk in the middle, and cor_ and scan_ in the south.
+set middle [snap_y [expr {$height / 2}]]
+place_pin -pin_name core_clk -layer M4 -location [list $width $middle] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [port_names {gw_* cfg_* ctl_* core_rst_n}] \
+    -region right:[expr {0.64 * $height}]-[expr {0.97 * $height}]
+set_io_pin_constraint -pin_names [port_names {tr_*}] \
+    -region right:[expr {0.36 * $height}]-[expr {0.62 * $height}]
+set_io_pin_constraint -pin_names [port_names {cor_* scan_*}] \
+    -region right:[expr {0.03 * $height}]-[expr {0.34 * $height}]
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude bottom:* -exclude left:*
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# The halo keeps cells off the macro edges, where the bank pins are reached.
+set macro_halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_stage 2_floorplan
+save_stage 2_floorplan

@@ -1,0 +1,41 @@
+# ============================================================================
+# place.tcl : srse_top placement with design and timing repair
+# ============================================================================
+
+source flow/srse_top/setup.tcl
+load_stage 3_pdn $top_sdc
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Most misses are logic depth in the RTL, so repair may spend area on them.
+set_opt_config -area_per_period 20
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 4_place
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage 4_place

@@ -1,0 +1,20 @@
+date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+2026-12-22T19:51,uncommitted,srse_tile,synth LANES=1,-25,n/a,n/a,n/a,n/a,12947.2
+2026-12-22T19:51,uncommitted,srse_tile,synth LANES=2,-44,n/a,n/a,n/a,n/a,16089.8
+2026-12-22T19:55,uncommitted,srse_tile,place,-276.2,-588226.7,n/a,n/a,n/a,20117.6
+2026-12-22T20:00,uncommitted,srse_tile,place,-259.5,-326252.2,n/a,n/a,n/a,20095.0
+2026-12-22T20:21,uncommitted,srse_tile,place,-295.8,-515244.3,n/a,n/a,n/a,19901.8
+2026-12-22T20:33,uncommitted,srse_tile,place,-168.7,-307577.5,n/a,n/a,n/a,17661.4
+2026-12-22T20:42,uncommitted,srse_tile,place,-139.7,-124537.2,n/a,n/a,n/a,17467.4
+2026-12-22T20:43,uncommitted,srse_top,place,-144.9,-27776.4,n/a,n/a,n/a,24227.1
+2026-12-22T20:48,uncommitted,srse_tile,place,-151.3,-256888.3,n/a,n/a,n/a,17881.3
+2026-12-22T20:50,uncommitted,srse_tile,place,-140.5,-103523.7,n/a,n/a,n/a,17706.3
+2026-12-22T20:57,uncommitted,srse_tile,place,-48.9,-7081.2,n/a,n/a,n/a,17645.1
+2026-12-22T20:57,uncommitted,srse_top,place,-159.6,-74976.7,n/a,n/a,n/a,22682.7
+2026-12-22T21:01,uncommitted,srse_tile,place,17.7,0.0,n/a,n/a,n/a,17197.4
+2026-12-22T21:04,uncommitted,srse_top,place,-3.3,-6.1,n/a,n/a,n/a,21948.2
+2026-12-22T21:07,uncommitted,srse_tile,place,23.5,0.0,n/a,n/a,n/a,17366.7
+2026-12-22T21:07,uncommitted,srse_top,place,-12.2,-171.5,n/a,n/a,n/a,20838.5
+2026-12-22T21:13,uncommitted,srse_tile,place,24.8,0.0,n/a,n/a,n/a,17100.4
+2026-12-22T21:13,uncommitted,srse_top,place,-37.1,-1329.8,n/a,n/a,n/a,20989.5
+2026-12-22T21:21,uncommitted,srse_top,place,-9.6,-268.3,n/a,n/a,n/a,20216.5
