@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: help flow
 help:
-	@echo "targets: synth-tile place-tile synth-top place-top flow lanes-tile"
+	@echo "targets: model cases bench units flow synth-tile place-tile synth-top place-top check-tile check-top early-tile early-top signoff-function signoff-mutants ci"
 
 flow: place-tile place-top
 
@@ -147,3 +147,57 @@ doc/images/srse_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
 check-top: $(TOP)/4_place.odb
 	LEVEL=srse_top DEF=$(or $(CHECK_DEF),$(TOP)/4_place.def) TILE_VIEWS='$(TILE_VIEWS)' \
 	  $(LAYOUT_EXE) -no_splash -exit flow/check_floorplan.tcl
+
+# ============================================================================
+# Model, cases and testbench
+# ============================================================================
+
+.PHONY: model cases bench bench-tile-unit bench-spine-unit bench-io-unit units
+
+model:
+	python3 model/srse_model.py --selftest
+	python3 model/srse_model.py --schedule
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	tests/run_bench.sh
+
+bench-tile-unit:
+	tests/unit/tile/run.sh
+
+bench-spine-unit:
+	tests/unit/spine/run.sh
+
+bench-io-unit:
+	tests/unit/io/run.sh
+
+units: bench-tile-unit bench-spine-unit bench-io-unit
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF := signoff
+
+.PHONY: signoff-function signoff-mutants early-tile early-top ci
+
+signoff-function:
+	$(SIGNOFF) run signoff/srse_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/srse_top.toml --only lock,design,bench
+
+signoff-mutants:
+	$(SIGNOFF) run signoff/srse_top.toml --only mutants
+
+early-tile: $(TILE)/4_place.odb
+	$(SIGNOFF) run signoff/srse_tile.toml --early $(TILE)/4_place.def
+
+early-top: $(TOP)/4_place.odb
+	$(SIGNOFF) run signoff/srse_top.toml --early $(TOP)/4_place.def
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: model signoff-function flow check-tile check-top early-tile early-top
