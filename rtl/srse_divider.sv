@@ -19,8 +19,7 @@ module srse_divider (
   logic          saturated;
   logic [3:0]    steps_left;
   logic [40:0]   remainder;
-  logic [39:0]   twice_divisor;
-  logic [14:0]   low_bits;
+  logic          low_bit;
   logic [40:0]   shifted;
   logic [41:0]   difference;
   logic [38:0]   initial_remainder;
@@ -30,14 +29,16 @@ module srse_divider (
   // D = n * 2^S + d by 2d, producing K = 15 bits for lambda (S = 15) and
   // K = 7 bits for the fraction (S = 8). D >> K starts the remainder and the
   // low K bits of D, which are those of d, are shifted in one per step.
+  // The divisor must hold still from start to done.
   always_comb begin
     if (fraction) begin
       initial_remainder = {magnitude, 1'b0} + 39'(divisor[38:7]);
     end else begin
       initial_remainder = 39'(magnitude) + 39'(divisor[38:15]);
     end
-    shifted    = {remainder[39:0], low_bits[14]};
-    difference = {1'b0, shifted} - {2'b00, twice_divisor};
+    low_bit    = divisor[6'(steps_left - 4'd1)];
+    shifted    = {remainder[39:0], low_bit};
+    difference = {1'b0, shifted} - {2'b00, divisor, 1'b0};
   end
 
   // ==========================================================================
@@ -63,6 +64,8 @@ module srse_divider (
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst) busy && !start |-> $stable(divisor));
+
   // ==========================================================================
   // Datapath
   // ==========================================================================
@@ -71,15 +74,12 @@ module srse_divider (
     if (start) begin
       short_form    <= fraction;
       remainder     <= 41'(initial_remainder);
-      twice_divisor <= {divisor, 1'b0};
-      low_bits      <= fraction ? {divisor[6:0], 8'd0} : divisor[14:0];
       steps_left    <= fraction ? 4'd7 : 4'd15;
       raw_quotient  <= '0;
     end else if (check) begin
-      saturated <= remainder >= 41'(twice_divisor);
+      saturated <= remainder >= {1'b0, divisor, 1'b0};
     end else if (busy) begin
       steps_left <= steps_left - 4'd1;
-      low_bits   <= {low_bits[13:0], 1'b0};
       if (!difference[41]) begin
         remainder    <= difference[40:0];
         raw_quotient <= {raw_quotient[13:0], 1'b1};

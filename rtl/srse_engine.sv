@@ -164,6 +164,7 @@ module srse_engine #(
 
   logic [9:0]    tag_valid;
   tag_t          tag_delay [10];
+  logic [255:0]  data_inverse;
   logic [255:0]  data_word;
   logic          data_valid;
   tag_t          data_tag;
@@ -186,19 +187,26 @@ module srse_engine #(
     end
   end
 
+  // The flops of the library give an inverted output alone. Odd stages of
+  // the tag delay hold the complement, so that a stage takes the inverted
+  // output of the one before it and needs no inverter.
   always_ff @(posedge engine_clk) begin
     tag_delay[0] <= request_tag;
     for (int i = 1; i < 10; i++) begin
-      tag_delay[i] <= tag_delay[i-1];
+      tag_delay[i] <= tag_t'(~tag_delay[i-1]);
     end
-    power_tag[0] <= tag_delay[9];
-    power_tag[1] <= power_tag[0];
-    power_tag[2] <= power_tag[1];
-    data_word    <= read_data;
+    power_tag[0] <= tag_t'(~tag_delay[9]);
+    power_tag[1] <= tag_t'(~power_tag[0]);
+    power_tag[2] <= tag_t'(~power_tag[1]);
+    data_inverse <= ~read_data;
   end
 
+  // The data register holds the complement for the same reason: it takes
+  // the inverted output of the crossbar's return register and gives the
+  // power unit and the buffers the true word.
+  assign data_word  = ~data_inverse;
   assign data_valid = tag_valid[9];
-  assign data_tag   = tag_delay[9];
+  assign data_tag   = tag_t'(~tag_delay[9]);
 
   assert property (@(posedge engine_clk) disable iff (rst) read_valid == tag_valid[8]);
 
@@ -240,14 +248,8 @@ module srse_engine #(
   logic          profile_event;
   logic          peak_done;
   logic [5:0]    running_peak;
-  logic [5:0]    resolved_first;
-  logic [5:0]    resolved_peak;
-  logic          resolved_detected;
-  logic [36:0]   power_before;
-  logic [36:0]   power_here;
-  logic [36:0]   power_after;
-  logic [31:0]   resolved_peak_power;
-  logic [31:0]   resolved_noise_power;
+  logic signed [37:0]  fraction_num;
+  logic signed [39:0]  fraction_den;
 
   assign profile_event = event_valid && event_tag.kind == KIND_PROFILE;
 
@@ -263,14 +265,13 @@ module srse_engine #(
     .peak_done     (peak_done),
     .peak_tap      (running_peak),
     .resolve       (resolve),
-    .first_tap     (resolved_first),
-    .resolved_peak (resolved_peak),
-    .detected      (resolved_detected),
-    .power_before  (power_before),
-    .power_here    (power_here),
-    .power_after   (power_after),
-    .peak_power    (resolved_peak_power),
-    .noise_power   (resolved_noise_power)
+    .first_tap     (report_first),
+    .resolved_peak (report_peak),
+    .detected      (report_detected),
+    .fraction_num  (fraction_num),
+    .fraction_den  (fraction_den),
+    .peak_power    (report_peak_power),
+    .noise_power   (report_noise_power)
   );
 
   always_ff @(posedge engine_clk) begin
@@ -286,12 +287,14 @@ module srse_engine #(
   // Buffers 0 and 1 hold peak vector words and 2 and 3 target tap words of
   // alternate tiles in the LS pass. The report pass keeps the four
   // first-path words in them. A buffer shifts one antenna per cycle.
+  localparam logic [255:0] EVEN_LANES = {4{32'h0000_0000, 32'hFFFF_FFFF}};
+
   logic [255:0]  buffer [4];
   logic [3:0]    buffer_load;
   logic [3:0]    buffer_shift;
   logic [1:0]    load_index;
-  consume_t      consume_delay [19];
   logic [18:0]   consume_valid;
+  logic [4:0]    consume_offset;
   consume_t      consume;
   logic          streaming;
   logic [4:0]    stream_position;
@@ -304,7 +307,6 @@ module srse_engine #(
       default:   load_index = data_tag.index;
     endcase
     stream_buffer = stream_position[4:3] - burst_tile;
-    consume       = consume_delay[18];
     for (int b = 0; b < 4; b++) begin
       buffer_load[b]  = data_valid && data_tag.kind != KIND_PROFILE && load_index == 2'(b);
       buffer_shift[b] = (consume_valid[18] && consume.parity == b[0]) ||
@@ -324,11 +326,13 @@ module srse_engine #(
       .gated_clk (buffer_clk)
     );
 
+    // Even antenna lanes hold the complement, for the reason given at the
+    // tag delay, and antenna 0 leaves through the inverted output.
     always_ff @(posedge buffer_clk) begin
-      word <= buffer_load[b] ? data_word : {32'd0, word[255:32]};
+      word <= buffer_load[b] ? data_word ^ EVEN_LANES : ~{32'd0, word[255:32]};
     end
 
-    assign buffer[b] = word;
+    assign buffer[b] = word ^ EVEN_LANES;
   end
 
   // Antenna m of a frame is multiplied 18 cycles after the frame's first
@@ -341,13 +345,18 @@ module srse_engine #(
     end
   end
 
+  // The frames of a pass follow each other without a gap, so the antenna
+  // being multiplied is counted afresh rather than delayed with the frame.
   always_ff @(posedge engine_clk) begin
-    consume_delay[0] <= '{first: frame_offset == 5'd0, last: frame_offset == 5'd31,
-                          parity: frame_offset[3]};
-    for (int i = 1; i < 19; i++) begin
-      consume_delay[i] <= consume_delay[i-1];
+    if (rst || ls_start) begin
+      consume_offset <= '0;
+    end else if (consume_valid[18]) begin
+      consume_offset <= consume_offset + 5'd1;
     end
   end
+
+  assign consume = '{first: consume_offset == 5'd0, last: consume_offset == 5'd31,
+                     parity: consume_offset[3]};
 
   // ==========================================================================
   // LS numerator
@@ -359,22 +368,31 @@ module srse_engine #(
   logic [36:0]         den;
 
   srse_lambda_mac u_lambda_mac (
-    .clk    (engine_clk),
-    .rst    (rst),
-    .valid  (consume_valid[18]),
-    .first  (consume.first),
-    .last   (consume.last),
-    .tap    (buffer[{1'b1, consume.parity}][31:0]),
-    .peak   (buffer[{1'b0, consume.parity}][31:0]),
-    .ready  (num_ready),
-    .num_re (num_re),
-    .num_im (num_im)
+    .clk     (engine_clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .valid   (consume_valid[18]),
+    .first   (consume.first),
+    .last    (consume.last),
+    .tap     (buffer[{1'b1, consume.parity}][31:0]),
+    .peak    (buffer[{1'b0, consume.parity}][31:0]),
+    .ready   (num_ready),
+    .num_re  (num_re),
+    .num_im  (num_im)
   );
 
-  always_ff @(posedge engine_clk) begin
-    if (event_valid && event_tag.kind == KIND_PEAK) begin
-      den <= group_sum;
-    end
+  // loaded once a frame, behind its own clock gate
+  logic          den_clk;
+
+  srse_icg u_den_gate (
+    .clk       (engine_clk),
+    .enable    (event_valid && event_tag.kind == KIND_PEAK),
+    .scan_en   (scan_en),
+    .gated_clk (den_clk)
+  );
+
+  always_ff @(posedge den_clk) begin
+    den <= group_sum;
   end
 
   // ==========================================================================
@@ -459,13 +477,21 @@ module srse_engine #(
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (run_ls && divide_re_done && divide_im_done) begin
-      correction_lambda <= {lambda_im, lambda_re};
-      correction_source <= divide_source;
-      correction_tap    <= divide_tap;
-      correction_target <= divide_target;
-    end
+  // loaded once a frame, behind its own clock gate
+  logic          correction_clk;
+
+  srse_icg u_correction_gate (
+    .clk       (engine_clk),
+    .enable    (run_ls && divide_re_done && divide_im_done),
+    .scan_en   (scan_en),
+    .gated_clk (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
+    correction_lambda <= {lambda_im, lambda_re};
+    correction_source <= divide_source;
+    correction_tap    <= divide_tap;
+    correction_target <= divide_target;
   end
 
   assign correction_data = {2'b10, 14'd0, correction_lambda, 2'b00, correction_source,
@@ -484,26 +510,17 @@ module srse_engine #(
   // Report slot
   // ==========================================================================
 
-  logic signed [37:0]  fraction_num;
-  logic signed [39:0]  fraction_den;
   logic                fraction_setup;
   logic                fraction_ready;
   logic                fraction_zero;
   logic [3:0]          words_loaded;
   logic [7:0]          fraction_value;
 
+  // The first-path figures stay in their registers until the user has been
+  // taken, because the next user's low half waits for the slot.
   always_ff @(posedge engine_clk) begin
     if (resolve) begin
-      figures_user       <= event_tag.user;
-      report_first       <= resolved_first;
-      report_peak        <= resolved_peak;
-      report_detected    <= resolved_detected;
-      report_peak_power  <= resolved_peak_power;
-      report_noise_power <= resolved_noise_power;
-      fraction_num       <= $signed({1'b0, power_after}) - $signed({1'b0, power_before});
-      fraction_den       <= ($signed({3'b0, power_here}) <<< 2) -
-                            ($signed({3'b0, power_before}) <<< 1) -
-                            ($signed({3'b0, power_after}) <<< 1);
+      figures_user <= event_tag.user;
     end
   end
 

@@ -23,9 +23,8 @@ module srse_first_path (
   output logic [5:0]    first_tap,
   output logic [5:0]    resolved_peak,
   output logic          detected,
-  output logic [36:0]   power_before,
-  output logic [36:0]   power_here,
-  output logic [36:0]   power_after,
+  output logic signed [37:0] fraction_num,
+  output logic signed [39:0] fraction_den,
   output logic [31:0]   peak_power,
   output logic [31:0]   noise_power
 );
@@ -34,13 +33,17 @@ module srse_first_path (
   logic         store_clk;
   logic [36:0]  head;
   logic [41:0]  sum;
-  logic [40:0]  threshold_low;
-  logic [40:0]  threshold_high;
   logic [41:0]  threshold_power;
   logic [36:0]  peak_power_full;
   logic [5:0]   peak_high;
   logic [36:0]  previous_low;
   logic [36:0]  previous_head;
+  logic         resolve_clk;
+  logic         sum_clk;
+  logic         previous_clk;
+  logic [36:0]  power_before;
+  logic [36:0]  power_here;
+  logic [36:0]  power_after;
   logic         resolve_pending;
 
   logic         high_event;
@@ -53,18 +56,12 @@ module srse_first_path (
   logic         path_found;
   logic         path_low;
   logic [5:0]   path_tap;
-  logic [36:0]  path_before;
   logic [36:0]  path_here;
-  logic [36:0]  path_after;
-  logic         path_after_low;
-  logic         path_after_scan;
-  logic         path_before_last;
-
-  logic [36:0]  crest_before;
-  logic [36:0]  crest_after;
-  logic         crest_after_low;
-  logic         crest_after_scan;
-  logic         crest_before_last;
+  logic [36:0]  before_power;
+  logic         before_last;
+  logic [36:0]  after_power;
+  logic         after_low;
+  logic         after_scan;
 
   assign head        = store[0];
   assign high_event  = event_valid && event_tap[5];
@@ -117,21 +114,29 @@ module srse_first_path (
     .gated_clk (store_clk)
   );
 
+  // The flops of the library give an inverted output alone. Odd entries
+  // hold the complement of their power, so that each entry takes the
+  // inverted output of the one above it and needs no inverter.
   always_ff @(posedge store_clk) begin
     for (int i = 0; i < 31; i++) begin
-      store[i] <= store[i+1];
+      store[i] <= ~store[i+1];
     end
-    store[31] <= event_tap[5] ? event_power : head;
+    store[31] <= ~(event_tap[5] ? event_power : head);
   end
 
   // ==========================================================================
   // Noise floor and threshold
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (report && high_event) begin
-      sum <= first_event ? 42'(event_power) : sum + 42'(event_power);
-    end
+  srse_icg u_sum_gate (
+    .clk       (clk),
+    .enable    (report && high_event),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= first_event ? 42'(event_power) : sum + 42'(event_power);
   end
 
   always_ff @(posedge clk) begin
@@ -140,11 +145,9 @@ module srse_first_path (
     end
   end
 
-  // T = (N * thr) >> 4 with N = sum >> 5, split at bit 4 of thr
+  // T = (N * thr) >> 4 with N = sum >> 5
   always_ff @(posedge clk) begin
-    threshold_low   <= sum[41:5] * threshold[3:0];
-    threshold_high  <= sum[41:5] * threshold[7:4];
-    threshold_power <= 42'(threshold_high) + 42'(threshold_low[40:4]);
+    threshold_power <= 42'((45'(sum[41:5]) * 45'(threshold)) >> 4);
   end
 
   // ==========================================================================
@@ -153,77 +156,67 @@ module srse_first_path (
 
   // Taps 0 to 31 are searched in the stream and taps 32 to 63 at the store
   // head. A hit in the low half always wins over one in the high half.
+  // Until a hit, the neighbours follow the peak instead, which stands for
+  // the first path where no tap is above the threshold.
   always_ff @(posedge clk) begin
     if (rst || first_event) begin
-      path_found      <= 1'b0;
-      path_after_low  <= 1'b0;
-      path_after_scan <= 1'b0;
+      path_found <= 1'b0;
+      after_low  <= 1'b0;
+      after_scan <= 1'b0;
     end else if (report && low_event) begin
-      if (path_after_low) begin
-        path_after     <= event_power;
-        path_after_low <= 1'b0;
+      if (after_low) begin
+        after_power <= event_power;
+        after_low   <= 1'b0;
       end
-      if (path_after_scan) begin
-        path_after      <= head;
-        path_after_scan <= 1'b0;
+      if (after_scan) begin
+        after_power <= head;
+        after_scan  <= 1'b0;
       end
 
       if (above_low && !(path_found && path_low)) begin
-        path_found       <= 1'b1;
-        path_low         <= 1'b1;
-        path_tap         <= event_tap;
-        path_before      <= previous_low;
-        path_here        <= event_power;
-        path_after_low   <= 1'b1;
-        path_after_scan  <= 1'b0;
-        path_before_last <= 1'b0;
+        path_found   <= 1'b1;
+        path_low     <= 1'b1;
+        path_tap     <= event_tap;
+        path_here    <= event_power;
+        before_power <= previous_low;
+        before_last  <= 1'b0;
+        after_low    <= 1'b1;
+        after_scan   <= 1'b0;
       end else if (above_high && !path_found) begin
-        path_found       <= 1'b1;
-        path_low         <= 1'b0;
-        path_tap         <= {1'b1, event_tap[4:0]};
-        path_before      <= previous_head;
-        path_here        <= head;
-        path_after_low   <= 1'b0;
-        path_after_scan  <= 1'b1;
-        path_before_last <= event_tap == 6'd0;
+        path_found   <= 1'b1;
+        path_low     <= 1'b0;
+        path_tap     <= {1'b1, event_tap[4:0]};
+        path_here    <= head;
+        before_power <= previous_head;
+        before_last  <= event_tap == 6'd0;
+        after_low    <= 1'b0;
+        after_scan   <= 1'b1;
+      end else if (!path_found && peak_update) begin
+        before_power <= previous_low;
+        before_last  <= 1'b0;
+        after_low    <= 1'b1;
+        after_scan   <= 1'b0;
+      end else if (!path_found && peak_tap[5] && peak_high == {1'b1, event_tap[4:0]}) begin
+        before_power <= previous_head;
+        before_last  <= event_tap == 6'd0;
+        after_low    <= 1'b0;
+        after_scan   <= 1'b1;
       end
     end
   end
 
-  // neighbours of the peak, used where no tap is above the threshold
-  always_ff @(posedge clk) begin
-    if (rst || first_event) begin
-      crest_after_low  <= 1'b0;
-      crest_after_scan <= 1'b0;
-    end else if (report && low_event) begin
-      if (crest_after_low) begin
-        crest_after     <= event_power;
-        crest_after_low <= 1'b0;
-      end
-      if (crest_after_scan) begin
-        crest_after      <= head;
-        crest_after_scan <= 1'b0;
-      end
+  // The store has just moved the last head to its tail.
+  assign previous_head = ~store[31];
 
-      if (peak_update) begin
-        crest_before      <= previous_low;
-        crest_after_low   <= 1'b1;
-        crest_after_scan  <= 1'b0;
-        crest_before_last <= 1'b0;
-      end else if (peak_tap[5] && peak_high == {1'b1, event_tap[4:0]}) begin
-        crest_before      <= previous_head;
-        crest_after_low   <= 1'b0;
-        crest_after_scan  <= 1'b1;
-        crest_before_last <= event_tap == 6'd0;
-      end
-    end
-  end
+  srse_icg u_previous_gate (
+    .clk       (clk),
+    .enable    (report && low_event),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (report && low_event) begin
-      previous_low  <= event_power;
-      previous_head <= head;
-    end
+  always_ff @(posedge previous_clk) begin
+    previous_low <= event_power;
   end
 
   // ==========================================================================
@@ -240,24 +233,30 @@ module srse_first_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resolve_pending) begin
-      resolved_peak <= peak_tap;
-      detected      <= 42'(peak_power_full) > threshold_power;
-      peak_power    <= peak_power_full[36:5];
-      noise_power   <= sum[41:10];
-      if (path_found) begin
-        first_tap    <= path_tap;
-        power_before <= path_before_last ? previous_low : path_before;
-        power_here   <= path_here;
-        power_after  <= path_after_low ? head : path_after;
-      end else begin
-        first_tap    <= peak_tap;
-        power_before <= crest_before_last ? previous_low : crest_before;
-        power_here   <= peak_power_full;
-        power_after  <= crest_after_low ? head : crest_after;
-      end
-    end
+  always_comb begin
+    power_before = before_last ? previous_low : before_power;
+    power_here   = path_found ? path_here : peak_power_full;
+    power_after  = after_low ? head : after_power;
+  end
+
+  // loaded once a user, behind its own clock gate
+  srse_icg u_resolve_gate (
+    .clk       (clk),
+    .enable    (resolve_pending),
+    .scan_en   (scan_en),
+    .gated_clk (resolve_clk)
+  );
+
+  // parabola through P[f-1], P[f] and P[f+1]
+  always_ff @(posedge resolve_clk) begin
+    resolved_peak <= peak_tap;
+    detected      <= 42'(peak_power_full) > threshold_power;
+    peak_power    <= peak_power_full[36:5];
+    noise_power   <= sum[41:10];
+    first_tap     <= path_found ? path_tap : peak_tap;
+    fraction_num  <= $signed({1'b0, power_after}) - $signed({1'b0, power_before});
+    fraction_den  <= ($signed({3'b0, power_here}) <<< 2) - ($signed({3'b0, power_before}) <<< 1) -
+                     ($signed({3'b0, power_after}) <<< 1);
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module srse_lambda_mac (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 valid,
   input  logic                 first,
   input  logic                 last,
@@ -22,14 +23,8 @@ module srse_lambda_mac (
   logic signed [15:0]  tap_im;
   logic signed [15:0]  peak_re;
   logic signed [15:0]  peak_im;
-  logic signed [23:0]  product_part [8];
   logic signed [32:0]  product_re;
   logic signed [32:0]  product_im;
-
-  assign tap_re  = tap[15:0];
-  assign tap_im  = tap[31:16];
-  assign peak_re = peak[15:0];
-  assign peak_im = peak[31:16];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,35 +43,36 @@ module srse_lambda_mac (
   // Products
   // ==========================================================================
 
-  // Z conj(x), each product split at bit 8 of the peak vector part
   always_ff @(posedge clk) begin
-    product_part[0] <= 24'(tap_re * $signed(peak_re[15:8]));
-    product_part[1] <= 24'(tap_re * $signed({1'b0, peak_re[7:0]}));
-    product_part[2] <= 24'(tap_im * $signed(peak_im[15:8]));
-    product_part[3] <= 24'(tap_im * $signed({1'b0, peak_im[7:0]}));
-    product_part[4] <= 24'(tap_im * $signed(peak_re[15:8]));
-    product_part[5] <= 24'(tap_im * $signed({1'b0, peak_re[7:0]}));
-    product_part[6] <= 24'(tap_re * $signed(peak_im[15:8]));
-    product_part[7] <= 24'(tap_re * $signed({1'b0, peak_im[7:0]}));
+    tap_re  <= tap[15:0];
+    tap_im  <= tap[31:16];
+    peak_re <= peak[15:0];
+    peak_im <= peak[31:16];
   end
 
+  // Z conj(x)
   always_ff @(posedge clk) begin
-    product_re <= (33'(product_part[0]) <<< 8) + 33'(product_part[1]) +
-                  (33'(product_part[2]) <<< 8) + 33'(product_part[3]);
-    product_im <= (33'(product_part[4]) <<< 8) + 33'(product_part[5]) -
-                  (33'(product_part[6]) <<< 8) - 33'(product_part[7]);
+    product_re <= 33'(tap_re * peak_re) + 33'(tap_im * peak_im);
+    product_im <= 33'(tap_im * peak_re) - 33'(tap_re * peak_im);
   end
 
   // ==========================================================================
   // Accumulator
   // ==========================================================================
 
-  // one-cycle feedback add over the 32 antennas
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      num_re <= stage_first[1] ? 38'(product_re) : num_re + 38'(product_re);
-      num_im <= stage_first[1] ? 38'(product_im) : num_im + 38'(product_im);
-    end
+  // one-cycle feedback add over the 32 antennas, clocked only in the LS pass
+  logic  sum_clk;
+
+  srse_icg u_sum_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    num_re <= stage_first[1] ? 38'(product_re) : num_re + 38'(product_re);
+    num_im <= stage_first[1] ? 38'(product_im) : num_im + 38'(product_im);
   end
 
   assign ready = stage_valid[2] && stage_last[2];

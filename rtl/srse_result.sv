@@ -32,7 +32,9 @@ module srse_result (
 );
   import srse_pkg::*;
 
-  localparam int DEPTH = 20;
+  localparam int DEPTH   = 14;
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int COUNT   = $clog2(DEPTH + 1);
 
   logic          serving;
   logic [3:0]    user;
@@ -40,7 +42,7 @@ module srse_result (
   logic          engine_ready;
   logic          room;
   logic          take;
-  logic [4:0]    committed;
+  logic [COUNT-1:0] committed;
   logic          take_pending;
   logic          feeding;
   logic [1:0]    feed_engine;
@@ -70,7 +72,7 @@ module srse_result (
   // feed is free, so neither ever stalls.
   assign engine       = user[1:0];
   assign engine_ready = report_valid[engine];
-  assign room         = committed <= 5'(DEPTH - 10);
+  assign room         = committed <= COUNT'(DEPTH - 10);
   assign take         = serving && !take_pending && !feeding && engine_ready && room;
 
   always_ff @(posedge clk) begin
@@ -118,15 +120,23 @@ module srse_result (
                  10'(report_first[engine]);
   assign user_final = !next_found;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      header_fields     <= {report_detected[engine], report_peak[engine], report_fraction[engine],
-                            delay, report_first[engine], report_symbol.number, shift, user};
-      header_iterations <= report_symbol.tbl.iterations;
-      header_powers     <= {report_noise_power[engine], report_peak_power[engine]};
-      header_final      <= user_final;
-      feed_engine       <= engine;
-    end
+  // loaded once a record, behind its own clock gate
+  logic          header_clk;
+
+  srse_icg u_header_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_fields     <= {report_detected[engine], report_peak[engine], report_fraction[engine],
+                          delay, report_first[engine], report_symbol.number, shift, user};
+    header_iterations <= report_symbol.tbl.iterations;
+    header_powers     <= {report_noise_power[engine], report_peak_power[engine]};
+    header_final      <= user_final;
+    feed_engine       <= engine;
   end
 
   // ==========================================================================
@@ -178,6 +188,7 @@ module srse_result (
   // fourth, so one write a cycle suffices.
   logic [4:0]    phase_count;
   logic [47:0]   phase_group;
+  logic          record_final;
   logic          write_valid;
   logic [65:0]   write_entry;
 
@@ -195,6 +206,14 @@ module srse_result (
     end
   end
 
+  // The next user may be taken before this record's last phase leaves the
+  // CORDIC, so the final flag is copied when the first phase leaves it.
+  always_ff @(posedge clk) begin
+    if (phase_valid && phase_count == 5'd0) begin
+      record_final <= header_final;
+    end
+  end
+
   always_comb begin
     write_valid = 1'b0;
     write_entry = {16'd0, header_iterations, 1'b0, header_fields};
@@ -206,7 +225,7 @@ module srse_result (
         write_entry = {2'b00, header_powers};
       end else if (phase_count[1:0] == 2'd3) begin
         write_valid = 1'b1;
-        write_entry = {header_final && phase_count == 5'd31, phase_count == 5'd31,
+        write_entry = {record_final && phase_count == 5'd31, phase_count == 5'd31,
                        phase, phase_group};
       end
     end
@@ -218,14 +237,10 @@ module srse_result (
 
   logic [65:0]   entry [DEPTH];
   logic [65:0]   head_entry;
-  logic [4:0]    write_pointer;
-  logic [4:0]    read_pointer;
-  logic [4:0]    stored;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [COUNT-1:0]   stored;
   logic          pop;
-  logic          output_valid;
-  logic          output_final;
-
-  assign pop = stored != '0 && (!output_valid || res_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,19 +250,42 @@ module srse_result (
       committed     <= '0;
     end else begin
       if (write_valid) begin
-        write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? '0 : write_pointer + 5'd1;
+        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 5'(DEPTH - 1)) ? '0 : read_pointer + 5'd1;
+        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored    <= stored + 5'(write_valid) - 5'(pop);
-      committed <= committed + (take ? 5'd10 : 5'd0) - 5'(pop);
+      stored    <= stored + COUNT'(write_valid) - COUNT'(pop);
+      committed <= committed + (take ? COUNT'(10) : '0) - COUNT'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry[write_pointer] <= write_entry;
+  // An entry is written once per turn of the write pointer, so each has its
+  // own clock gate in place of an enable multiplexer on every flop.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic          entry_clk;
+    logic [65:0]   stored_entry;
+
+    srse_icg u_entry_gate (
+      .clk       (clk),
+      .enable    (write_valid && write_pointer == POINTER'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_entry <= write_entry;
+    end
+
+    assign entry[i] = stored_entry;
+  end
+
+  always_comb begin
+    head_entry = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == POINTER'(i)) begin
+        head_entry = entry[i];
+      end
     end
   end
 
@@ -255,41 +293,44 @@ module srse_result (
   // Result port
   // ==========================================================================
 
-  // The pin registers load when the beat on the pins is accepted or none is
-  // shown, so res_ready acts on them in the cycle it arrives.
+  // Two-entry skid buffer at the pins. The buffer pops only while the skid
+  // entry is empty, so res_ready reaches no more than the pin and skid
+  // registers, and a beat refused at the pins waits in the skid entry.
+  logic          output_valid;
+  logic          output_final;
+  logic          skid_valid;
+  logic [65:0]   skid_entry;
+  logic          output_free;
+
+  assign pop         = stored != '0 && !skid_valid;
+  assign output_free = !output_valid || res_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       output_valid <= 1'b0;
+      skid_valid   <= 1'b0;
       symbol_done  <= 1'b0;
     end else begin
       symbol_done <= output_valid && res_ready && output_final;
-      if (pop) begin
-        output_valid <= 1'b1;
-      end else if (res_ready) begin
-        output_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    head_entry = entry[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      if (read_pointer == 5'(i)) begin
-        head_entry = entry[i];
+      if (output_free) begin
+        output_valid <= skid_valid || pop;
+        skid_valid   <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {output_final, res_last, res_data} <= head_entry;
+    if (output_free) begin
+      {output_final, res_last, res_data} <= skid_valid ? skid_entry : head_entry;
+    end
+    if (!output_free && pop) begin
+      skid_entry <= head_entry;
     end
   end
 
   // low from the cycle the core reset arrives
   assign res_valid = output_valid && !rst;
-
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
 
 endmodule

@@ -6,8 +6,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/srse_neighbours.sv" -match "*'tbl'*"
 lint_off -rule UNUSEDSIGNAL -file "*/srse_engine.sv" -match "*'data_tag'*"
 lint_off -rule UNUSEDSIGNAL -file "*/srse_engine.sv" -match "*'event_tag'*"
 
-// low bits of the threshold product fall below the >> 4
-lint_off -rule UNUSEDSIGNAL -file "*/srse_first_path.sv" -match "*'threshold_low'*"
-
 // package constants that the spine units do not use
 lint_off -rule UNUSEDPARAM -file "*/srse_pkg.sv"

@@ -32,5 +32,8 @@ verilator --binary --timing --assert -Wall -Wno-fatal \
   $RTL \
   "$HERE/tb_spine.sv" > "$BUILD/build_$LATENCY.log" 2>&1 || { cat "$BUILD/build_$LATENCY.log"; exit 1; }
 
+# each seed draws other res_ready patterns and tile correction slots
 cd "$BUILD/vectors"
-"$BUILD/obj_$LATENCY/tb_spine"
+for seed in ${SEEDS:-1 2 3 4}; do
+  "$BUILD/obj_$LATENCY/tb_spine" +verilator+seed+"$seed"
+done

@@ -367,17 +367,88 @@ module tb_spine;
     cycle <= cycle + 1;
   end
 
-  // symbols with an odd number see random stalls, and symbol 1 one long stall
+  // res_ready pattern of each symbol, chosen by its number. Symbol 0 sees no
+  // stall, so that its report timing stays comparable.
+  localparam int PATTERNS = 6;
+
+  int  ready_run = 0;
+  logic ready_level = 1'b1;
+
+  function automatic int pattern_of(input int index);
+    return int'(expected[index - index % 10][15:8]) % PATTERNS;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (beat < BEATS && expected[beat - beat % 10][8] == 1'b1) begin
-      if (expected[beat - beat % 10][15:8] == 8'd1 && beat % 10 == 3 && stall < 600) begin
-        res_ready <= 1'b0;
-        stall     <= stall + 1;
-      end else begin
-        res_ready <= ($urandom % 4) != 0;
-      end
+    if (beat < BEATS) begin
+      case (pattern_of(beat))
+        1: begin
+          // random with one long stall inside the first record
+          if (beat % 10 == 3 && stall < 600) begin
+            res_ready <= 1'b0;
+            stall     <= stall + 1;
+          end else begin
+            res_ready <= ($urandom % 4) != 0;
+          end
+        end
+        2: res_ready <= ($urandom % 2) != 0;
+        3: res_ready <= !res_ready;
+        4: begin
+          // runs of 1 to 40 cycles at one level
+          if (ready_run == 0) begin
+            ready_level <= !ready_level;
+            ready_run   <= 1 + int'($urandom % 40);
+          end else begin
+            ready_run <= ready_run - 1;
+          end
+          res_ready <= ready_level;
+        end
+        5: res_ready <= ($urandom % 8) == 0;
+        default: res_ready <= 1'b1;
+      endcase
     end else begin
       res_ready <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Result port protocol
+  // ==========================================================================
+
+  logic         held_valid;
+  logic [64:0]  held_beat;
+  logic         port_waiting;
+  int           protocol_errors = 0;
+  int           refused = 0;
+  int           full_rate = 0;
+
+  // A beat refused at the pins must stay unchanged, and the port may not
+  // idle while a beat waits behind it and res_ready was high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid   <= 1'b0;
+      port_waiting <= 1'b0;
+    end else begin
+      held_valid   <= res_valid && !res_ready;
+      held_beat    <= {res_last, res_data};
+      port_waiting <= res_ready && (u_result.stored != '0 || u_result.skid_valid);
+      if (held_valid && (!res_valid || {res_last, res_data} !== held_beat)) begin
+        if (protocol_errors < 10) begin
+          $display("PROTOCOL beat %0d changed or withdrawn while refused", beat);
+        end
+        protocol_errors <= protocol_errors + 1;
+      end
+      if (port_waiting && !res_valid) begin
+        if (protocol_errors < 10) begin
+          $display("PROTOCOL beat %0d waits behind an idle port", beat);
+        end
+        protocol_errors <= protocol_errors + 1;
+      end
+      if (res_valid && !res_ready) begin
+        refused <= refused + 1;
+      end
+      if (port_waiting && res_valid && res_ready) begin
+        full_rate <= full_rate + 1;
+      end
     end
   end
 
@@ -408,6 +479,8 @@ module tb_spine;
   int  report_cycles = 0;
   int  window_start_cycle = 0;
   int  done_symbols = 0;
+  int  done_errors = 0;
+  int  reported;
 
   always_ff @(posedge clk) begin
     if (done_symbols == 0) begin
@@ -431,6 +504,11 @@ module tb_spine;
       end
     end
     if (symbol_done) begin
+      if (beat % 10 != 0 || beat == 0 ||
+          (beat < BEATS && expected[beat][15:8] == expected[beat - 10][15:8])) begin
+        $display("FAIL: symbol_done after beat %0d, which ends no symbol", beat);
+        done_errors <= done_errors + 1;
+      end
       if (done_symbols == 0) begin
         report_cycles <= cycle - phase_start;
         $display("TIMING symbol 0 (12 users, 3 iterations), from ctl_start to last beat: %0d",
@@ -456,8 +534,31 @@ module tb_spine;
     end
     $display("TIMING report pass: %0d cycles", report_cycles);
     $display("peak correction queue depth %0d", queue_peak);
+    $display("result port: %0d refused beat cycles, %0d back-to-back accepts", refused, full_rate);
     if (beat != BEATS) begin
       $display("FAIL: %0d of %0d beats after %0d cycles", beat, BEATS, cycle);
+      $fatal(1);
+    end
+    reported = 0;
+    for (int r = 0; r < BEATS / 10; r++) begin
+      if (r == 0 || expected[10 * r][15:8] != expected[10 * r - 10][15:8]) begin
+        reported++;
+      end
+    end
+    if (done_symbols != reported) begin
+      $display("FAIL: %0d symbol_done pulses for %0d reported symbols", done_symbols, reported);
+      $fatal(1);
+    end
+    if (done_errors != 0) begin
+      $display("FAIL: %0d symbol_done pulses out of place", done_errors);
+      $fatal(1);
+    end
+    if (protocol_errors != 0) begin
+      $display("FAIL: %0d result port protocol errors", protocol_errors);
+      $fatal(1);
+    end
+    if (refused == 0 || full_rate == 0) begin
+      $display("FAIL: the res_ready patterns did not stall and then drain the port");
       $fatal(1);
     end
     if (errors != 0) begin
