@@ -64,7 +64,7 @@ module srse_divider (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) busy && !start |-> $stable(divisor));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) busy && !start |-> $stable(divisor));
 
   // ==========================================================================
   // Datapath

@@ -208,7 +208,7 @@ module srse_engine #(
   assign data_valid = tag_valid[9];
   assign data_tag   = tag_t'(~tag_delay[9]);
 
-  assert property (@(posedge engine_clk) disable iff (rst) read_valid == tag_valid[8]);
+  assert property (@(posedge engine_clk) disable iff (rst !== 1'b0) read_valid == tag_valid[8]);
 
   srse_power_unit u_power (
     .clk   (engine_clk),

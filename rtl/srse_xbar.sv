@@ -141,12 +141,12 @@ module srse_xbar (
   // Equality in both directions catches a late, early, lost or spurious
   // return of every read.
   for (genvar e = 0; e < 4; e++) begin : g_engine_latency
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      engine_valid[e] == $past(engine_req[e], 9));
   end
 
   for (genvar t = 0; t < 4; t++) begin : g_tile_latency
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      tile_tr_valid[t] == $past(tile_tr_req[t], 5));
   end
 

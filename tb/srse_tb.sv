@@ -1323,6 +1323,10 @@ module srse_tb;
     // random start state
     random_cycles = random_between(20, 300);
     $display("random inputs for %0d core cycles", random_cycles);
+    // The design's own assertions state invariants that hold only after a
+    // full reset, so they are off while the random inputs, reset pulses
+    // shorter than the minimum among them, scramble the state.
+    $assertoff;
     random_phase = 1'b1;
     random_inputs = 1'b1;
     fork
@@ -1359,6 +1363,7 @@ module srse_tb;
       end
       apb_reset_pulse(APB_RESET_MIN);
     join
+    $asserton;
     wait_out_of_reset();
     shadow_comb = 2'd0;
     comb_offset = 2'd0;
