@@ -257,6 +257,7 @@ module srse_tb;
         apb_presetn <= #(DRIVE_DELAY) 1'b1;
       end
     join
+    $asserton;
     wait_out_of_reset();
   endtask
 
@@ -1497,6 +1498,9 @@ module srse_tb;
   endtask
 
   initial begin : main
+    // The design's assertions state invariants that hold from the first full
+    // reset on; before it the registers start at random.
+    $assertoff;
     clear_bench_state();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
