@@ -459,15 +459,36 @@ the figures, and the workload run measures the same interval as
 =================== ========================================== ========== ==========
 phase               work                                       LANES = 2  LANES = 1
 =================== ========================================== ========== ==========
-router drain        last word into the grid bank               40         40
-transform           8 antennas, 5 passes of 256 words          5,300      10,560
-window              12 users x 64 taps                         800        800
-leakage loop        3 x (profile 800, capture 60, LS 1,620)    7,440      7,440
-report              final profile, first path, phases, records 1,000      1,000
-total               limit 16,000 and 22,000, 5% margin         14,580     19,840
+router drain        last word into the grid bank               51         51
+transform           8 antennas, 5 passes of 256 words          5,283      10,563
+window              12 users x 64 taps                         776        776
+leakage loop        3 x (profile 786, capture 26, LS 1,585)    7,191      7,191
+report              final profile, first path, phases, records 1,023      1,023
+total               limit 16,000 and 22,000                    14,324     19,604
 =================== ========================================== ========== ==========
 
-Both totals lie at least 5% below their limits (15,200 and 20,900).
+Both totals lie at least 5% below their limits (15,200 and 20,900). The
+workload run measures 14,306 cycles at two lanes.
+
+Sizing
+======
+
+The tile is built with two transform lanes. One lane would save about 20%
+of the tile's cells, but the symbol would then take 19,604 cycles, above the
+16,000-cycle goal that the sign-off limits set for the top level. The first
+synthesis of the tile at two lanes gave 101,002 cells, within the planned
+124,000.
+
+Power
+=====
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 0.5% inside the tile, from its M6 supply pins, and 2.5% at
+the top, from the bumps to the tile pins. The top's feed dominates because
+each tile draws about 108 mW in macros alone (16 x 4.5 mW and 12 x 3 mW)
+plus its logic over about 0.09 mm2. Each bump is modelled as source points
+on the M9 straps under its 16 um pad, with each rail's bumps on a 50 um
+grid.
 
 Floorplan
 =========
