@@ -71,10 +71,13 @@ endef
 
 # A layout picture from a placed DEF, with the arguments script, log and
 # settings. The viewer's -gui session fails to write images here (GUI-0078),
-# while a batch session renders them offscreen.
+# while a batch session renders them offscreen. Its runtime folder lies in
+# the build folder, since the viewer would otherwise make one under /tmp.
 define picture
 	@mkdir -p $(@D)
-	$(3) QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_splash -exit $(1) > $(2) 2>&1 < /dev/null
+	@mkdir -p -m 700 $(dir $(2))viewer
+	$(3) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(dir $(2))viewer) \
+	  $(VIEW_EXE) -no_splash -exit $(1) > $(2) 2>&1 < /dev/null
 endef
 
 # ----------------------------------------------------------------------------
