@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-BUILD          := build
+BUILD          ?= build
 LAYOUT_THREADS ?= 8
 
 include tools/tools.mk

@@ -17,6 +17,12 @@ set_clock_uncertainty -hold  10 [get_clocks core_clk]
 # Functional mode holds the scan multiplexers on their data inputs.
 set_case_analysis 0 [get_ports scan_en]
 
+# With the multiplexers on D, the scan ports carry no data, and the chains
+# run from pins on one edge to flops across the whole level. Their paths are
+# timed in shift mode only.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ Outline
 The core of ``srse_tile`` holds standard cells, taps and macros at 66%
 utilization, measured as sign-off measures it: cell, tap and macro area over
 the core. The die and the core are the same rectangle, so that macros can
-stand flush with the core edge.
+stand flush with the core edge. The outline is near square.
 
 =========================== ================ ===========================================
 figure                      value            source
@@ -37,77 +37,102 @@ cell area, scan netlist     16,142 um2       after the scan swap
 cell growth                 7%               repair buffers, resizing and taps
 target utilization          66%
 core area                   88,510 um2       (41,144.9 + 1.07 x 16,142) / 0.66
-height                      347.76 um        four grid banks and a 10.8 um channel, on a
-                                             2.16 um grid (a whole number of rows and
-                                             M4 tracks)
-width                       254.56 um        core area over height, on the site grid
+height                      298.08 um        square root of the core area (297.5 um),
+                                             rounded up to a multiple of 2.16 um
+width                       296.946 um       core area over height, on the site grid
+aspect ratio                1.004            height over width
 =========================== ================ ===========================================
 
-The height is set by the grid columns, each four banks tall with a channel of
-rows between the second and the third bank, so the tile is not square but
-254.56 x 347.76 um. The channel of rows runs along the west edge, which keeps the
-rows, and with them the core that sign-off reads from the layout, as wide
-as the die. The placed tile measured 66.2% after repair, with 17,100 um2 of cells.
+The height is a multiple of 2.16 um, a whole number of rows and of M4
+tracks, so that banks flush with the north edge sit on both. It must also
+hold six tap banks and a gap of at least 16 um between the third and the
+fourth (296.8 um), which the square root already exceeds. The placed tile
+measured 66.39% after repair, with 17,290 um2 of cells.
 
 Macros
 ------
 
-The grid banks fill the west part in four columns. Columns 0 and 1 hold the
-banks of antennas 0 to 3 and face the lane 0 channel, columns 2 and 3 hold
-those of antennas 4 to 7 and face the lane 1 channel. Column 0 is flush
-with the west edge and columns 1 and 2 stand back to back. Set 0 is mirrored
-(MY) so that its pins, on the left edge in R0, face east.
+The grid banks fill the west part in six columns of up to three banks, all
+flush with the north edge. Below them a strip of rows 46.08 um tall runs
+along the south edge from the west edge to the tap banks. Each channel
+between grid columns has a mirrored column (MY, pins on the east edge) on
+its west side and a column in R0 (pins on the west edge) on its east side,
+so that every bank's pins face the channel.
 
-The tap banks stand in two columns near the east edge, facing each other
+====== ======== ============================== ======================
+column x (um)   banks from north to south      faces
+====== ======== ============================== ======================
+0      0.000    s0_a0, s0_a1, s0_a2 (MY)       lane 0 channel
+1      44.766   s1_a0, s1_a1, s1_a2 (R0)       lane 0 channel
+2      61.486   s0_a4, s0_a5, s0_a6 (MY)       lane 1 channel
+3      106.272  s1_a4, s1_a5, s1_a6 (R0)       lane 1 channel
+4      122.992  s0_a3, s1_a3, s0_a7 (MY)       middle channel
+5      167.778  s1_a7 (R0)                     middle channel
+====== ======== ============================== ======================
+
+The banks of antennas 0 to 2 face the lane 0 channel and those of antennas 4
+to 6 the lane 1 channel. The banks of antennas 3 and 7 face the middle
+channel, which also holds the de-spread, the window cut and the control.
+Column 0 is flush with the west edge. Columns 1 and 2, 3 and 4, and column 5
+and the first tap column stand back to back.
+
+The tap banks stand in two columns nearest the east edge, facing each other
 across the tap channel, which holds the tap multiplexer and the correction
 pipeline. Three banks of each column are flush with the north edge and
-three with the south edge. The gap between them lies in the middle of the
-east edge, beside the ``tr_`` pins.
+three with the south edge. The gap of 17.28 um between them lies in the
+middle of the east edge, beside the ``tr_`` pins and ``core_clk``.
 
-============== ========= ======== ======= ========== ======== =======
-bank           x (um)    y (um)   orient  bank       x (um)   y (um)
-============== ========= ======== ======= ========== ======== =======
-u_grid_s0_a0   0.000     263.760  MY      u_tap_u0   144.234  300.960
-u_grid_s0_a1   0.000     179.760  MY      u_tap_u1   144.234  254.160
-u_grid_s0_a2   0.000      84.000  MY      u_tap_u2   144.234  207.360
-u_grid_s0_a3   0.000       0.000  MY      u_tap_u3   144.234   93.600
-u_grid_s1_a0   42.498    263.760  R0      u_tap_u4   144.234   46.800
-u_grid_s1_a1   42.498    179.760  R0      u_tap_u5   144.234    0.000
-u_grid_s1_a2   42.498     84.000  R0      u_tap_u6   203.256  300.960
-u_grid_s1_a3   42.498      0.000  R0      u_tap_u7   203.256  254.160
-u_grid_s0_a4   59.218    263.760  MY      u_tap_u8   203.256  207.360
-u_grid_s0_a5   59.218    179.760  MY      u_tap_u9   203.256   93.600
-u_grid_s0_a6   59.218     84.000  MY      u_tap_u10  203.256   46.800
-u_grid_s0_a7   59.218      0.000  MY      u_tap_u11  203.256    0.000
-u_grid_s1_a4   101.736   263.760  R0
-u_grid_s1_a5   101.736   179.760  R0
-u_grid_s1_a6   101.736    84.000  R0
-u_grid_s1_a7   101.736     0.000  R0
-============== ========= ======== ======= ========== ======== =======
+============== ========= ======== ======= ========== ======== ======== =======
+bank           x (um)    y (um)   orient  bank       x (um)   y (um)   orient
+============== ========= ======== ======= ========== ======== ======== =======
+u_grid_s0_a0   0.000     214.080  MY      u_tap_u0   184.498  251.280  MY
+u_grid_s0_a1   0.000     130.080  MY      u_tap_u1   184.498  204.480  MY
+u_grid_s0_a2   0.000      46.080  MY      u_tap_u2   184.498  157.680  MY
+u_grid_s1_a0   44.766    214.080  R0      u_tap_u3   184.498   93.600  MY
+u_grid_s1_a1   44.766    130.080  R0      u_tap_u4   184.498   46.800  MY
+u_grid_s1_a2   44.766     46.080  R0      u_tap_u5   184.498    0.000  MY
+u_grid_s0_a4   61.486    214.080  MY      u_tap_u6   245.808  251.280  R0
+u_grid_s0_a5   61.486    130.080  MY      u_tap_u7   245.808  204.480  R0
+u_grid_s0_a6   61.486     46.080  MY      u_tap_u8   245.808  157.680  R0
+u_grid_s1_a4   106.272   214.080  R0      u_tap_u9   245.808   93.600  R0
+u_grid_s1_a5   106.272   130.080  R0      u_tap_u10  245.808   46.800  R0
+u_grid_s1_a6   106.272    46.080  R0      u_tap_u11  245.808    0.000  R0
+u_grid_s0_a3   122.992   214.080  MY
+u_grid_s1_a3   122.992   130.080  MY
+u_grid_s0_a7   122.992    46.080  MY
+u_grid_s1_a7   167.778   214.080  R0
+============== ========= ======== ======= ========== ======== ======== =======
 
-The positions are the lower-left corners of the banks. Tap banks u0 to u5
-are mirrored (MY), u6 to u11 stand in R0.
+The positions are the lower-left corners of the banks.
 
 Channels
 --------
 
-The width beside the six macro columns and the east strip is shared evenly
+The width beside the eight macro columns and the east strip is shared evenly
 by the four vertical channels. Every channel is wider than 14 um after the
-halos, so its rows keep their taps and every cell lies within 30 um of one.
+2 um halos on both sides, so its rows keep their taps and every cell lies
+within 30 um of one.
 
-=============== ============ =====================================================
-channel         width (um)   holds
-=============== ============ =====================================================
-lane 0          25.78        lane 0 of the transform, pins of columns 0 and 1
-lane 1          25.78        lane 1 of the transform, pins of columns 2 and 3
-middle          25.78        de-spread, window cut, control
-tap             25.77        tap multiplexer, correction pipeline
-east strip      18.05        port registers beside the pins
-grid rows       10.80        rows between the second and third grid bank
-=============== ============ =====================================================
+=============== ============ ============= ==========================================
+channel         width (um)   after halos   holds
+=============== ============ ============= ==========================================
+lane 0          28.05        24.05         lane 0 of the transform, pins of columns
+                                           0 and 1
+lane 1          28.07        24.07         lane 1 of the transform, pins of columns
+                                           2 and 3
+middle          28.07        24.07         de-spread, window cut, control, pins of
+                                           columns 4 and 5
+tap             28.06        24.06         tap multiplexer, correction pipeline
+east strip      17.89        15.89         port registers beside the pins
+tap gap         17.28        13.28         rows between the north and south tap
+                                           banks, beside the ``tr_`` pins
+south strip     46.08        44.08         rows under the grid columns
+=============== ============ ============= ==========================================
 
-Every macro has a halo of 2 um in which no rows remain. The rows are cut
-around the macros and taps stand every 25 um.
+The tap gap is narrower than 14 um after the halos, but its rows run without
+a break from the middle channel to the east edge, so they get their taps
+every 25 um like any other row. Every macro has a halo of 2 um in which no
+rows remain. The rows are cut around the macros and taps stand every 25 um.
 
 Pins
 ----
@@ -161,7 +186,8 @@ load           4 fF      4 fF      one register input and up to 20 um of wire
 
 The delays count from the mean clock arrival at the tile's registers
 (``at_mean_arrival``), so that the tile's clock tree does not eat into the
-budget.
+budget. The scan ports are held to these budgets in shift mode only, as the
+section on scan chains explains.
 
 Top
 ===
@@ -175,15 +201,16 @@ the die is 2W + S wide and 2H + C tall.
 ============== ===================== =============================================
 figure         value                 reason
 ============== ===================== =============================================
-tile W x H     254.56 x 347.76 um    placed tile
+tile W x H     296.946 x 298.08 um   placed tile
 spine S        70.2 um               within 60 to 80 um, on the site grid
 channel C      4.32 um               at most 10 um, a multiple of 2.16 um so that
                                      the north tiles stand on rows and M4 tracks
-die            579.31 x 699.84 um    2W + S by 2H + C
+die            664.092 x 600.48 um   2W + S by 2H + C
 ============== ===================== =============================================
 
 The halo of the tiles is 2.16 um, half the channel, so that no rows remain
-between the tile rows; standard cells stand in the spine alone.
+between the tile rows. Standard cells stand in the spine alone, whose rows
+hold 39,560 um2. The placed spine has 20,184 um2 of cells (51.0%).
 
 Tiles
 -----
@@ -191,10 +218,10 @@ Tiles
 ========= ============ ========== ======== ====================================
 tile      corner       x (um)     y (um)   orientation
 ========= ============ ========== ======== ====================================
-u_tile0   north-west   0.0        352.08   R0, pins on the east edge
+u_tile0   north-west   0.0        302.40   R0, pins on the east edge
 u_tile1   south-west   0.0        0.0      R0
-u_tile2   north-east   324.76     352.08   MY, pins on the west edge
-u_tile3   south-east   324.76     0.0      MY
+u_tile2   north-east   367.146    302.40   MY, pins on the west edge
+u_tile3   south-east   367.146    0.0      MY
 ========= ============ ========== ======== ====================================
 
 All four tiles stand flush against the spine, so that their pins face it.
@@ -213,3 +240,61 @@ The spine has the rails and the M5 and M6 straps of the tile. M7 straps
 straps, with a cut pitch of 0.078 um on the M6 to M7 vias. An M8 and M9
 mesh (1.6 um, pitch 21.6 um) above it carries the supply pins, with a cut
 pitch of 0.114 um on the M8 to M9 vias.
+
+Scan chains
+===========
+
+Stitching
+---------
+
+Synthesis maps every register to a plain flop. After the floorplan, each
+``DFFHQNx<n>`` becomes the ``SDFHx<n>`` of the same drive and threshold, with
+``SE`` on ``scan_en``. After global placement the flops of each clock domain
+are cut into chains of equal length by height, and each chain runs as a
+serpentine through its band in rows about 10 um tall. The number of rows in
+a band is even, so a tile chain starts and ends at the band's east end,
+near the scan pins. The port's net drives the first flop's ``SI``, each
+flop's ``QN`` drives the next ``SI``, and the last ``QN`` drives the
+``scan_out`` port, in place of the constant that the RTL ties it to. It does
+so through a ``BUFx4`` next to the pin, since a chain may end far from its
+pin, and the long wire would otherwise set the drive of the tile's view.
+
+The scan flops have ``QN`` only, so every flop inverts the shifted data and
+a chain of odd length delivers its pattern inverted at ``scan_out``. Pattern
+generation has to take this into account. A clock domain is found by
+tracing each flop's clock pin back to a port through buffers, inverters and
+clock gates. A flop behind a clock gate therefore counts as the clock that
+feeds the gate, so the gated branches of ``core_clk`` in the tile (three
+gates) and in the spine are ``core_clk``. Every chain stays in one domain
+and needs no lockup latch.
+
+The flops of ``srse_reset_sync`` stay plain flops and are on no chain, so
+that shifting cannot reset the design. The first stage of an ``srse_sync``
+may lie anywhere in a chain but at its end. Where a band's order would end
+on one, that flop moves up the chain.
+
+In functional mode the scan ports carry no data, since ``scan_en`` holds the
+multiplexers on ``D``. The functional constraints therefore take their paths
+out of timing, and shift mode times them with its 10 ns clocks.
+
+Chains
+------
+
+=========== ================ ========= ============ ===================
+level       chains           domain    flops        length
+=========== ================ ========= ============ ===================
+srse_tile   0 to 11          core_clk  20,994       1,749 and 1,750
+srse_top    48 to 62         core_clk  28,079       1,871 and 1,872
+srse_top    63               apb_pclk  276          276
+srse_top    0 to 47          tiles     4 x 20,994   through the tiles
+=========== ================ ========= ============ ===================
+
+At the top, ``scan_in[12t+i]`` feeds ``scan_in[i]`` of ``u_tile<t>`` and
+its ``scan_out[i]`` drives ``scan_out[12t+i]``, as ``srse_top`` connects
+them. The four reset synchronizer flops of the top are the only plain flops.
+
+The floorplan check walks every chain from its ``scan_in`` bit through
+buffers and inverters. It fails when a chain does not end on its own
+``scan_out`` bit, when a net reaches two ``SI`` pins, when a scan flop is on
+no chain or on two, when a chain is longer than 2,000 flops or mixes clock
+domains, and when a chain ends on a synchronizer's first stage.

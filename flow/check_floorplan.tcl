@@ -94,22 +94,43 @@ foreach inst $macros {
 verdict [expr {$unplaced == 0}] "macros fixed in place ($unplaced not fixed)"
 
 if {$level eq "srse_tile"} {
-    # Grid banks face the lane channels and tap banks the tap channel.
+    # A bank's pins lie on its west edge in R0 and on its east edge in MY. The
+    # strip beside the pin edge, as tall as the bank, must be free of macros
+    # for a channel of at least 14 um after both halos.
+    set least_channel [expr {14.0 + 2 * $halo}]
+    set blocked {}
+    foreach inst $macros {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        switch [$inst getOrient] {
+            R0 { set strip [list [expr {$x0 - $least_channel}] $y0 $x0 $y1] }
+            MY { set strip [list $x1 $y0 [expr {$x1 + $least_channel}] $y1] }
+            default { lappend blocked "[$inst getName] [$inst getOrient]"; continue }
+        }
+        lassign $strip sx0 sy0 sx1 sy1
+        set free [expr {$sx0 >= -1e-3 && $sx1 <= $die_x + 1e-3}]
+        foreach box $macro_boxes {
+            lassign $box mx0 my0 mx1 my1
+            if {$mx1 > $sx0 + 1e-3 && $mx0 < $sx1 - 1e-3 && $my1 > $sy0 + 1e-3 && $my0 < $sy1 - 1e-3} {
+                set free 0
+            }
+        }
+        if {!$free} { lappend blocked [$inst getName] }
+    }
+    verdict [expr {[llength $macros] == 28 && ![llength $blocked]}] \
+        "28 banks with pins facing a channel of $least_channel um ([llength $macros] banks; blocked: $blocked)"
+
+    # Tap banks face each other across the tap channel.
     set wrong {}
     foreach inst $macros {
-        set name [$inst getName]
-        set orient [$inst getOrient]
-        if {[regexp {u_grid_s([01])_a([0-7])} $name -> set antenna]} {
-            set expected [expr {$set == 0 ? "MY" : "R0"}]
-        } elseif {[regexp {u_tap_u([0-9]+)} $name -> user]} {
+        if {[regexp {u_tap_u([0-9]+)} [$inst getName] -> user]} {
             set expected [expr {$user < 6 ? "MY" : "R0"}]
-        } else {
-            set expected "unknown"
+            if {[$inst getOrient] ne $expected} { lappend wrong [$inst getName] }
         }
-        if {$orient ne $expected} { lappend wrong "$name $orient" }
     }
-    verdict [expr {[llength $macros] == 28 && ![llength $wrong]}] \
-        "28 banks in their orientations ([llength $macros] banks; wrong: $wrong)"
+    verdict [expr {![llength $wrong]}] "tap banks face the tap channel (wrong: $wrong)"
+
+    set aspect [expr {max($die_x, $die_y) / min($die_x, $die_y)}]
+    verdict [expr {$aspect <= 1.10}] [format "outline %.2f x %.2f um, aspect ratio %.3f (at most 1.10)" $die_x $die_y $aspect]
 } else {
     # West tiles in R0 against the west edge, east tiles in MY against the east edge.
     set wrong {}
@@ -216,19 +237,154 @@ if {$level eq "srse_tile"} {
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan 0
-set plain 0
+source flow/lib/scan.tcl
+
+# Only the reset synchronizer flops stay plain.
+set scan_flops {}
+set plain_other {}
+set plain_sync 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match "SDFH*" $master]} { incr scan }
-    if {[string match "DFF*" $master]} { incr plain }
+    if {[string match "SDFH*" $master]} {
+        lappend scan_flops $inst
+    } elseif {[string match "DFF*" $master]} {
+        if {[is_reset_sync_flop [$inst getName]]} {
+            incr plain_sync
+        } else {
+            lappend plain_other [$inst getName]
+        }
+    }
 }
-# The tiles' chains pass through the top's scan ports, twelve a tile, so the
-# top's own flops share the chains that are left.
-set chains [expr {[llength [pins_of {scan_in*}]] - 12 * [llength [lsearch -all -glob [lmap inst $macros { $inst getName }] u_tile*]]}]
-set per_chain [expr {$chains > 0 ? int(ceil(double($scan) / $chains)) : $scan}]
-verdict [expr {$scan > 0 && $plain == 0}] "scan flops in place ($scan scan, $plain plain)"
-verdict [expr {$per_chain <= 2000}] "at most 2,000 flops a chain ($per_chain over $chains chains)"
+verdict [expr {[llength $scan_flops] > 0 && ![llength $plain_other]}] \
+    "scan flops in place ([llength $scan_flops] scan, $plain_sync reset synchronizer, [llength $plain_other] other plain)"
+
+# The loads and scan output ports that a net reaches, through buffers and
+# inverters that repair may have put on it.
+proc net_loads {net} {
+    set loads {}
+    set ports {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} { lappend ports [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    list $loads $ports
+}
+
+# The scan flops whose SI a net reaches, and the scan output ports.
+proc scan_loads {net} {
+    lassign [net_loads $net] loads ports
+    set inputs {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+            lappend inputs $inst
+        }
+    }
+    list $inputs $ports
+}
+
+# Walks a chain from its scan_in port bit and returns the flops in order and
+# the error that ended the walk, if any.
+proc walk_chain {bit} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "scan_in\[$bit\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return [list {} "scan_in\[$bit\] unconnected"]
+    }
+    set net [$bterm getNet]
+    set chain {}
+    while {1} {
+        lassign [scan_loads $net] inputs ports
+        if {[llength $inputs] == 0 && [llength $ports] == 1} {
+            if {[lindex $ports 0] ne "scan_out\[$bit\]"} {
+                return [list $chain "ends on [lindex $ports 0]"]
+            }
+            return [list $chain ""]
+        }
+        if {[llength $inputs] + [llength $ports] != 1} {
+            return [list $chain "[llength $inputs] SI pins and [llength $ports] ports after [llength $chain] flops"]
+        }
+        set inst [lindex $inputs 0]
+        if {[llength $chain] > 2000} {
+            return [list $chain "longer than 2000 flops"]
+        }
+        lappend chain $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+}
+
+if {$level eq "srse_tile"} {
+    set chain_plan {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+} else {
+    set chain_plan {core_clk {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} apb_pclk {63}}
+}
+
+set on_chain {}
+set lengths {}
+set broken {}
+set mixed {}
+set sync_ends {}
+foreach {clock bits} $chain_plan {
+    foreach bit $bits {
+        lassign [walk_chain $bit] chain error
+        lappend lengths [llength $chain]
+        if {$error ne ""} { lappend broken "chain $bit: $error" }
+        foreach inst $chain {
+            dict incr on_chain [$inst getName]
+            set root [clock_root [$inst findITerm CLK]]
+            if {$root ne $clock} { lappend mixed "chain $bit: [$inst getName] on $root" }
+        }
+        if {[llength $chain] && [is_sync_first_stage [[lindex $chain end] getName]]} {
+            lappend sync_ends "chain $bit"
+        }
+    }
+}
+set missing 0
+foreach inst $scan_flops {
+    if {![dict exists $on_chain [$inst getName]] || [dict get $on_chain [$inst getName]] != 1} {
+        incr missing
+    }
+}
+puts "info  chain lengths $lengths"
+verdict [expr {![llength $broken]}] "chains run from scan_in to scan_out ([llength $broken] broken: [lrange $broken 0 3])"
+verdict [expr {$missing == 0}] "every scan flop on exactly one chain ($missing not)"
+verdict [expr {[tcl::mathfunc::max {*}$lengths] <= 2000}] \
+    "at most 2,000 flops a chain (longest [tcl::mathfunc::max {*}$lengths], shortest [tcl::mathfunc::min {*}$lengths])"
+verdict [expr {![llength $mixed]}] "one clock domain a chain ([llength $mixed] flops elsewhere: [lrange $mixed 0 3])"
+verdict [expr {![llength $sync_ends]}] "no chain ends on a synchronizer's first stage ($sync_ends)"
+
+# The tiles' chains pass through the top: scan_in[12t+i] feeds u_tile<t>
+# scan_in[i], and its scan_out[i] drives scan_out[12t+i].
+if {$level eq "srse_top"} {
+    set wrong {}
+    foreach tile {0 1 2 3} {
+        set inst [$block findInst u_tile$tile]
+        for {set i 0} {$i < 12} {incr i} {
+            set bit [expr {12 * $tile + $i}]
+            lassign [net_loads [[$block findBTerm "scan_in\[$bit\]"] getNet]] loads ports
+            set names [lmap iterm $loads { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+            if {$names ne [list [list u_tile$tile "scan_in\[$i\]"]]} { lappend wrong "in $bit" }
+            lassign [net_loads [[$inst findITerm "scan_out\[$i\]"] getNet]] loads ports
+            if {[llength $loads] || $ports ne [list "scan_out\[$bit\]"]} { lappend wrong "out $bit" }
+        }
+    }
+    verdict [expr {![llength $wrong]}] "tile chains on scan ports 0 to 47 ([llength $wrong] wrong: [lrange $wrong 0 3])"
+}
 
 puts "$failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -10,10 +10,13 @@ if {$::env(LEVEL) eq "srse_top"} {
 }
 read_def $::env(DEF)
 
-# Cells and macros only, since the supply straps would hide the placement. A
-# batch session takes display settings only as options of save_image.
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    lappend hidden -display_option [list Layers/$layer false]
+# The supply nets are hidden, since their straps would cover the placement.
+# A batch session takes display settings only as options of save_image.
+set shown {}
+foreach option {Nets/Power Nets/Ground} {
+    lappend shown -display_option [list $option false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(IMAGE)
+foreach option {{Shape Types/Pins} {Shape Types/Pin Names} {Misc/Scale bar}} {
+    lappend shown -display_option [list $option true]
+}
+save_image -resolution 0.25 {*}$shown $::env(IMAGE)

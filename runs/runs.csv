@@ -18,3 +18,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22T21:13,uncommitted,srse_tile,place,24.8,0.0,n/a,n/a,n/a,17100.4
 2026-12-22T21:13,uncommitted,srse_top,place,-37.1,-1329.8,n/a,n/a,n/a,20989.5
 2026-12-22T21:21,uncommitted,srse_top,place,-9.6,-268.3,n/a,n/a,n/a,20216.5
+2026-12-22T21:37,uncommitted,srse_tile,place,21.0,0.0,n/a,n/a,n/a,17278.4
+2026-12-22T21:41,uncommitted,srse_top,place,-300.0,-75729.8,n/a,n/a,n/a,n/a
+2026-12-22T21:46,uncommitted,srse_tile,place,20.5,0.0,n/a,n/a,n/a,17282.6
+2026-12-22T21:48,uncommitted,srse_top,place,2.8,0.0,n/a,n/a,n/a,20160.1
+2026-12-22T21:53,uncommitted,srse_tile,place,21.2,0.0,n/a,n/a,n/a,17290.5
+2026-12-22T21:55,uncommitted,srse_top,place,0.3,0.0,n/a,n/a,n/a,19989.8
+2026-12-22T21:58,uncommitted,srse_tile,place,21.2,0.0,n/a,n/a,n/a,17290.5
+2026-12-22T21:59,uncommitted,srse_top,place,0.3,0.0,n/a,n/a,n/a,19989.8

@@ -27,17 +27,14 @@ set utilization 0.66
 set cell_growth 1.07
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
 
-# Four grid banks stand one above the other in each column, two from the north
-# edge and two from the south edge, with a channel of rows between the pairs
-# that also runs along the west edge. The core is at least that tall and
-# otherwise square. The height is a multiple of 2.16 um, so that banks flush
-# with the north edge sit on rows and M4 tracks.
+# The core is near square. Its height is a multiple of 2.16 um, so that banks
+# flush with the north edge sit on rows and M4 tracks, and it leaves a gap of
+# rows between the north and the south tap banks.
 set grid_bank_width  16.72
 set grid_bank_height 84.0
 set tap_bank_width   33.25
 set tap_bank_height  46.8
-set grid_gap 10.8
-set height [snap_up [expr {max(sqrt($core_area), 4 * $grid_bank_height + $grid_gap)}] 2.16]
+set height [snap_up [expr {max(sqrt($core_area), 6 * $tap_bank_height + 16.0)}] 2.16]
 set width  [snap_x [expr {$core_area / $height}]]
 puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
 
@@ -53,13 +50,13 @@ set width [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])
 # Channels
 # ----------------------------------------------------------------------------
 
-# The east strip keeps the port registers beside the pins and is wide enough
-# for taps. The width left beside the macro columns is shared evenly by the
-# two lane channels, the middle channel and the tap channel.
+# Six grid columns and two tap columns stand from west to east. The east strip
+# keeps the port registers beside the pins. The width left beside the columns
+# is shared evenly by the lane 0, lane 1, middle and tap channels.
 set east_strip 18.0
-set macro_columns [expr {4 * $grid_bank_width + 2 * $tap_bank_width}]
+set macro_columns [expr {6 * $grid_bank_width + 2 * $tap_bank_width}]
 set channel [expr {floor(($width - $east_strip - $macro_columns) / 4 / 0.054) * 0.054}]
-if {$channel < 20.0} {
+if {$channel < 18.0} {
     error "channels of $channel um are too narrow for the outline"
 }
 
@@ -67,30 +64,44 @@ if {$channel < 20.0} {
 # Grid banks
 # ----------------------------------------------------------------------------
 
-# Four columns in the west. Columns 0 and 1 face the lane 0 channel (antennas
-# 0 to 3), columns 2 and 3 the lane 1 channel (antennas 4 to 7). Column 0 is
-# flush with the west edge, and columns 1 and 2 stand back to back.
-set lane_channel $channel
+# Columns of up to three banks, flush with the north edge. Each channel has a
+# mirrored column (MY, pins east) on its west side and a column in R0 (pins
+# west) on its east side. Columns 0 and 1 face the lane 0 channel, 2 and 3 the
+# lane 1 channel, and 4 and 5 the middle channel. Column 0 is flush with the
+# west edge, and columns 1 and 2, 3 and 4, and 5 and the first tap column
+# stand back to back.
 set grid_x0 0.0
-set grid_x1 [snap_x [expr {$grid_x0 + $grid_bank_width + $lane_channel}]]
+set grid_x1 [snap_x [expr {$grid_x0 + $grid_bank_width + $channel}]]
 set grid_x2 [expr {$grid_x1 + $grid_bank_width}]
-set grid_x3 [snap_x [expr {$grid_x2 + $grid_bank_width + $lane_channel}]]
-set grid_east [expr {$grid_x3 + $grid_bank_width}]
+set grid_x3 [snap_x [expr {$grid_x2 + $grid_bank_width + $channel}]]
+set grid_x4 [expr {$grid_x3 + $grid_bank_width}]
+set grid_x5 [snap_x [expr {$grid_x4 + $grid_bank_width + $channel}]]
 
-# Two banks flush with the north edge and two with the south edge.
-set grid_rows [list \
-    [expr {$height - $grid_bank_height}] \
-    [expr {$height - 2 * $grid_bank_height}] \
-    $grid_bank_height \
-    0.0]
-
-foreach antenna {0 1 2 3} y $grid_rows {
-    place_bank *u_grid_s0_a${antenna}\[./\]* $grid_x0 $y MY
-    place_bank *u_grid_s1_a${antenna}\[./\]* $grid_x1 $y R0
+set grid_rows {}
+foreach level {1 2 3} {
+    lappend grid_rows [expr {$height - $level * $grid_bank_height}]
 }
-foreach antenna {4 5 6 7} y $grid_rows {
-    place_bank *u_grid_s0_a${antenna}\[./\]* $grid_x2 $y MY
-    place_bank *u_grid_s1_a${antenna}\[./\]* $grid_x3 $y R0
+
+foreach {column orient x} [list 0 MY $grid_x0 1 R0 $grid_x1 2 MY $grid_x2 \
+                                3 R0 $grid_x3 4 MY $grid_x4 5 R0 $grid_x5] {
+    set column_x($column) $x
+    set column_orient($column) $orient
+}
+
+# Banks by column from north to south. Antennas 0 to 2 face the lane 0
+# channel, 4 to 6 the lane 1 channel, and 3 and 7 the middle channel.
+set grid_columns {
+    0 {s0_a0 s0_a1 s0_a2}
+    1 {s1_a0 s1_a1 s1_a2}
+    2 {s0_a4 s0_a5 s0_a6}
+    3 {s1_a4 s1_a5 s1_a6}
+    4 {s0_a3 s1_a3 s0_a7}
+    5 {s1_a7}
+}
+foreach {column banks} $grid_columns {
+    foreach bank $banks y [lrange $grid_rows 0 [llength $banks]-1] {
+        place_bank *u_grid_${bank}\[./\]* $column_x($column) $y $column_orient($column)
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -98,10 +109,11 @@ foreach antenna {4 5 6 7} y $grid_rows {
 # ----------------------------------------------------------------------------
 
 # Two columns near the east edge face the tap channel, which holds the tap
-# multiplexer and the correction pipeline.
-set tap_channel $channel
-set tap_x1 [expr {floor(($width - $east_strip - $tap_bank_width) / 0.054) * 0.054}]
-set tap_x0 [expr {floor(($tap_x1 - $tap_channel - $tap_bank_width) / 0.054) * 0.054}]
+# multiplexer and the correction pipeline. Three banks of each column are
+# flush with the north edge and three with the south edge, and the gap
+# between them lies beside the tr_ pins.
+set tap_x0 [expr {$grid_x5 + $grid_bank_width}]
+set tap_x1 [snap_x [expr {$tap_x0 + $tap_bank_width + $channel}]]
 
 set tap_rows {}
 foreach level {1 2 3} {
@@ -118,10 +130,10 @@ foreach user {6 7 8 9 10 11} y $tap_rows {
     place_bank *u_tap_u${user}\[./\]* $tap_x1 $y R0
 }
 
-set middle_channel [expr {$tap_x0 - $grid_east}]
-puts [format "channels: lane %.2f, middle %.2f, tap %.2f, east %.2f um" \
-    [expr {$grid_x1 - $grid_bank_width}] $middle_channel \
-    [expr {$tap_x1 - $tap_x0 - $tap_bank_width}] [expr {$width - $tap_x1 - $tap_bank_width}]]
+puts [format "channels: lane 0 %.3f, lane 1 %.3f, middle %.3f, tap %.3f, east %.3f, tap gap %.3f um" \
+    [expr {$grid_x1 - $grid_bank_width}] [expr {$grid_x3 - $grid_x2 - $grid_bank_width}] \
+    [expr {$grid_x5 - $grid_x4 - $grid_bank_width}] [expr {$tap_x1 - $tap_x0 - $tap_bank_width}] \
+    [expr {$width - $tap_x1 - $tap_bank_width}] [expr {$height - 6 * $tap_bank_height}]]
 
 # ----------------------------------------------------------------------------
 # Pins

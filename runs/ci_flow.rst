@@ -1,0 +1,59 @@
+..
+   ===========================================================================
+   ci_flow.rst : layout flow from a clean checkout
+   ===========================================================================
+
+====================================
+Layout flow from a clean checkout
+====================================
+
+Run
+===
+
+The working tree was copied to a fresh folder with an empty ``build/``, and
+``make flow check-tile check-top LAYOUT_THREADS=8`` ran there from scratch,
+as continuous integration runs it. It passed both checks and took 2 min
+19 s of wall time (600 s of user time, 1.7 GB peak memory).
+
+==================================== ========== ==========
+step                                 end        wall (s)
+==================================== ========== ==========
+tile synthesis                       0:10       10
+tile floorplan and power grid        0:13       3
+tile placement                       0:53       40
+tile views and picture               1:05       12
+top synthesis                        1:20       15
+top floorplan and power grid         1:23       3
+top placement and picture            2:13       50
+floorplan checks                     2:19       6
+==================================== ========== ==========
+
+The placed results equal those of the main build: the tile closed with
++21.2 ps at 66.39% and the top with +0.3 ps.
+
+Files outside the build folder
+==============================
+
+The run wrote nothing outside its build folder but the two layout pictures
+under ``doc/images/``. The picture sessions had made a runtime folder under
+``/tmp`` before, which now lies in the level's build folder. The build folder
+follows ``BUILD``, which the command line may set, and every script reads and
+writes through ``BUILD_DIR`` or paths relative to the project root.
+
+Budget
+======
+
+Continuous integration has 180 minutes. The flow with its checks takes under
+3 minutes. The early sign-off runs on the placed levels passed all their
+items and took 3 min 12 s for the tile and 4 min 6 s for the top. Together
+that is about 10 minutes, well within the 60 minutes set aside for the
+layout part of the run.
+
+=================== ========== ========================================
+step                wall       result
+=================== ========== ========================================
+flow and checks     2 min 19 s both checks pass
+early, tile         3 min 12 s lock, placement, exceptions, constrained
+                               and sdc pass
+early, top          4 min 6 s  the same items pass
+=================== ========== ========================================
