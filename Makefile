@@ -30,7 +30,7 @@ TILE_VIEWS := $(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib \
 
 .PHONY: synth-tile place-tile lanes-tile
 synth-tile: $(TILE)/1_synth.v $(TILE)/synth/srse_tile.v
-place-tile: $(TILE)/4_place.odb $(TILE_VIEWS) doc/images/srse_tile_placed.png
+place-tile: $(TILE)/synth/srse_tile.v $(TILE)/4_place.odb $(TILE_VIEWS) doc/images/srse_tile_placed.png
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -112,7 +112,7 @@ TOP_SDC   := constraints/srse_top_func.sdc constraints/srse_top_shift.sdc
 
 .PHONY: synth-top place-top check-top
 synth-top: $(TOP)/1_synth.v $(TOP)/synth/srse_top.v
-place-top: $(TOP)/4_place.odb doc/images/srse_top_placed.png
+place-top: $(TOP)/synth/srse_top.v $(TOP)/4_place.odb doc/images/srse_top_placed.png
 
 $(TOP)/synth.stamp: STAMP_FILES = $(TOP_RTL) $(wildcard $(addsuffix /*.sv,$(TOP_LIBS))) \
                                   $(TOP_SDC) tools/synth.tcl
