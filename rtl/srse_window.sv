@@ -290,6 +290,7 @@ module srse_window (
   logic [1:0][19:0]             sum_im;
   logic [63:0]                  sum_word;
 
+  logic [63:0]                  result_pair;
   logic [255:0]                 result_word;
 
   assign busy_tap    = {4'b0, read_tap_busy};
@@ -441,16 +442,27 @@ module srse_window (
   end
 
   // Z - c, or the captured peak vector
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      logic [31:0] tap;
+      tap = sum_word[32*a +: 32];
+      if (sum_correct) begin
+        result_pair[32*a +: 16]      = sat16(21'($signed(tap[15:0])) - 21'($signed(sum_re[a])));
+        result_pair[32*a + 16 +: 16] = sat16(21'($signed(tap[31:16])) - 21'($signed(sum_im[a])));
+      end else begin
+        result_pair[32*a +: 32] = tap;
+      end
+    end
+  end
+
+  // Each pair slot is written through a constant part-select. A part-select
+  // at a variable base on the left side reaches the netlist as a shift whose
+  // out-of-range select the simulator reads as zero.
   always_ff @(posedge gated_clk) begin
     if (sum_valid) begin
-      for (int a = 0; a < 2; a++) begin
-        logic [31:0] tap;
-        tap = sum_word[32*a +: 32];
-        if (sum_correct) begin
-          result_word[64*sum_index + 32*a +: 16]      <= sat16(21'($signed(tap[15:0])) - 21'($signed(sum_re[a])));
-          result_word[64*sum_index + 32*a + 16 +: 16] <= sat16(21'($signed(tap[31:16])) - 21'($signed(sum_im[a])));
-        end else begin
-          result_word[64*sum_index + 32*a +: 32] <= tap;
+      for (int p = 0; p < 4; p++) begin
+        if (sum_index == 2'(p)) begin
+          result_word[64*p +: 64] <= result_pair;
         end
       end
     end
