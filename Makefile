@@ -185,10 +185,11 @@ SIGNOFF := signoff
 
 signoff-function:
 	$(SIGNOFF) run signoff/srse_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/srse_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/srse_top.toml --only lock,design,bench,mutants
 
 signoff-mutants:
 	$(SIGNOFF) run signoff/srse_top.toml --only mutants
+	$(SIGNOFF) run signoff/srse_tile.toml --only mutants
 
 early-tile: $(TILE)/4_place.odb
 	$(SIGNOFF) run signoff/srse_tile.toml --early $(TILE)/4_place.def
