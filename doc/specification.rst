@@ -477,7 +477,13 @@ The tile is built with two transform lanes. One lane would save about 20%
 of the tile's cells, but the symbol would then take 19,604 cycles, above the
 16,000-cycle goal that the sign-off limits set for the top level. The first
 synthesis of the tile at two lanes gave 101,002 cells, within the planned
-124,000.
+124,000, against the requirements' estimate of 62,000.
+
+The spine synthesized at 105,070 cells, against the requirements' estimate
+of 36,000 and the 72,000 planned for the top level. Each joint engine takes
+about 19,800 cells (its eight-lane power unit about 5,900, the numerator
+3,000 and the first-path store with its search 3,900), the router about
+12,500, the result formatter 6,400 and the crossbar 6,500.
 
 Power
 =====
