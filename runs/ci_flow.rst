@@ -57,3 +57,24 @@ early, tile         3 min 12 s lock, placement, exceptions, constrained
                                and sdc pass
 early, top          4 min 6 s  the same items pass
 =================== ========== ========================================
+
+Whole CI from a clean clone
+===========================
+
+``.ci/run`` ran on a clean clone of commit f875123 with an empty build
+folder and took 20 min 8 s. Every step passed: the model's self-test, lock,
+design and bench at both levels, the mutant check at the top (28 of 30 and
+15 of 20 caught, 680 s), the flow of both levels through placement, both
+floorplan checks and the early run on each placed level.
+
+============= ========== ========= ======== =====================
+level         setup WNS  TNS       cells    SLVT share
+============= ========== ========= ======== =====================
+srse_tile     +20.4 ps   0         114,633  14.1%
+srse_top      -4.2 ps    -5.6 ps   117,815  23.6%
+============= ========== ========= ======== =====================
+
+The top's worst path runs inside the result formatter's phase CORDIC
+(``u_cordic.z[11]`` to ``z[12]``), which needs 820 ps. The figures differ
+from the runs before by the window unit's rewritten pair write and by the
+placer's response to it.

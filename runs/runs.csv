@@ -26,3 +26,5 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22T21:55,uncommitted,srse_top,place,0.3,0.0,n/a,n/a,n/a,19989.8
 2026-12-22T21:58,uncommitted,srse_tile,place,21.2,0.0,n/a,n/a,n/a,17290.5
 2026-12-22T21:59,uncommitted,srse_top,place,0.3,0.0,n/a,n/a,n/a,19989.8
+2026-12-22T23:05,f875123,srse_tile,place,20.4,0.0,n/a,n/a,n/a,n/a
+2026-12-22T23:05,f875123,srse_top,place,-4.2,-5.6,n/a,n/a,n/a,n/a
