@@ -21,7 +21,10 @@ records is in *BUCKSAW-SRSE block specification*.
 Ports
 =====
 
-Every data port is registered at the pin.
+Every data port is registered at the pin, except the APB inputs. A
+two-cycle APB access leaves no cycle to register them, so they are decoded
+within the 5 ns input budget and ``apb_prdata`` and ``apb_pslverr`` are
+registered.
 
 ============ ===== ===== ======== ====================================================
 port         dir   width clock    use
@@ -129,26 +132,26 @@ listed, or a write to a read-only register, completes with
 The table registers form the shadow user table. Writing them has no effect
 on the core until a commit.
 
-======= ============ ===== ======= =================================================
-address name         type  reset   fields
-======= ============ ===== ======= =================================================
+======= ============ ===== ========== =================================================
+address name         type  reset      fields
+======= ============ ===== ========== =================================================
 0x000   ID           RO    0x53525345 identification
-0x004   COMB         RW    0       1:0 comb offset
-0x008   ROOT         RW    1       9:0 Zadoff-Chu root, 1 to 810
-0x00C   PRECURSOR    RW    8       5:0 window pre-cursor offset in taps
-0x010   THRESHOLD    RW    0x40    7:0 first-path threshold over the noise floor, Q4.4
-0x014   ITERATIONS   RW    3       1:0 leakage iterations, 0 to 3
-0x040   USER0        RW    0       0 active, 7:4 cyclic shift 0 to 11
+0x004   COMB         RW    0          1:0 comb offset
+0x008   ROOT         RW    1          9:0 Zadoff-Chu root, 1 to 810
+0x00C   PRECURSOR    RW    8          5:0 window pre-cursor offset in taps
+0x010   THRESHOLD    RW    0x40       7:0 first-path threshold over the noise floor, Q4.4
+0x014   ITERATIONS   RW    3          1:0 leakage iterations, 0 to 3
+0x040   USER0        RW    0          0 active, 7:4 cyclic shift 0 to 11
 ...     USER1-10
-0x06C   USER11       RW    0       as USER0
-0x080   COMMIT       RW    0       write 1 to bit 0 to commit; reads 1 while pending
-0x084   STATUS       RO    0       0 commit pending, 1 core holds a committed table
-0x088   DONE         RO    0       15:0 symbols completed
-0x08C   DROPPED      RO    0       15:0 symbols dropped
-0x090   DISCARDED    RO    0       15:0 beats discarded
-0x094   IRQ_STATUS   W1C   0       0 commit done, 1 symbol dropped, 2 beat discarded
-0x098   IRQ_ENABLE   RW    0       bits as IRQ_STATUS
-======= ============ ===== ======= =================================================
+0x06C   USER11       RW    0          as USER0
+0x080   COMMIT       RW    0          write 1 to bit 0 to commit; reads 1 while pending
+0x084   STATUS       RO    0          0 commit pending, 1 core holds a committed table
+0x088   DONE         RO    0          15:0 symbols received to their final beat
+0x08C   DROPPED      RO    0          15:0 symbols dropped
+0x090   DISCARDED    RO    0          15:0 beats discarded
+0x094   IRQ_STATUS   W1C   0          0 commit done, 1 symbol dropped, 2 beat discarded
+0x098   IRQ_ENABLE   RW    0          bits as IRQ_STATUS
+======= ============ ===== ========== =================================================
 
 Cyclic shifts above 11 and root 0 or above 810 are stored as written. A
 shift above 11 is taken modulo 12, and root 0 makes the de-spread a plain
