@@ -1138,6 +1138,7 @@ module srse_tb;
     longint hold_start;
     int     blocked;
     bit     was_blocked;
+    int     presented;
     read_case("workload");
     set_watchdog(count_symbols() + 2);
     res_hold = 1'b1;
@@ -1147,8 +1148,10 @@ module srse_tb;
       begin
         blocked = 0;
         was_blocked = 1'b0;
+        presented = 0;
         while (res_hold) begin
           @(posedge core_clk);
+          if (res_valid === 1'b1) presented++;
           if (in_valid === 1'b1 && in_first === 1'b1 && in_ready === 1'b0 && !symbol_open && sets_busy == 2) begin
             blocked++;
             was_blocked = 1'b1;
@@ -1156,8 +1159,12 @@ module srse_tb;
           if (was_blocked && in_ready === 1'b1)
             report_error("in_ready rose while res_ready was held low");
           if (core_cycle - hold_start >= 2 * SYMBOL_BEATS && blocked >= BLOCK_CYCLES) begin
-            $display("res_ready held low for %0d cycles, in_first refused for %0d of them",
-                     core_cycle - hold_start, blocked);
+            $display("res_ready held low for %0d cycles, in_first refused for %0d of them, res_valid high for %0d",
+                     core_cycle - hold_start, blocked, presented);
+
+            // A valid beat must not wait for res_ready, so the first record beat shows during the hold.
+            if (presented == 0)
+              report_error("no record beat presented while res_ready was held low");
             res_hold = 1'b0;
           end
           if (core_cycle - hold_start > 4 * SYMBOL_BEATS)
