@@ -49,3 +49,28 @@ control     15 of 20 70%   75%, 2 proved equivalent
 The survivors stand in srse_engine (line 580), srse_power_unit (32),
 srse_first_path (76 and 166), srse_result (306), srse_despread (170) and
 srse_ingress (499). Each needs a better test, which is still open.
+
+Better tests
+============
+
+Five of the seven survivors were then caught by new test inputs, with the
+design unchanged: a symbol whose LS correction drives user 3's taps past a
+power of 2^30 (mutant 12), a first path at tap 32 with nothing above the
+threshold below it (90), an all-zero symbol in which every profile power
+ties (92), a back-pressure check that ``res_valid`` rises while
+``res_ready`` is held low (97), and a cut-short symbol that reuses grid set 0
+(98). The check then gave, in 688 s:
+
+=========== ======== =====
+item        caught   bar
+=========== ======== =====
+all         29 of 30 26
+control     19 of 20 14
+=========== ======== =====
+
+Two survive. Mutant 0 removes ``figures_pending && fraction_ready`` from the
+engine's report condition, which the fixed latencies of that path keep true
+whenever the condition is read. Mutant 107 holds the router's clock gate
+open, and every register under that gate either reloads its value or is
+read only with its valid flag. Both rest on reading the code, not on a
+proof.

@@ -26,7 +26,7 @@ runs that decided something.
 |---|---|---|---|
 | core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | +20.4 ps tile, -4.2 ps top (target for placement: -41 ps), placed, ideal clocks | placement runs, runs/runs.csv |
 | results against the reference model | bit for bit | 9 of 9 bench runs pass at both levels | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 75% (15 of 20) | `signoff run --only mutants`, runs/mutants.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 95% (19 of 20) | `signoff run --only mutants`, runs/mutants.rst |
 | symbol time at two lanes | under 16,000 cycles | 14,306 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
 | tap read latency | exactly 10 cycles | assertion on every read in `srse_xbar`, never fired | every bench run |
 | tile utilization | 66% | 66.3% | placed tile, `make check-tile` |
