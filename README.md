@@ -18,9 +18,11 @@ sign-off are not built yet.
 
 ## Targets and results
 
-The figures below come from the CI run of commit f875123 on a clean clone
-(runs/ci_flow.rst); runs/runs.csv holds every layout run and runs/*.rst the
-runs that decided something.
+The layout figures below come from the CI run of commit f875123 on a clean
+clone (runs/ci_flow.rst), and the bench and mutant figures from commit
+e19288a, whose test cases catch more mutants; the RTL and the flow are the
+same in both. runs/runs.csv holds every layout run and runs/*.rst the runs
+that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
