@@ -78,3 +78,7 @@ The top's worst path runs inside the result formatter's phase CORDIC
 (``u_cordic.z[11]`` to ``z[12]``), which needs 820 ps. The figures differ
 from the runs before by the window unit's rewritten pair write and by the
 placer's response to it.
+
+A second run on a clean clone of commit e19288a, with the new test cases,
+took 21 min 55 s and passed every step, with the mutant check at 699 s and
+the same placed slack at both levels.
