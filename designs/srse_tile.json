@@ -58,6 +58,7 @@
       "+test=configs +stall=1 +seed=1",
       "+test=users",
       "+test=irregular",
+      "+test=limits",
       "+test=backpressure",
       "+test=reset_core +seed=2",
       "+test=reset_apb +seed=3",

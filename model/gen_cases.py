@@ -31,6 +31,9 @@ SET_FREE_GAP   = 9000
 # stages whose saturation the model counts
 SATURATING     = ("despread_sat", "fft_sat")
 
+# largest value of the DONE, DROPPED and DISCARDED counters
+COUNTER_MAX    = model.COUNTER_MAX
+
 
 # ============================================================================
 # Synthetic symbol
@@ -191,6 +194,12 @@ class CaseWriter:
     def drain(self):
         self.commands.append("drain")
 
+    # one-beat symbols back to back, each dropped by the next in_first
+    def firsts(self, count):
+        for _ in range(count):
+            self.core.send_symbol(None, 1)
+        self.commands.append(f"firsts {count}")
+
     def status(self, expected):
         if self.core.counters() != expected:
             sys.exit(f"{self.name}: model counters {self.core.counters()}, case states {expected}")
@@ -342,6 +351,28 @@ def reset(root):
 
 CASES = {"workload": workload, "configs": configs, "users": users, "irregular": irregular,
          "reset": reset}
+
+
+def limits(root):
+    case = CaseWriter("limits", root, 600)
+
+    # Shifts 15, 12 and 13 stand for 3, 0 and 1, beside the plain shifts 2 and 7.
+    # User 8's path lies on window tap 63, the last tap of the profile and its peak.
+    config = table(1, 641, 8, 0x40, 2, {0: 15, 3: 12, 5: 13, 8: 7, 10: 2})
+    case.config("folded", config)
+    paths = spread_paths(case.rng, config)
+    paths[3].tau = 55.0
+    case.firsts(COUNTER_MAX + 2)
+
+    # The symbol after the one-beat symbols runs 65,536 beats past its end, all
+    # discarded while it is processed. Both counters saturate, DONE counts one.
+    case.symbol("s0", paths, beats=model.SYMBOL_BEATS + COUNTER_MAX + 1)
+    case.drain()
+    case.status((1, COUNTER_MAX, COUNTER_MAX))
+    return case
+
+
+CASES["limits"] = limits
 
 
 def main():

@@ -27,6 +27,7 @@ module srse_tb;
   localparam int      PREADY_TIMEOUT   = 16;
   localparam int      POLL_TIMEOUT     = 40;
   localparam int      BLOCK_CYCLES     = 1000;
+  localparam int      COUNTER_MAX      = 65535;
 
   // register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -524,7 +525,8 @@ module srse_tb;
   // Test cases
   // ==========================================================================
 
-  typedef enum {COMMAND_CONFIG, COMMAND_EXPECT, COMMAND_SYMBOL, COMMAND_DRAIN, COMMAND_STATUS} command_kind_t;
+  typedef enum {COMMAND_CONFIG, COMMAND_EXPECT, COMMAND_SYMBOL, COMMAND_FIRSTS, COMMAND_DRAIN,
+                COMMAND_STATUS} command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -623,6 +625,11 @@ module srse_tb;
           command.group_first = pending_first;
           command.group_size = group_beats.size() - pending_first;
           pending_first = group_beats.size();
+        end
+        "firsts": begin
+          command.kind = COMMAND_FIRSTS;
+          if (words.size() != 2) report_fatal($sformatf("case line: %s", lines[i]));
+          command.arguments[0] = words[1].atoi();
         end
         "drain": begin
           command.kind = COMMAND_DRAIN;
@@ -729,6 +736,30 @@ module srse_tb;
     in_first <= #(DRIVE_DELAY) 1'b0;
     ingress_active = 1'b0;
     repeat (gap) @(posedge core_clk);
+  endtask
+
+  // one-beat symbols from the caller's rising core_clk edge, no records
+  task automatic send_firsts(input int count);
+    int waited;
+    core_sync();
+    ingress_active = 1'b1;
+    for (int beat = 0; beat < count; beat++) begin
+      in_valid <= #(DRIVE_DELAY) 1'b1;
+      in_first <= #(DRIVE_DELAY) 1'b1;
+      in_data  <= #(DRIVE_DELAY) ingress_beat(32'(beat));
+      start_first.push_back(0);
+      start_size.push_back(0);
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > READY_TIMEOUT)
+          report_fatal($sformatf("in_first beat %0d not accepted in %0d cycles", beat, READY_TIMEOUT));
+      end while (in_ready !== 1'b1);
+    end
+    in_valid <= #(DRIVE_DELAY) 1'b0;
+    in_first <= #(DRIVE_DELAY) 1'b0;
+    ingress_active = 1'b0;
   endtask
 
   // ==========================================================================
@@ -911,7 +942,7 @@ module srse_tb;
         if (symbol_open) begin
           symbol_open = 1'b0;
           sets_busy--;
-          model_dropped++;
+          if (model_dropped < COUNTER_MAX) model_dropped++;
         end
         if (sets_busy >= 2) report_error("in_first accepted with both grid sets busy");
         else sets_busy++;
@@ -921,14 +952,14 @@ module srse_tb;
       end else if (symbol_open) begin
         open_beats++;
       end else begin
-        model_discarded++;
+        if (model_discarded < COUNTER_MAX) model_discarded++;
       end
       if (symbol_open && open_beats == SYMBOL_BEATS) begin
         symbol_open = 1'b0;
         final_cycle[open_symbol] = core_cycle;
         if (open_records == 0) begin
           sets_busy--;
-          model_done++;
+          if (model_done < COUNTER_MAX) model_done++;
         end
       end
     end
@@ -948,7 +979,7 @@ module srse_tb;
         records_received[beat.symbol] = beat.index / RECORD_BEATS + 1;
         if (beat.symbol_end) begin
           sets_busy--;
-          model_done++;
+          if (model_done < COUNTER_MAX) model_done++;
           if (final_cycle.exists(beat.symbol)) begin
             symbol_cycles[beat.symbol] = core_cycle - final_cycle[beat.symbol];
             $display("symbol %0d: %0d records, last record beat %0d cycles after the last ingress beat",
@@ -1045,6 +1076,7 @@ module srse_tb;
       COMMAND_EXPECT: ;
       COMMAND_SYMBOL: send_symbol(command.name, command.arguments[0], command.arguments[1],
                                   command.group_first, command.group_size);
+      COMMAND_FIRSTS: send_firsts(command.arguments[0]);
       COMMAND_DRAIN:  drain();
       COMMAND_STATUS: begin
         if (core_resets == 0 && (model_done != command.arguments[0] || model_dropped != command.arguments[1] ||
@@ -1069,6 +1101,16 @@ module srse_tb;
     symbols = 0;
     foreach (commands[i]) if (commands[i].kind == COMMAND_SYMBOL) symbols++;
     return symbols;
+  endfunction
+
+  function automatic longint count_beats();
+    longint beats;
+    beats = 0;
+    foreach (commands[i]) begin
+      if (commands[i].kind == COMMAND_SYMBOL || commands[i].kind == COMMAND_FIRSTS)
+        beats += commands[i].arguments[0];
+    end
+    return beats;
   endfunction
 
   function automatic void set_watchdog(input int symbols);
@@ -1130,6 +1172,20 @@ module srse_tb;
     run_case("irregular");
     check_interrupts({model_discarded > 0, model_dropped > 0, commit_count > 0});
     check_commit_rules();
+  endtask
+
+  // Both counters saturate while the symbol of the case is processed, and a
+  // core reset clears them from there.
+  task automatic run_limits();
+    read_case("limits");
+    set_watchdog(count_symbols());
+    watchdog_cycles += count_beats();
+    run_case("limits");
+    check_interrupts({model_discarded > 0, model_dropped > 0, commit_count > 0});
+    core_reset_pulse(CORE_RESET_MIN);
+    apb_wait(COUNTER_LAG);
+    poll_commit_done("table after the core reset");
+    check_counters(0, 0, 0, "after the core reset from saturation");
   endtask
 
   // Holds res_ready low from the start for two symbol periods and until the
@@ -1532,6 +1588,7 @@ module srse_tb;
       "configs":      run_plain_case("configs");
       "users":        run_plain_case("users");
       "irregular":    run_irregular();
+      "limits":       run_limits();
       "backpressure": run_backpressure();
       "reset_core":   run_reset_core();
       "reset_apb":    run_reset_apb();

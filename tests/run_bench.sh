@@ -7,6 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+jobs=${BENCH_JOBS:-4}
 period_ns=0.8138
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build/logs"
@@ -16,7 +17,7 @@ mkdir -p "$build/logs"
 # ----------------------------------------------------------------------------
 
 rtl_files=$(ls rtl/*.sv | grep -v '^rtl/srse_pkg.sv$')
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --top-module srse_tb -Mdir "$build/obj" -o srse_tb \
   rtl/srse_pkg.sv $rtl_files sim/*.sv "$cell_model" tb/srse_tb.sv \
   > "$build/logs/build.log" 2>&1 || { tail -20 "$build/logs/build.log"; exit 1; }
@@ -30,6 +31,7 @@ runs=(
   "+test=configs +stall=1 +seed=1"
   "+test=users"
   "+test=irregular"
+  "+test=limits"
   "+test=backpressure"
   "+test=reset_core +seed=2"
   "+test=reset_apb +seed=3"
