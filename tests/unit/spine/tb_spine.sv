@@ -326,7 +326,7 @@ module tb_spine;
   end
 
   always @(posedge clk) begin
-    if (tile_ctl_done[3]) begin
+    if (!rst && tile_ctl_done[3]) begin
       window_symbol <= window_symbol + 1;
     end
   end
@@ -482,8 +482,10 @@ module tb_spine;
   int  done_errors = 0;
   int  reported;
 
+  // The spine's outputs hold their start values until the first edge in
+  // reset, so nothing is counted or timed before reset ends.
   always_ff @(posedge clk) begin
-    if (done_symbols == 0) begin
+    if (!rst && done_symbols == 0) begin
       if (tile_ctl_start[0]) begin
         window_start_cycle <= cycle;
       end
@@ -503,7 +505,7 @@ module tb_spine;
         ls_cycles.push_back(cycle - phase_start + 1);
       end
     end
-    if (symbol_done) begin
+    if (!rst && symbol_done) begin
       if (beat % 10 != 0 || beat == 0 ||
           (beat < BEATS && expected[beat][15:8] == expected[beat - 10][15:8])) begin
         $display("FAIL: symbol_done after beat %0d, which ends no symbol", beat);
