@@ -64,7 +64,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. Without them the check finds no relation between the registers.
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 write_netlist $out_dir/synth.v

@@ -35,12 +35,13 @@ CELL_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
               $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
               $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x256.lef
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The smallest cells crowd pin access, and DFFHQx4 has no scan twin. Scan
 # flops come in by the swap after the floorplan, not from synthesis.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS TT_LIBS FF_LIBS DONT_USE
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS TT_LIBS FF_LIBS DONT_USE CELL_GDS
 
 # ----------------------------------------------------------------------------
 # Synthesis
