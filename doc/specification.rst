@@ -104,11 +104,11 @@ tr_tap     in    6     tap within the window
 tr_valid   out   1     read data valid, exactly five cycles after tr_req
 tr_data    out   256   eight antennas, antenna ``i`` in bits ``32i+31:32i``
 cor_valid  in    1     correction or peak-capture word valid
-cor_data   in    64    correction or peak-capture word
+cor_data   in    48    correction or peak-capture word, kind in bits 47:46
 cfg_valid  in    1     configuration write valid
 cfg_set    in    1     configuration context (follows the grid set)
 cfg_addr   in    4     configuration item
-cfg_data   in    32    configuration value
+cfg_data   in    11    configuration value, user active in bit 10
 ctl_start  in    1     start transform and window cut of grid set ``ctl_set``
 ctl_set    in    1     grid set for ``ctl_start``
 ctl_done   out   1     one-cycle pulse when the window cut is written
@@ -129,17 +129,17 @@ The configuration items are written per symbol, into the context that
 cfg_addr cfg_data
 ======== ============================================================
 0        root ``q`` in bits 9:0
-1 to 12  user ``cfg_addr-1``: active in bit 15, window start in bits 9:0
+1 to 12  user ``cfg_addr-1``: active in bit 10, window start in bits 9:0
 ======== ============================================================
 
-The correction bus carries two kinds of word, told apart by bits 63:62.
+The correction bus carries two kinds of word, told apart by bits 47:46.
 
 ============ ============================================================================
-bits 63:62   fields
+bits 47:46   fields
 ============ ============================================================================
 01 capture   user ``v`` in 3:0, peak tap ``p`` in 9:4
 10 correct   target user ``u`` in 3:0, tap ``k`` in 9:4, source user ``v`` in 13:10,
-             lambda real part in 31:16, lambda imaginary part in 47:32
+             lambda real part in 29:14, lambda imaginary part in 45:30
 ============ ============================================================================
 
 Data flow
@@ -241,7 +241,8 @@ User ``u``'s window starts at
 the configured pre-cursor offset. Window tap ``i`` (0 to 63) is delay tap
 ``(start_u + i) mod 1024``. The window cut reads the eight grid banks of the
 set in parallel and writes one tap word per cycle, holding the tap of all
-eight antennas, to tap bank ``u`` at address ``i``. Inactive users are
+eight antennas, to tap bank ``u`` at address ``i``. Each antenna's tap is
+registered once between its two grid banks on its way to the tap banks. Inactive users are
 skipped. ``Z_u[a][i]`` names the tap of antenna ``a`` in that word.
 
 Leakage loop
@@ -461,14 +462,14 @@ phase               work                                       LANES = 2  LANES 
 =================== ========================================== ========== ==========
 router drain        last word into the grid bank               51         51
 transform           8 antennas, 5 passes of 256 words          5,283      10,563
-window              12 users x 64 taps                         776        776
+window              12 users x 64 taps                         777        777
 leakage loop        3 x (profile 786, capture 26, LS 1,585)    7,191      7,191
 report              final profile, first path, phases, records 1,023      1,023
-total               limit 16,000 and 22,000                    14,324     19,604
+total               limit 16,000 and 22,000                    14,325     19,605
 =================== ========================================== ========== ==========
 
 Both totals lie at least 5% below their limits (15,200 and 20,900). The
-workload run measures 14,306 cycles at two lanes.
+workload run measures 14,307 cycles at two lanes.
 
 Sizing
 ======

@@ -315,17 +315,17 @@ def correct(target_re, target_im, lambda_re, lambda_im, peak_re, peak_im):
 
 
 def capture_word(user, tap):
-    return COR_CAPTURE << 62 | (tap & 0x3F) << 4 | (user & 0xF)
+    return COR_CAPTURE << 46 | (tap & 0x3F) << 4 | (user & 0xF)
 
 
 def correction_word(target, tap, source, lambda_re, lambda_im):
-    return (COR_CORRECT << 62 | (lambda_im & 0xFFFF) << 32 | (lambda_re & 0xFFFF) << 16
+    return (COR_CORRECT << 46 | (lambda_im & 0xFFFF) << 30 | (lambda_re & 0xFFFF) << 14
             | (source & 0xF) << 10 | (tap & 0x3F) << 4 | (target & 0xF))
 
 
 def apply_cor_word(word, taps, peaks):
     # taps[user] = (re, im) of shape (antennas, 64), peaks[user] = (re, im) of shape (antennas,)
-    kind = word >> 62
+    kind = word >> 46
     if kind == COR_CAPTURE:
         user = word & 0xF
         tap = (word >> 4) & 0x3F
@@ -334,13 +334,13 @@ def apply_cor_word(word, taps, peaks):
         target = word & 0xF
         tap = (word >> 4) & 0x3F
         source = (word >> 10) & 0xF
-        lambda_re = to_signed(word >> 16, 16)
-        lambda_im = to_signed(word >> 32, 16)
+        lambda_re = to_signed(word >> 14, 16)
+        lambda_im = to_signed(word >> 30, 16)
         z_re, z_im = taps[target]
         z_re[:, tap], z_im[:, tap] = correct(z_re[:, tap], z_im[:, tap], lambda_re, lambda_im,
                                              *peaks[source])
     else:
-        raise ValueError(f"correction word {word:016x} has no kind")
+        raise ValueError(f"correction word {word:012x} has no kind")
 
 
 def ls_words(config, taps, peaks):
@@ -568,7 +568,7 @@ PASS_DRAIN        = 16    # read 3, butterfly 2, twiddle 3, four writes on alter
 
 # window
 WINDOW_WORDS      = 768   # 12 users x 64 taps, one tap word a cycle
-WINDOW_PIPE       = 5     # grid read 3, slot select 1, tap write 1
+WINDOW_PIPE       = 6     # grid read 3, slot select 1, register near the banks 1, tap write 1
 DONE_PATH         = 3     # ctl_done output register, spine edge register, sequencer
 
 # engine passes

@@ -28,7 +28,7 @@ module srse_ingress
   output logic [TILES-1:0]         cfg_valid,
   output logic [TILES-1:0]         cfg_set,
   output logic [TILES-1:0][3:0]    cfg_addr,
-  output logic [TILES-1:0][31:0]   cfg_data,
+  output logic [TILES-1:0][10:0]   cfg_data,
 
   // sequencer
   output logic                     sym_valid,
@@ -355,11 +355,11 @@ module srse_ingress
   logic        item_valid;
   logic        item_set;
   logic [3:0]  item_addr;
-  logic [31:0] item_value;
+  logic [10:0] item_value;
   logic [TILES-1:0]       cfg_mid_valid;
   logic [TILES-1:0]       cfg_mid_set;
   logic [TILES-1:0][3:0]  cfg_mid_addr;
-  logic [TILES-1:0][31:0] cfg_mid_data;
+  logic [TILES-1:0][10:0] cfg_mid_data;
 
   // item 0 is the root, items 1 to 12 the users' shift positions
   always_comb begin
@@ -404,9 +404,9 @@ module srse_ingress
     item_set       <= pick_set;
     item_addr      <= pick_addr;
     if (pick_addr == 4'd0) begin
-      item_value <= {22'd0, pick_value};
+      item_value <= {1'b0, pick_value};
     end else begin
-      item_value <= {16'd0, pick_active, 5'd0, pick_value - 10'(pick_precursor)};
+      item_value <= {pick_active, pick_value - 10'(pick_precursor)};
     end
   end
 

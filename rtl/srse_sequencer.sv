@@ -19,7 +19,7 @@ module srse_sequencer (
   input  logic [3:0]              tile_ctl_done,
   input  logic [3:0]              tile_ctl_idle,
   output logic [3:0]              tile_cor_valid,
-  output logic [3:0][63:0]        tile_cor_data,
+  output logic [3:0][47:0]        tile_cor_data,
 
   // engines
   output srse_pkg::table_t        engine_table,
@@ -286,9 +286,10 @@ module srse_sequencer (
     end
   end
 
+  // kind and the fields that the tile reads
   always_ff @(posedge clk) begin
     if (merged_valid) begin
-      tile_cor_data <= {4{merged_word}};
+      tile_cor_data <= {4{merged_word[63:62], merged_word[47:16], merged_word[13:0]}};
     end
   end
 

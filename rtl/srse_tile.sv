@@ -25,13 +25,13 @@ module srse_tile #(
 
   // corrections
   input  logic          cor_valid,
-  input  logic [63:0]   cor_data,
+  input  logic [47:0]   cor_data,
 
   // configuration
   input  logic          cfg_valid,
   input  logic          cfg_set,
   input  logic [3:0]    cfg_addr,
-  input  logic [31:0]   cfg_data,
+  input  logic [10:0]   cfg_data,
 
   // sequencing
   input  logic          ctl_start,
@@ -90,11 +90,11 @@ module srse_tile #(
     gw_set_q   <= gw_set;
     gw_addr_q  <= gw_addr;
     gw_data_q  <= gw_data;
-    cor_kind_q <= cor_data[63:62];
-    cor_data_q <= {cor_data[47:16], cor_data[13:0]};
+    cor_kind_q <= cor_data[47:46];
+    cor_data_q <= cor_data[45:0];
     cfg_set_q  <= cfg_set;
     cfg_addr_q <= cfg_addr;
-    cfg_active_q <= cfg_data[15];
+    cfg_active_q <= cfg_data[10];
     cfg_value_q  <= cfg_data[9:0];
     ctl_set_q  <= ctl_set;
   end
@@ -178,6 +178,7 @@ module srse_tile #(
   logic start_set;
   logic start_go;
   logic proc_set;
+  logic [7:0] proc_set_bank;
   logic fft_busy;
   logic fft_finishing;
   logic fft_done;
@@ -197,18 +198,26 @@ module srse_tile #(
     end
   end
 
-  assign grid_proc_rdata = grid_rdata[proc_set];
+  // Each antenna's read multiplexer has its own copy of the processed set,
+  // which stands between its two banks, far from the other antennas.
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      grid_proc_rdata[a] = grid_rdata[proc_set_bank[a]][a];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      start_set <= 1'b0;
-      proc_set  <= 1'b0;
+      start_set     <= 1'b0;
+      proc_set      <= 1'b0;
+      proc_set_bank <= '0;
     end else begin
       if (ctl_start_q) begin
         start_set <= ctl_set_q;
       end
       if (start_go) begin
-        proc_set <= start_set;
+        proc_set      <= start_set;
+        proc_set_bank <= {8{start_set}};
       end
     end
   end

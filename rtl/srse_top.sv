@@ -79,7 +79,7 @@ module srse_top
   logic [TILES-1:0]             cfg_valid;
   logic [TILES-1:0]             cfg_set;
   logic [TILES-1:0][3:0]        cfg_addr;
-  logic [TILES-1:0][31:0]       cfg_data;
+  logic [TILES-1:0][10:0]       cfg_data;
 
   // crossbar to tiles
   logic [TILES-1:0]             tr_req;
@@ -95,7 +95,7 @@ module srse_top
   logic [TILES-1:0]             ctl_done;
   logic [TILES-1:0]             ctl_idle;
   logic [TILES-1:0]             cor_valid;
-  logic [TILES-1:0][63:0]       cor_data;
+  logic [TILES-1:0][47:0]       cor_data;
 
   // router to sequencer
   logic                         sym_valid;

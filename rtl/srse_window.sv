@@ -159,10 +159,11 @@ module srse_window (
   logic [5:0]        cut_tap;
   logic              cut_read;
   logic [9:0]        cut_delay;
-  logic [2:0]        cut_valid;
-  logic [1:0][3:0]   cut_user_line;
-  logic [1:0][5:0]   cut_tap_line;
+  logic [3:0]        cut_valid;
+  logic [2:0][3:0]   cut_user_line;
+  logic [2:0][5:0]   cut_tap_line;
   logic [1:0][1:0]   cut_slot_line;
+  logic [7:0][31:0]  cut_near;
   logic [3:0]        cut_write_user;
   logic [5:0]        cut_write_tap;
   logic [255:0]      cut_word;
@@ -177,7 +178,7 @@ module srse_window (
       cut_valid <= '0;
       cut_done  <= 1'b0;
     end else begin
-      cut_valid <= {cut_valid[1:0], cut_read};
+      cut_valid <= {cut_valid[2:0], cut_read};
       cut_done  <= 1'b0;
       if (cut_start) begin
         cutting <= 1'b1;
@@ -208,15 +209,22 @@ module srse_window (
   end
 
   // Delay tap d stands at position rev(d), word rev(d) div 4, slot d div 256.
+  // Each antenna's slot is registered between its two banks, so that the
+  // long way to the tap banks starts at a register.
   always_ff @(posedge gated_clk) begin
-    cut_user_line <= {cut_user_line[0], cut_user};
-    cut_tap_line  <= {cut_tap_line[0], cut_tap};
+    cut_user_line <= {cut_user_line[1:0], cut_user};
+    cut_tap_line  <= {cut_tap_line[1:0], cut_tap};
     cut_slot_line <= {cut_slot_line[0], cut_delay[9:8]};
     if (cut_valid[1]) begin
-      cut_write_user <= cut_user_line[1];
-      cut_write_tap  <= cut_tap_line[1];
       for (int a = 0; a < 8; a++) begin
-        cut_word[32*a +: 32] <= grid_rdata[a][32*cut_slot_line[1] +: 32];
+        cut_near[a] <= grid_rdata[a][32*cut_slot_line[1] +: 32];
+      end
+    end
+    if (cut_valid[2]) begin
+      cut_write_user <= cut_user_line[2];
+      cut_write_tap  <= cut_tap_line[2];
+      for (int a = 0; a < 8; a++) begin
+        cut_word[32*a +: 32] <= cut_near[a];
       end
     end
   end
@@ -500,7 +508,7 @@ module srse_window (
     tap_wr_bank  = wb_target.bank;
     tap_wr_addr  = wb_target.tap;
     tap_wr_data  = result_word;
-    if (cut_valid[2]) begin
+    if (cut_valid[3]) begin
       tap_wr_valid = 1'b1;
       tap_wr_bank  = cut_write_user;
       tap_wr_addr  = cut_write_tap;

@@ -120,6 +120,7 @@ module srse_tb;
   int          mismatch_count;
   longint      watchdog_cycles;
   bit          checks_armed;
+  bit          outputs_defined;
   bit          case_numbering;
   logic [31:0] random_state;
   logic [31:0] filler_state;
@@ -933,8 +934,11 @@ module srse_tb;
       end
     end
 
-    ingress_handshake = checks_armed && in_valid === 1'b1 && in_ready === 1'b1;
-    result_handshake  = checks_armed && res_valid === 1'b1 && res_ready === 1'b1;
+    // Before the first core reset has reached in_ready and res_valid, their
+    // values are whatever the registers started with, and carry no beat.
+    if (checks_armed && core_low_edges >= RESET_FALL_EDGES) outputs_defined = 1'b1;
+    ingress_handshake = checks_armed && outputs_defined && in_valid === 1'b1 && in_ready === 1'b1;
+    result_handshake  = checks_armed && outputs_defined && res_valid === 1'b1 && res_ready === 1'b1;
 
     // ingress beat
     if (ingress_handshake) begin
@@ -1525,6 +1529,7 @@ module srse_tb;
     mismatch_count       = 0;
     watchdog_cycles      = 500_000;
     checks_armed         = 1'b0;
+    outputs_defined      = 1'b0;
     case_numbering       = 1'b1;
     core_rise_time       = -1.0;
     apb_rise_time        = -1.0;

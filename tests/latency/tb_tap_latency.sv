@@ -132,7 +132,7 @@ module tb_tap_latency;
   logic [TILES-1:0]        pin_valid;
   logic [TILES-1:0][255:0] pin_data;
   logic [TILES-1:0]        pin_cor_valid;
-  logic [TILES-1:0][63:0]  pin_cor_data;
+  logic [TILES-1:0][47:0]  pin_cor_data;
 
   `define TILE_PINS(t, tile) \
     assign pin_req[t]       = dut.tile.tr_req; \
@@ -282,7 +282,7 @@ module tb_tap_latency;
         // Peak capture copies the tap's present state, and a correction
         // moves its target tap to the next state.
         if (pin_cor_valid[t] === 1'b1) begin
-          case (pin_cor_data[t][63:62])
+          case (pin_cor_data[t][47:46])
             2'b01: peak_word[pin_cor_data[t][3:0]] =
                      bank_word(corrections[pin_cor_data[t][3:0]][pin_cor_data[t][9:4]],
                                t, int'(pin_cor_data[t][3:0]), int'(pin_cor_data[t][9:4]));

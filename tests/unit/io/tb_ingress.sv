@@ -29,7 +29,7 @@ module tb_ingress;
   logic [TILES-1:0]         cfg_valid;
   logic [TILES-1:0]         cfg_set;
   logic [TILES-1:0][3:0]    cfg_addr;
-  logic [TILES-1:0][31:0]   cfg_data;
+  logic [TILES-1:0][10:0]   cfg_data;
   logic                     sym_valid;
   logic                     sym_set;
   symbol_t                  sym_info;
@@ -346,7 +346,7 @@ module tb_ingress;
               live_set[s] = cfg_symbol[t];
               symbol_set[cfg_symbol[t]] = s;
             end
-            check(cfg_data[t] == {22'd0, symbol_table[cfg_symbol[t]].root}, "cfg root");
+            check(cfg_data[t] == {1'b0, symbol_table[cfg_symbol[t]].root}, "cfg root");
           end else begin
             table_t tb;
             int u;
@@ -355,7 +355,7 @@ module tb_ingress;
             check(int'(cfg_addr[t]) == cfg_next_item[t],
                   $sformatf("tile %0d cfg item %0d expected %0d", t, cfg_addr[t], cfg_next_item[t]));
             cfg_next_item[t]++;
-            check(cfg_data[t] == {16'd0, tb.active[u], 5'd0, window_start(tb, u)},
+            check(cfg_data[t] == {tb.active[u], window_start(tb, u)},
                   $sformatf("tile %0d cfg user %0d data %h expected start %0d", t, u, cfg_data[t],
                             window_start(tb, u)));
           end

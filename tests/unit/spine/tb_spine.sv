@@ -33,7 +33,7 @@ module tb_spine;
   logic [3:0]             tile_ctl_done;
   logic [3:0]             tile_ctl_idle;
   logic [3:0]             tile_cor_valid;
-  logic [3:0][63:0]       tile_cor_data;
+  logic [3:0][47:0]       tile_cor_data;
   logic [3:0]             tile_tr_req;
   logic [3:0]             tile_tr_peak;
   logic [3:0][3:0]        tile_tr_user;
@@ -215,7 +215,7 @@ module tb_spine;
     return value[15:0];
   endfunction
 
-  function automatic void apply(input int t, input logic [63:0] word);
+  function automatic void apply(input int t, input logic [47:0] word);
     int      user;
     int      tap;
     int      source;
@@ -229,12 +229,12 @@ module tb_spine;
     longint  c_im;
     user = int'(word[3:0]);
     tap  = int'(word[9:4]);
-    if (word[63:62] == 2'b01) begin
+    if (word[47:46] == 2'b01) begin
       peaks[t][user] = taps[t][user][tap];
-    end else if (word[63:62] == 2'b10) begin
+    end else if (word[47:46] == 2'b10) begin
       source = int'(word[13:10]);
-      l_re   = longint'($signed(word[31:16]));
-      l_im   = longint'($signed(word[47:32]));
+      l_re   = longint'($signed(word[29:14]));
+      l_im   = longint'($signed(word[45:30]));
       for (int lane = 0; lane < 8; lane++) begin
         x_re = longint'($signed(peaks[t][source][32*lane +: 16]));
         x_im = longint'($signed(peaks[t][source][32*lane+16 +: 16]));
@@ -254,8 +254,8 @@ module tb_spine;
     logic [TILE_LATENCY-1:0]  valid_pipe;
     logic [255:0]             data_pipe [TILE_LATENCY];
     logic                     cor_valid;
-    logic [63:0]              cor_data;
-    logic [63:0]              cor_queue [$];
+    logic [47:0]              cor_data;
+    logic [47:0]              cor_queue [$];
     logic [3:0]               apply_busy;
     int                       done_count;
 

@@ -86,7 +86,7 @@ def write_hex(path, words, digits):
 def tile_config(config):
     items = [(0, config.root & 0x3FF)]
     for user in range(model.USERS):
-        items.append((user + 1, int(config.active[user]) << 15 | config.window_start(user)))
+        items.append((user + 1, int(config.active[user]) << 10 | config.window_start(user)))
     return items
 
 
@@ -102,8 +102,8 @@ def build_symbol(rng, config, index, out):
     prefix = f"sym{index}"
     comb_re, comb_im = comb_values(rng, config)
 
-    # configuration items, address in bits 35:32
-    write_hex(out / f"{prefix}_cfg.hex", [addr << 32 | data for addr, data in tile_config(config)], 9)
+    # configuration items, address in bits 14:11
+    write_hex(out / f"{prefix}_cfg.hex", [addr << 11 | data for addr, data in tile_config(config)], 4)
 
     # grid words in router order: word w of antennas 0 to 7, then word w + 1
     grid = []
@@ -145,9 +145,9 @@ def build_symbol(rng, config, index, out):
                  if (user, tap) not in corrected]
 
         tag = f"{prefix}_it{iteration}"
-        write_hex(out / f"{tag}_capture.hex", captures, 16)
+        write_hex(out / f"{tag}_capture.hex", captures, 12)
         write_hex(out / f"{tag}_peaks.hex", peak_words, 64)
-        write_hex(out / f"{tag}_ls.hex", words + [0] * (MAX_LS - len(words)), 16)
+        write_hex(out / f"{tag}_ls.hex", words + [0] * (MAX_LS - len(words)), 12)
         write_hex(out / f"{tag}_single.hex", [single_word], 64)
         write_hex(out / f"{tag}_quiet.hex", quiet + [0] * (768 - len(quiet)), 3)
         write_hex(out / f"{tag}_taps.hex", tap_words(taps), 64)

@@ -12,9 +12,5 @@ lint_off -rule UNUSEDPARAM -file "*/srse_pkg.sv"
 // scan chains are stitched after synthesis
 lint_off -rule UNUSEDSIGNAL -file "*/srse_tile.sv" -match "*scan_in*"
 
-// pin bits that the tile does not use
-lint_off -rule UNUSEDSIGNAL -file "*/srse_tile.sv" -match "*cor_data*"
-lint_off -rule UNUSEDSIGNAL -file "*/srse_tile.sv" -match "*cfg_data*"
-
 // the kit cell model carries a timescale
 lint_off -rule TIMESCALEMOD

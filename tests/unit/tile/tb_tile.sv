@@ -32,11 +32,11 @@ module tb;
   logic          tr_valid;
   logic [255:0]  tr_data;
   logic          cor_valid;
-  logic [63:0]   cor_data;
+  logic [47:0]   cor_data;
   logic          cfg_valid;
   logic          cfg_set;
   logic [3:0]    cfg_addr;
-  logic [31:0]   cfg_data;
+  logic [10:0]   cfg_data;
   logic          ctl_start;
   logic          ctl_set;
   logic          ctl_done;
@@ -80,12 +80,12 @@ module tb;
   // ==========================================================================
 
   string         vectors;
-  logic [35:0]   cfg_words  [13];
+  logic [14:0]   cfg_words  [13];
   logic [127:0]  grid_words [GRID_WORDS];
   logic [255:0]  cut_words  [USERS * TAPS];
-  logic [63:0]   cap_words  [USERS];
+  logic [47:0]   cap_words  [USERS];
   logic [255:0]  peak_words [USERS];
-  logic [63:0]   ls_words   [MAX_LS];
+  logic [47:0]   ls_words   [MAX_LS];
   logic [255:0]  single_word[1];
   logic [11:0]   quiet_taps [USERS * TAPS];
   logic [255:0]  tap_words  [USERS * TAPS];
@@ -105,7 +105,7 @@ module tb;
   } read_t;
 
   typedef struct {
-    logic [63:0] word;
+    logic [47:0] word;
     int          gap;
   } cor_t;
 
@@ -216,7 +216,7 @@ module tb;
 
     // correction words with their gaps
     cor_valid <= 1'b0;
-    cor_data  <= {$urandom, $urandom};
+    cor_data  <= {16'($urandom), $urandom};
     if (cor_wait > 0) begin
       cor_wait--;
     end else if (cor_queue.size() != 0) begin
@@ -258,13 +258,13 @@ module tb;
     for (int i = 0; i < 13; i++) begin
       cfg_valid <= 1'b1;
       cfg_set   <= set;
-      cfg_addr  <= cfg_words[i][35:32];
-      cfg_data  <= cfg_words[i][31:0];
+      cfg_addr  <= cfg_words[i][14:11];
+      cfg_data  <= cfg_words[i][10:0];
       cycles(1);
     end
     cfg_valid <= 1'b0;
     cfg_addr  <= 4'($urandom);
-    cfg_data  <= $urandom;
+    cfg_data  <= 11'($urandom);
   endtask
 
   // one word in four cycles, as the router sends them
@@ -411,7 +411,7 @@ module tb;
   // Symbol 1 fills set 1 while set 0 is processed.
   logic         second_go = 1'b0;
   logic         second_sent = 1'b0;
-  logic [35:0]  second_cfg  [13];
+  logic [14:0]  second_cfg  [13];
   logic [127:0] second_grid [GRID_WORDS];
 
   initial begin
@@ -422,8 +422,8 @@ module tb;
     for (int i = 0; i < 13; i++) begin
       cfg_valid <= 1'b1;
       cfg_set   <= 1'b1;
-      cfg_addr  <= second_cfg[i][35:32];
-      cfg_data  <= second_cfg[i][31:0];
+      cfg_addr  <= second_cfg[i][14:11];
+      cfg_data  <= second_cfg[i][10:0];
       cycles(1);
     end
     cfg_valid <= 1'b0;

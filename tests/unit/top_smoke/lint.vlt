@@ -17,10 +17,15 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_apb_regs.sv" -match "*apb_pwdata*"
 // scan chains of the spine are stitched after the floorplan
 lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_top.sv" -match "*scan_in*"
 
-// fields that the tile's configuration, correction and scan inputs leave free
-lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_tile.sv" -match "*cor_data*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_tile.sv" -match "*cfg_data*"
+// scan chains of the tile are stitched after synthesis
 lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_tile.sv" -match "*scan_in*"
+
+// engine correction word bits that the tile bus leaves out
+lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_sequencer.sv" -match "*merged_word*"
 
 // table fields that a unit does not need
 lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_neighbours.sv" -match "*tbl*"
+
+// read tag fields that the engine's data and event stages do not need
+lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_engine.sv" -match "*'data_tag'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/srse_engine.sv" -match "*'event_tag'*"
