@@ -9,11 +9,15 @@ LAYOUT_THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: help flow
+.PHONY: help flow route
 help:
-	@echo "targets: model cases bench units flow synth-tile place-tile synth-top place-top check-tile check-top early-tile early-top signoff-function signoff-mutants ci"
+	@echo "targets: model cases bench units flow route synth-tile place-tile route-tile synth-top place-top route-top"
+	@echo "         check-tile check-top check-final-tile check-final-top check-clocks-tile check-clocks-top"
+	@echo "         flat-timing scan-shift fourstate tap-latency early-tile early-top"
+	@echo "         signoff-function signoff-mutants signoff ci"
 
 flow: place-tile place-top
+route: route-tile route-top
 
 # ============================================================================
 # srse_tile
@@ -28,9 +32,10 @@ TILE_SDC   := constraints/srse_tile_func.sdc constraints/srse_tile_shift.sdc
 TILE_VIEWS := $(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib \
               $(TILE)/views/srse_tile_tt.lib $(TILE)/views/srse_tile_ff.lib
 
-.PHONY: synth-tile place-tile lanes-tile
+.PHONY: synth-tile place-tile route-tile lanes-tile
 synth-tile: $(TILE)/1_synth.v $(TILE)/synth/srse_tile.v
-place-tile: $(TILE)/synth/srse_tile.v $(TILE)/4_place.odb $(TILE_VIEWS) doc/images/srse_tile_placed.png
+place-tile: $(TILE)/synth/srse_tile.v $(TILE)/4_place.odb doc/images/srse_tile_placed.png
+route-tile: place-tile $(TILE)/8_final.odb $(TILE_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -53,7 +58,7 @@ lanes-tile:
 	$(MAKE) $(TILE)/lanes2/1_synth.v TILE=$(TILE)/lanes2 TILE_PARAMS=LANES=2
 
 $(TILE)/netlist.stamp: STAMP_FILES = $(TILE)/1_synth.v
-$(TILE)/netlist.stamp: $(TILE)/1_synth.v
+$(TILE)/netlist.stamp: $(TILE)/1_synth.v $(TILE)/synth/srse_tile.v
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -71,18 +76,35 @@ $(TILE)/place.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/place
 $(TILE)/4_place.odb: $(TILE)/3_pdn.odb $(TILE)/place.stamp
 	$(call layout,flow/srse_tile/place.tcl,$(TILE)/4_place.log)
 
+# From the clock tree on, each stage times the slow and the fast corner.
+$(TILE)/cts.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/cts.tcl
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(TILE)/cts.stamp
+	$(call layout,flow/srse_tile/cts.tcl,$(TILE)/5_cts.log,FAST_CORNER=1)
+
+$(TILE)/groute.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/groute.tcl
+$(TILE)/6_groute.odb: $(TILE)/5_cts.odb $(TILE)/groute.stamp
+	$(call layout,flow/srse_tile/groute.tcl,$(TILE)/6_groute.log,FAST_CORNER=1)
+
+$(TILE)/route.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/route.tcl
+$(TILE)/7_route.odb: $(TILE)/6_groute.odb $(TILE)/route.stamp
+	$(call layout,flow/srse_tile/route.tcl,$(TILE)/7_route.log,FAST_CORNER=1)
+
+$(TILE)/final.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/final.tcl
+$(TILE)/8_final.odb $(TILE)/final/srse_tile.def $(TILE)/final/srse_tile.gds &: $(TILE)/7_route.odb $(TILE)/final.stamp
+	$(call layout,flow/srse_tile/final.tcl,$(TILE)/8_final.log,FAST_CORNER=1)
+
 # ---------------------------------------------------------------------------
 # Views for the top
 # ---------------------------------------------------------------------------
 
 # Each Liberty view in a session of its own, the abstract with the slow one.
-$(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib &: $(TILE)/4_place.odb flow/srse_tile/views.tcl $(TILE_SDC)
+$(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib &: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_ss.log,VIEW_CORNER=SS)
 
-$(TILE)/views/srse_tile_tt.lib: $(TILE)/4_place.odb flow/srse_tile/views.tcl $(TILE_SDC)
+$(TILE)/views/srse_tile_tt.lib: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_tt.log,VIEW_CORNER=TT)
 
-$(TILE)/views/srse_tile_ff.lib: $(TILE)/4_place.odb flow/srse_tile/views.tcl $(TILE_SDC)
+$(TILE)/views/srse_tile_ff.lib: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_ff.log,VIEW_CORNER=FF)
 
 # ---------------------------------------------------------------------------
@@ -110,9 +132,10 @@ TOP_LIBS  ?= rtl
 TOP_FLOW  := $(wildcard flow/lib/*.tcl) flow/srse_top/setup.tcl
 TOP_SDC   := constraints/srse_top_func.sdc constraints/srse_top_shift.sdc
 
-.PHONY: synth-top place-top check-top
+.PHONY: synth-top place-top route-top check-top
 synth-top: $(TOP)/1_synth.v $(TOP)/synth/srse_top.v
 place-top: $(TOP)/synth/srse_top.v $(TOP)/4_place.odb doc/images/srse_top_placed.png
+route-top: place-top $(TOP)/8_final.odb
 
 $(TOP)/synth.stamp: STAMP_FILES = $(TOP_RTL) $(wildcard $(addsuffix /*.sv,$(TOP_LIBS))) \
                                   $(TOP_SDC) tools/synth.tcl
@@ -126,9 +149,10 @@ $(TOP)/synth/srse_top.v: $(TOP)/1_synth.v
 	cp $< $@
 
 $(TOP)/netlist.stamp: STAMP_FILES = $(TOP)/1_synth.v
-$(TOP)/netlist.stamp: $(TOP)/1_synth.v
+$(TOP)/netlist.stamp: $(TOP)/1_synth.v $(TOP)/synth/srse_top.v
 
 $(TOP)/floorplan.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/floorplan.tcl $(TILE_VIEWS)
+$(TOP)/floorplan.stamp: $(TILE_VIEWS)
 $(TOP)/2_floorplan.odb: $(TOP)/netlist.stamp $(TOP)/floorplan.stamp $(TILE_VIEWS)
 	$(call layout,flow/srse_top/floorplan.tcl,$(TOP)/2_floorplan.log,TILE_VIEWS='$(TILE_VIEWS)')
 
@@ -139,6 +163,25 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 $(TOP)/place.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/place.tcl
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.stamp
 	$(call layout,flow/srse_top/place.tcl,$(TOP)/4_place.log,TILE_VIEWS='$(TILE_VIEWS)')
+
+TOP_STAGE_ENV = FAST_CORNER=1 TILE_VIEWS='$(TILE_VIEWS)' TILE_GDS=$(TILE)/final/srse_tile.gds
+
+$(TOP)/cts.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/cts.tcl
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/cts.stamp
+	$(call layout,flow/srse_top/cts.tcl,$(TOP)/5_cts.log,$(TOP_STAGE_ENV))
+
+$(TOP)/groute.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/groute.tcl
+$(TOP)/6_groute.odb: $(TOP)/5_cts.odb $(TOP)/groute.stamp
+	$(call layout,flow/srse_top/groute.tcl,$(TOP)/6_groute.log,$(TOP_STAGE_ENV))
+
+$(TOP)/route.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/route.tcl
+$(TOP)/7_route.odb: $(TOP)/6_groute.odb $(TOP)/route.stamp
+	$(call layout,flow/srse_top/route.tcl,$(TOP)/7_route.log,$(TOP_STAGE_ENV))
+
+$(TOP)/final.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/final.tcl $(TILE)/final/srse_tile.gds
+$(TOP)/final.stamp: $(TILE)/final/srse_tile.gds
+$(TOP)/8_final.odb $(TOP)/final/srse_top.def $(TOP)/final/srse_top.gds &: $(TOP)/7_route.odb $(TOP)/final.stamp
+	$(call layout,flow/srse_top/final.tcl,$(TOP)/8_final.log,$(TOP_STAGE_ENV))
 
 doc/images/srse_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -176,12 +219,121 @@ bench-io-unit:
 units: bench-tile-unit bench-spine-unit bench-io-unit
 
 # ============================================================================
+# Tap read latency and four-state runs
+# ============================================================================
+
+.PHONY: tap-latency fourstate
+
+# NETLIST=synth or NETLIST=final runs that pair of netlists in place of the RTL.
+tap-latency:
+	$(if $(NETLIST),NETLIST=1 TOP_NETLIST=$(TOP)/$(NETLIST)/srse_top.v TILE_NETLIST=$(TILE)/$(NETLIST)/srse_tile.v) \
+	  LATENCY_BUILD=$(BUILD)/latency tests/latency/run.sh
+
+fourstate:
+	FOURSTATE_BUILD=$(BUILD)/fourstate tools/fourstate.sh
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+TILE_NETLIST ?= $(TILE)/final/srse_tile.v
+TOP_NETLIST  ?= $(TOP)/final/srse_top.v
+
+.PHONY: scan-shift scan-netlists
+scan-shift:
+	TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SCAN_BUILD=$(BUILD)/scan tools/scan_shift.sh
+
+# Netlists from the stitched placement, for a check before routing
+scan-netlists:
+	SCAN_BUILD=$(BUILD)/scan tools/scan_netlists.sh
+
+# ============================================================================
+# Flat timing and clock trees
+# ============================================================================
+
+FLAT      := $(BUILD)/flat
+FLAT_FROM ?= final
+
+# Netlists and SPEF of the placed, final and sign-off runs, tile first. A
+# sign-off run's SPEF names its corner, which CORNER stands for.
+FLAT_placed_FILES  := $(FLAT)/placed/srse_tile.v $(FLAT)/placed/srse_top.v \
+                      $(FLAT)/placed/srse_tile.spef $(FLAT)/placed/srse_top.spef
+FLAT_final_FILES   := $(TILE)/final/srse_tile.v $(TOP)/final/srse_top.v \
+                      $(TILE)/final/srse_tile.spef $(TOP)/final/srse_top.spef
+FLAT_signoff_FILES := $(BUILD)/signoff/srse_tile/layout/final.v $(BUILD)/signoff/srse_top/layout/final.v \
+                      $(BUILD)/signoff/srse_tile/parasitics/CORNER.spef \
+                      $(BUILD)/signoff/srse_top/parasitics/CORNER.spef
+FLAT_FILES := $(FLAT_$(FLAT_FROM)_FILES)
+FLAT_TREE  := $(if $(filter placed,$(FLAT_FROM)),0,1)
+FLAT_DEPS  := $(if $(filter final,$(FLAT_FROM)),$(TILE)/8_final.odb $(TOP)/8_final.odb,$(filter-out %CORNER.spef,$(FLAT_FILES)))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_DEPS)
+	@mkdir -p $(FLAT)/$(FLAT_FROM)
+	@status=0; for corner in SS FF; do \
+	  files="$(FLAT_FILES)"; set -- $${files//CORNER/$$corner}; \
+	  log=$(FLAT)/$(FLAT_FROM)/timing_$$corner.log; \
+	  CORNER=$$corner TILE_NETLIST=$$1 TOP_NETLIST=$$2 TILE_SPEF=$$3 TOP_SPEF=$$4 CLOCK_TREE=$(FLAT_TREE) \
+	    $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 \
+	    || { tail -30 $$log; status=1; }; \
+	  echo "flat timing $$corner: $$log"; \
+	done; exit $$status
+
+# A placed level's netlist and its parasitics estimated from the placement
+$(FLAT)/placed/%.v $(FLAT)/placed/%.spef: $(BUILD)/%/4_place.odb flow/flat_timing.tcl
+	$(call layout,flow/flat_timing.tcl,$(@D)/export_$*.log,EXPORT_DB=$< EXPORT_NETLIST=$(@D)/$*.v EXPORT_SPEF=$(@D)/$*.spef)
+
+# The sign-off limits set no clock limits, so they are set here: skew at 5%
+# of the core_clk period and latency 20 to 30% over the first trees. The
+# bank branch is built for a 70 ps lead at SS, held within 20 ps; at FF the
+# same branch leads by less, and must lead by at least 20 ps. A tile's pin
+# leads by the tile's mean register latency at that corner, within the skew
+# limit.
+TILE_CLOCK_LIMITS := CLOCK_SKEW_PS=40 CLOCK_LATENCY_PS=600
+TOP_CLOCK_LIMITS  := CLOCK_SKEW_PS=40 CLOCK_LATENCY_PS=900
+TILE_LEAD_SS      := 50 90
+TILE_LEAD_FF      := 20 90
+TOP_LEAD_SS       := 337 417
+TOP_LEAD_FF       := 185 265
+
+# CHECK_DB holds another database to the same limits.
+.PHONY: check-clocks-tile check-clocks-top
+check-clocks-tile: $(TILE)/5_cts.odb
+	@status=0; \
+	LEVEL=srse_tile DB=$(or $(CHECK_DB),$<) CORNER=SS MACRO_LEAD_PS='$(TILE_LEAD_SS)' $(TILE_CLOCK_LIMITS) \
+	  $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
+	LEVEL=srse_tile DB=$(or $(CHECK_DB),$<) CORNER=FF MACRO_LEAD_PS='$(TILE_LEAD_FF)' $(TILE_CLOCK_LIMITS) \
+	  $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
+	exit $$status
+
+check-clocks-top: $(TOP)/5_cts.odb
+	@status=0; \
+	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=SS MACRO_LEAD_PS='$(TOP_LEAD_SS)' $(TOP_CLOCK_LIMITS) \
+	  TILE_VIEWS='$(TILE_VIEWS)' $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
+	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=FF MACRO_LEAD_PS='$(TOP_LEAD_FF)' $(TOP_CLOCK_LIMITS) \
+	  TILE_VIEWS='$(TILE_VIEWS)' $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
+	exit $$status
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+.PHONY: equiv-tile equiv-top
+equiv-tile: $(TILE)/synth/srse_tile.v $(TILE)/8_final.odb
+	BUILD=$(BUILD) tools/eqcheck.sh srse_tile $(TILE)/synth/srse_tile.v
+	BUILD=$(BUILD) tools/eqcheck.sh srse_tile $(TILE)/final/srse_tile.v
+
+equiv-top: $(TOP)/synth/srse_top.v $(TOP)/8_final.odb
+	BUILD=$(BUILD) tools/eqcheck.sh srse_top $(TOP)/synth/srse_top.v
+	BUILD=$(BUILD) tools/eqcheck.sh srse_top $(TOP)/final/srse_top.v
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 SIGNOFF := signoff
 
-.PHONY: signoff-function signoff-mutants early-tile early-top ci
+.PHONY: signoff-function signoff-mutants early-tile early-top check-final-tile check-final-top signoff ci
 
 signoff-function:
 	$(SIGNOFF) run signoff/srse_tile.toml --only lock,design,bench
@@ -197,8 +349,28 @@ early-tile: $(TILE)/4_place.odb
 early-top: $(TOP)/4_place.odb
 	$(SIGNOFF) run signoff/srse_top.toml --early $(TOP)/4_place.def
 
+# The gate on a routed level: constraints that match, no unconstrained
+# endpoint, legal macros, connected supplies, routed nets, and router
+# violations or negative slack only where signoff/pending lists them.
+check-final-tile: $(TILE)/8_final.odb
+	LEVEL=srse_tile LEVEL_DIR=$(TILE) $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_final.tcl
+
+check-final-top: $(TOP)/8_final.odb
+	LEVEL=srse_top LEVEL_DIR=$(TOP) TILE_VIEWS='$(TILE_VIEWS)' \
+	  $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_final.tcl
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, the
+# tile first, and the project's own checks. Sign-off's verdict is its own;
+# the target goes on to the next step whatever it is.
+signoff: route check-final-tile check-final-top equiv-tile equiv-top
+	-$(SIGNOFF) run signoff/srse_tile.toml -j 4
+	-$(SIGNOFF) run signoff/srse_top.toml -j 4
+	$(MAKE) check-tile check-top check-clocks-tile check-clocks-top flat-timing scan-shift fourstate
+	$(MAKE) tap-latency NETLIST=final
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model signoff-function flow check-tile check-top early-tile early-top
+ci: model signoff-function route check-tile check-top check-final-tile check-final-top \
+    equiv-tile equiv-top scan-shift early-tile early-top

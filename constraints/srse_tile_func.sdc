@@ -14,14 +14,13 @@ set_clock_uncertainty -hold  10 [get_clocks core_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds the scan multiplexers on their data inputs.
-set_case_analysis 0 [get_ports scan_en]
-
-# With the multiplexers on D, the scan ports carry no data, and the chains
-# run from pins on one edge to flops across the whole level. Their paths are
-# timed in shift mode only.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# Functional mode holds the scan multiplexers on their data inputs, which
+# leaves the scan inputs without a timed path. The layout flow sets
+# scan_free, which leaves scan_en free and the scan ports timed, so that
+# scan_en gets a buffer tree and the shift paths get hold repair.
+if {![info exists ::scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -61,5 +60,13 @@ set core [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core -max 407 $tile_inputs
 set_input_delay  {*}$core -min  20 $tile_inputs
+
+# The flow times the scan ports at shift mode's least delay, for hold, and
+# with no delay as most, since shift mode runs at a tenth of the rate.
+if {[info exists ::scan_free]} {
+    set_input_delay  {*}$core -max 0 [get_ports scan_in*]
+    set_input_delay  {*}$core -min 0 [get_ports scan_in*]
+    set_output_delay {*}$core -max 0 [get_ports scan_out*]
+}
 set_output_delay {*}$core -max 407 $tile_outputs
 set_output_delay {*}$core -min   0 $tile_outputs

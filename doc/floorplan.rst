@@ -33,41 +33,44 @@ figure                      value            source
 grid banks                  16 x 1,404.5 um2 fakeram_256x128, 16.72 x 84.0 um
 tap banks                   12 x 1,556.1 um2 fakeram7_64x256, 33.25 x 46.8 um
 macro area                  41,144.9 um2
-cell area, scan netlist     16,142 um2       after the scan swap
+cell area, scan netlist     16,294 um2       after the scan swap
 cell growth                 7%               repair buffers, resizing and taps
 target utilization          66%
-core area                   88,510 um2       (41,144.9 + 1.07 x 16,142) / 0.66
-height                      298.08 um        square root of the core area (297.5 um),
+core area                   88,771 um2       (41,144.9 + 1.07 x 16,294) / 0.66
+height                      298.08 um        square root of the core area (297.9 um),
                                              rounded up to a multiple of 2.16 um
-width                       296.946 um       core area over height, on the site grid
-aspect ratio                1.004            height over width
+width                       297.810 um       core area over height, on the site grid
+aspect ratio                1.001            height over width
 =========================== ================ ===========================================
 
 The height is a multiple of 2.16 um, a whole number of rows and of M4
 tracks, so that banks flush with the north edge sit on both. It must also
-hold six tap banks and a gap of at least 16 um between the third and the
-fourth (296.8 um), which the square root already exceeds. The placed tile
-measured 66.39% after repair, with 17,290 um2 of cells.
+hold four tap banks, two gaps between stacked banks and a corridor of at
+least 96 um (288.1 um), which the square root exceeds. The placed tile
+measured 66.40% after repair, with 17,487 um2 of cells, and 67.27% once
+routed, with the clock tree and the hold buffers (run ``tile_route``).
 
 Macros
 ------
 
 The grid banks fill the west part in six columns of up to three banks, all
-flush with the north edge. Below them a strip of rows 46.08 um tall runs
-along the south edge from the west edge to the tap banks. Each channel
-between grid columns has a mirrored column (MY, pins on the east edge) on
-its west side and a column in R0 (pins on the west edge) on its east side,
-so that every bank's pins face the channel.
+flush with the north edge. Stacked banks stand 2.16 um apart: where two
+banks abut, the bottom pin of the upper one and the top of the lower one
+break the M4 spacing rule (run ``tile_route``). Below the columns a strip of
+rows 41.76 um tall runs along the south edge from the west edge to the
+tap banks. Each channel between grid columns has a mirrored column (MY, pins
+on the east edge) on its west side and a column in R0 (pins on the west
+edge) on its east side, so that every bank's pins face the channel.
 
 ====== ======== ============================== ======================
 column x (um)   banks from north to south      faces
 ====== ======== ============================== ======================
 0      0.000    s0_a0, s0_a1, s0_a2 (MY)       lane 0 channel
-1      44.766   s1_a0, s1_a1, s1_a2 (R0)       lane 0 channel
-2      61.486   s0_a4, s0_a5, s0_a6 (MY)       lane 1 channel
-3      106.272  s1_a4, s1_a5, s1_a6 (R0)       lane 1 channel
-4      122.992  s0_a3, s1_a3, s0_a7 (MY)       middle channel
-5      167.778  s1_a7 (R0)                     middle channel
+1      36.126   s1_a0, s1_a1, s1_a2 (R0)       lane 0 channel
+2      52.846   s0_a4, s0_a5, s0_a6 (MY)       lane 1 channel
+3      88.992   s1_a4, s1_a5, s1_a6 (R0)       lane 1 channel
+4      105.712  s0_a3, s1_a3, s0_a7 (MY)       middle channel
+5      141.858  s1_a7 (R0)                     middle channel
 ====== ======== ============================== ======================
 
 The banks of antennas 0 to 2 face the lane 0 channel and those of antennas 4
@@ -76,31 +79,36 @@ channel, which also holds the de-spread, the window cut and the control.
 Column 0 is flush with the west edge. Columns 1 and 2, 3 and 4, and column 5
 and the first tap column stand back to back.
 
-The tap banks stand in two columns nearest the east edge, facing each other
-across the tap channel, which holds the tap multiplexer and the correction
-pipeline. Three banks of each column are flush with the north edge and
-three with the south edge. The gap of 17.28 um between them lies in the
-middle of the east edge, beside the ``tr_`` pins and ``core_clk``.
+The tap banks stand in three columns of four, two flush with the north edge
+and two with the south edge, with a corridor of 106.56 um between the pairs
+in the middle of the east edge, beside the ``tr_`` pins and ``core_clk``.
+The first column (MY) and the second (R0) face the tap channel, which holds
+the tap multiplexer and the correction pipeline. The third column (MY)
+stands back to back with the second and faces the east strip. A first
+layout with two columns of six banks walled the lanes off from the east
+pins: global routing found 3,721 nets to cross its west edge over 3,051
+tracks (run ``tile_route``). The corridor now carries that traffic on every
+layer.
 
 ============== ========= ======== ======= ========== ======== ======== =======
 bank           x (um)    y (um)   orient  bank       x (um)   y (um)   orient
 ============== ========= ======== ======= ========== ======== ======== =======
-u_grid_s0_a0   0.000     214.080  MY      u_tap_u0   184.498  251.280  MY
-u_grid_s0_a1   0.000     130.080  MY      u_tap_u1   184.498  204.480  MY
-u_grid_s0_a2   0.000      46.080  MY      u_tap_u2   184.498  157.680  MY
-u_grid_s1_a0   44.766    214.080  R0      u_tap_u3   184.498   93.600  MY
-u_grid_s1_a1   44.766    130.080  R0      u_tap_u4   184.498   46.800  MY
-u_grid_s1_a2   44.766     46.080  R0      u_tap_u5   184.498    0.000  MY
-u_grid_s0_a4   61.486    214.080  MY      u_tap_u6   245.808  251.280  R0
-u_grid_s0_a5   61.486    130.080  MY      u_tap_u7   245.808  204.480  R0
-u_grid_s0_a6   61.486     46.080  MY      u_tap_u8   245.808  157.680  R0
-u_grid_s1_a4   106.272   214.080  R0      u_tap_u9   245.808   93.600  R0
-u_grid_s1_a5   106.272   130.080  R0      u_tap_u10  245.808   46.800  R0
-u_grid_s1_a6   106.272    46.080  R0      u_tap_u11  245.808    0.000  R0
-u_grid_s0_a3   122.992   214.080  MY
-u_grid_s1_a3   122.992   130.080  MY
-u_grid_s0_a7   122.992    46.080  MY
-u_grid_s1_a7   167.778   214.080  R0
+u_grid_s0_a0   0.000     214.080  MY      u_tap_u0   158.578  251.280  MY
+u_grid_s0_a1   0.000     127.920  MY      u_tap_u1   158.578  202.320  MY
+u_grid_s0_a2   0.000      41.760  MY      u_tap_u2   158.578   48.960  MY
+u_grid_s1_a0   36.126    214.080  R0      u_tap_u3   158.578    0.000  MY
+u_grid_s1_a1   36.126    127.920  R0      u_tap_u4   211.248  251.280  R0
+u_grid_s1_a2   36.126     41.760  R0      u_tap_u5   211.248  202.320  R0
+u_grid_s0_a4   52.846    214.080  MY      u_tap_u6   211.248   48.960  R0
+u_grid_s0_a5   52.846    127.920  MY      u_tap_u7   211.248    0.000  R0
+u_grid_s0_a6   52.846     41.760  MY      u_tap_u8   244.498  251.280  MY
+u_grid_s1_a4   88.992    214.080  R0      u_tap_u9   244.498  202.320  MY
+u_grid_s1_a5   88.992    127.920  R0      u_tap_u10  244.498   48.960  MY
+u_grid_s1_a6   88.992     41.760  R0      u_tap_u11  244.498    0.000  MY
+u_grid_s0_a3   105.712   214.080  MY
+u_grid_s1_a3   105.712   127.920  MY
+u_grid_s0_a7   105.712    41.760  MY
+u_grid_s1_a7   141.858   214.080  R0
 ============== ========= ======== ======= ========== ======== ======== =======
 
 The positions are the lower-left corners of the banks.
@@ -108,7 +116,7 @@ The positions are the lower-left corners of the banks.
 Channels
 --------
 
-The width beside the eight macro columns and the east strip is shared evenly
+The width beside the nine macro columns and the east strip is shared evenly
 by the four vertical channels. Every channel is wider than 14 um after the
 2 um halos on both sides, so its rows keep their taps and every cell lies
 within 30 um of one.
@@ -116,23 +124,23 @@ within 30 um of one.
 =============== ============ ============= ==========================================
 channel         width (um)   after halos   holds
 =============== ============ ============= ==========================================
-lane 0          28.05        24.05         lane 0 of the transform, pins of columns
+lane 0          19.41        15.41         lane 0 of the transform, pins of columns
                                            0 and 1
-lane 1          28.07        24.07         lane 1 of the transform, pins of columns
+lane 1          19.43        15.43         lane 1 of the transform, pins of columns
                                            2 and 3
-middle          28.07        24.07         de-spread, window cut, control, pins of
+middle          19.43        15.43         de-spread, window cut, control, pins of
                                            columns 4 and 5
-tap             28.06        24.06         tap multiplexer, correction pipeline
-east strip      17.89        15.89         port registers beside the pins
-tap gap         17.28        13.28         rows between the north and south tap
+tap             19.42        15.42         tap multiplexer, correction pipeline,
+                                           pins of tap columns 0 and 1
+east strip      20.06        16.06         port registers beside the pins, pins of
+                                           tap column 2
+tap corridor    106.56       102.56        rows between the north and south tap
                                            banks, beside the ``tr_`` pins
-south strip     46.08        44.08         rows under the grid columns
+south strip     41.76        39.76         rows under the grid columns
 =============== ============ ============= ==========================================
 
-The tap gap is narrower than 14 um after the halos, but its rows run without
-a break from the middle channel to the east edge, so they get their taps
-every 25 um like any other row. Every macro has a halo of 2 um in which no
-rows remain. The rows are cut around the macros and taps stand every 25 um.
+Every macro has a halo of 2 um in which no rows remain. The rows are cut
+around the macros and taps stand every 25 um.
 
 Pins
 ----

@@ -119,15 +119,16 @@ if {$level eq "srse_tile"} {
     verdict [expr {[llength $macros] == 28 && ![llength $blocked]}] \
         "28 banks with pins facing a channel of $least_channel um ([llength $macros] banks; blocked: $blocked)"
 
-    # Tap banks face each other across the tap channel.
+    # Tap banks 0 to 7 face each other across the tap channel, and 8 to 11
+    # face the east strip.
     set wrong {}
     foreach inst $macros {
         if {[regexp {u_tap_u([0-9]+)} [$inst getName] -> user]} {
-            set expected [expr {$user < 6 ? "MY" : "R0"}]
+            set expected [expr {$user >= 4 && $user < 8 ? "R0" : "MY"}]
             if {[$inst getOrient] ne $expected} { lappend wrong [$inst getName] }
         }
     }
-    verdict [expr {![llength $wrong]}] "tap banks face the tap channel (wrong: $wrong)"
+    verdict [expr {![llength $wrong]}] "tap banks face the tap channel and the east strip (wrong: $wrong)"
 
     set aspect [expr {max($die_x, $die_y) / min($die_x, $die_y)}]
     verdict [expr {$aspect <= 1.10}] [format "outline %.2f x %.2f um, aspect ratio %.3f (at most 1.10)" $die_x $die_y $aspect]

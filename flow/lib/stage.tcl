@@ -13,6 +13,17 @@ proc read_libraries {cell_libs macro_libs} {
     }
 }
 
+# The slow corner for setup and the fast one for hold, from the clock tree on.
+proc read_corner_libraries {slow_libs fast_libs slow_macro_libs fast_macro_libs} {
+    define_corners ss ff
+    foreach lib [concat $slow_libs $slow_macro_libs] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $fast_libs $fast_macro_libs] {
+        read_liberty -corner ff $lib
+    }
+}
+
 proc read_lefs {tech_lef lefs} {
     read_lef $tech_lef
     foreach lef $lefs {
@@ -29,6 +40,7 @@ proc load_stage {name sdc} {
     read_db $::env(BUILD_DIR)/$name.odb
     read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 # Each stage leaves an .odb for the router and a DEF for OpenROAD and sign-off,
@@ -70,7 +82,7 @@ proc cell_summary {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock] || [string match "TAPCELL*" $name]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
         incr count
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
         if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt]} {
@@ -97,4 +109,58 @@ proc report_stage {name} {
     puts [format "flops       scan %d  plain %d" [dict get $summary scan_flops] [dict get $summary plain_flops]]
     report_worst_slack -max -digits 1
     report_tns -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+
+# Least setup slack at an instance's outputs
+proc output_slack {inst} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    return $slack
+}
+
+# Swaps SLVT cells for their LVT twins, which have the same footprint and
+# pins, so that the routing stands, until the share is at most limit_pct.
+# Cells go in the order of their setup slack, most first, one at a time
+# with timing brought up to date, and a swap that leaves less than margin_ps
+# at the cell's outputs is taken back.
+proc recover_slvt {limit_pct margin_ps} {
+    set db [ord::get_db]
+    set summary [dict get [cell_summary] cells]
+    set slvt [expr {round([dict get [cell_summary] slvt_pct] * $summary / 100.0)}]
+    set limit [expr {int($limit_pct * $summary / 100.0)}]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match "*_ASAP7_75t_SL" $name]} continue
+        set slack [output_slack $inst]
+        if {$slack >= $margin_ps} {
+            lappend candidates [list $inst $slack $name]
+        }
+    }
+    set swapped 0
+    set kept 0
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+        if {$slvt <= $limit} break
+        lassign $entry inst slack name
+        set twin [$db findMaster [string range $name 0 end-2]L]
+        if {$twin eq "NULL" || ![$inst swapMaster $twin]} continue
+        if {[output_slack $inst] < $margin_ps} {
+            $inst swapMaster [$db findMaster $name]
+            incr kept
+            continue
+        }
+        incr swapped
+        incr slvt -1
+    }
+    puts [format "threshold recovery: %d cells to LVT, %d kept as SLVT, SLVT share %.1f%%" \
+        $swapped $kept [dict get [cell_summary] slvt_pct]]
 }

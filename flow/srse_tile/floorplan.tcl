@@ -28,13 +28,13 @@ set cell_growth 1.07
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
 
 # The core is near square. Its height is a multiple of 2.16 um, so that banks
-# flush with the north edge sit on rows and M4 tracks, and it leaves a gap of
-# rows between the north and the south tap banks.
+# flush with the north edge sit on rows and M4 tracks, and it leaves a
+# corridor of at least 96 um between the north and the south tap banks.
 set grid_bank_width  16.72
 set grid_bank_height 84.0
 set tap_bank_width   33.25
 set tap_bank_height  46.8
-set height [snap_up [expr {max(sqrt($core_area), 6 * $tap_bank_height + 16.0)}] 2.16]
+set height [snap_up [expr {max(sqrt($core_area), 4 * $tap_bank_height + 96.0)}] 2.16]
 set width  [snap_x [expr {$core_area / $height}]]
 puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
 
@@ -50,11 +50,12 @@ set width [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])
 # Channels
 # ----------------------------------------------------------------------------
 
-# Six grid columns and two tap columns stand from west to east. The east strip
-# keeps the port registers beside the pins. The width left beside the columns
-# is shared evenly by the lane 0, lane 1, middle and tap channels.
-set east_strip 18.0
-set macro_columns [expr {6 * $grid_bank_width + 2 * $tap_bank_width}]
+# Six grid columns and three tap columns stand from west to east. The east
+# strip keeps the port registers beside the pins and faces the last tap
+# column. The width left beside the columns is shared evenly by the lane 0,
+# lane 1, middle and tap channels.
+set east_strip 20.0
+set macro_columns [expr {6 * $grid_bank_width + 3 * $tap_bank_width}]
 set channel [expr {floor(($width - $east_strip - $macro_columns) / 4 / 0.054) * 0.054}]
 if {$channel < 18.0} {
     error "channels of $channel um are too narrow for the outline"
@@ -77,9 +78,12 @@ set grid_x3 [snap_x [expr {$grid_x2 + $grid_bank_width + $channel}]]
 set grid_x4 [expr {$grid_x3 + $grid_bank_width}]
 set grid_x5 [snap_x [expr {$grid_x4 + $grid_bank_width + $channel}]]
 
+# Stacked banks stand one row pair apart: where they abut, the bottom pin of
+# the upper bank and the top of the lower one break the M4 spacing rule.
+set bank_gap 2.16
 set grid_rows {}
 foreach level {1 2 3} {
-    lappend grid_rows [expr {$height - $level * $grid_bank_height}]
+    lappend grid_rows [expr {$height - $level * $grid_bank_height - ($level - 1) * $bank_gap}]
 }
 
 foreach {column orient x} [list 0 MY $grid_x0 1 R0 $grid_x1 2 MY $grid_x2 \
@@ -108,32 +112,30 @@ foreach {column banks} $grid_columns {
 # Tap banks
 # ----------------------------------------------------------------------------
 
-# Two columns near the east edge face the tap channel, which holds the tap
-# multiplexer and the correction pipeline. Three banks of each column are
-# flush with the north edge and three with the south edge, and the gap
-# between them lies beside the tr_ pins.
+# Three columns of four banks, two flush with the north edge and two with
+# the south edge. A column of six would wall the lanes off from the east
+# pins: global routing found 3,721 nets to cross it over 3,051 tracks. The
+# corridor between the north and south pairs carries that traffic on every
+# layer. The first column (MY) and the second (R0) face the tap channel,
+# which holds the tap multiplexers and the correction pipeline; the third
+# (MY) stands back to back with the second and faces the east strip.
 set tap_x0 [expr {$grid_x5 + $grid_bank_width}]
 set tap_x1 [snap_x [expr {$tap_x0 + $tap_bank_width + $channel}]]
+set tap_x2 [expr {$tap_x1 + $tap_bank_width}]
 
-set tap_rows {}
-foreach level {1 2 3} {
-    lappend tap_rows [expr {$height - $level * $tap_bank_height}]
-}
-foreach level {2 1 0} {
-    lappend tap_rows [expr {$level * $tap_bank_height}]
-}
+set tap_rows [list [expr {$height - $tap_bank_height}] [expr {$height - 2 * $tap_bank_height - $bank_gap}] \
+                   [expr {$tap_bank_height + $bank_gap}] 0.0]
 
-foreach user {0 1 2 3 4 5} y $tap_rows {
-    place_bank *u_tap_u${user}\[./\]* $tap_x0 $y MY
-}
-foreach user {6 7 8 9 10 11} y $tap_rows {
-    place_bank *u_tap_u${user}\[./\]* $tap_x1 $y R0
+foreach {tap_x orient users} [list $tap_x0 MY {0 1 2 3} $tap_x1 R0 {4 5 6 7} $tap_x2 MY {8 9 10 11}] {
+    foreach user $users y $tap_rows {
+        place_bank *u_tap_u${user}\[./\]* $tap_x $y $orient
+    }
 }
 
-puts [format "channels: lane 0 %.3f, lane 1 %.3f, middle %.3f, tap %.3f, east %.3f, tap gap %.3f um" \
+puts [format "channels: lane 0 %.3f, lane 1 %.3f, middle %.3f, tap %.3f, east %.3f, tap corridor %.3f um" \
     [expr {$grid_x1 - $grid_bank_width}] [expr {$grid_x3 - $grid_x2 - $grid_bank_width}] \
     [expr {$grid_x5 - $grid_x4 - $grid_bank_width}] [expr {$tap_x1 - $tap_x0 - $tap_bank_width}] \
-    [expr {$width - $tap_x1 - $tap_bank_width}] [expr {$height - 6 * $tap_bank_height}]]
+    [expr {$width - $tap_x2 - $tap_bank_width}] [expr {$height - 4 * $tap_bank_height - 2 * $bank_gap}]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -23,6 +23,9 @@ stitch_scan_chains core_clk {0 1 2 3 4 5 6 7 8 9 10 11}
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Each port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -24,6 +24,9 @@ stitch_scan_chains apb_pclk {63}
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Each port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,0 +1,78 @@
+# ============================================================================
+# cts.tcl : srse_tile clock tree, early bank branch and timing repair
+# ============================================================================
+
+source flow/srse_tile/setup.tcl
+load_stage 4_place $tile_sdc
+
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The main tree balances the registers alone. The banks then hang on a
+# branch of their own from the clock port, and the main trunk is delayed
+# until the banks come 70 ps ahead, which covers most of their 50 ps hold at
+# every corner. The tree builder's -latency_as_skew made the registers
+# clustered with the banks early too, and so undid the lead.
+set banks [detach_bank_clocks]
+
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_sink_slew 50
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+build_bank_branch $banks 70 BUFx12f_ASAP7_75t_L ss
+balance_gated_branches BUFx4_ASAP7_75t_L ss
+detailed_placement
+estimate_parasitics -placement
+report_bank_clocks ss
+report_bank_clocks ff
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC reads once the tree stands.
+set ::clock_tree_built 1
+read_sdc $tile_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The delay cells serve hold repair, which the bank branch keeps small.
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+set_opt_config -area_per_period 20
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_worst_slack -min -digits 1
+report_bank_clocks ss
+report_bank_clocks ff
+report_clock_skew
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage 5_cts

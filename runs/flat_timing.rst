@@ -1,0 +1,244 @@
+..
+   ===========================================================================
+   flat_timing.rst : flat timing of srse_top across the tile boundary
+   ===========================================================================
+
+======================
+Flat timing of the top
+======================
+
+Method
+======
+
+``flow/flat_timing.tcl`` links the tile's netlist into the top's, where
+``u_tile0`` to ``u_tile3`` are instances of the module ``srse_tile``. It
+reads the top's SPEF and then the tile's SPEF once for each instance, with
+``read_spef -path``. The east tiles stand in MY, a mirror image of the west
+ones, so one tile SPEF serves all four. Each corner runs in a session of its
+own, and both modes run in that session one after the other, since a new
+link deletes the constraints of the last mode.
+
+The constraints are ``constraints/srse_top_func.sdc`` and
+``constraints/srse_top_shift.sdc``. The top's SDC has no SRAM, so the script
+adds the tile SDC's derates of the SRAM views (0.90 and 1.10 on their arcs,
+1.10 on their checks). Clocks stay ideal for netlists without a tree. With
+``CLOCK_TREE=1`` they are propagated, and the SDC's port budgets count from
+the mean register latency, which then takes in the tiles' registers too.
+
+The report gives, for each mode, the setup and hold WNS, TNS and failing
+endpoints, the worst path through the inputs and through the outputs of
+each tile instance, and in functional mode the stages of the tap read path
+of each tile. A negative slack is marked ``VIOLATED``. The script exits
+non-zero when a netlist or SPEF cannot be read, when a cell is neither a
+module of the netlists nor a Liberty cell (tap, filler and decap cells
+aside), or when a section finds no path.
+
+=================== ============================================================
+variable            use
+=================== ============================================================
+``CORNER``          ``SS`` or ``FF``, the Liberty files of the session
+``TILE_NETLIST``    netlist of ``srse_tile``
+``TOP_NETLIST``     netlist of ``srse_top``
+``TILE_SPEF``       parasitics of the tile, read for each instance, empty for none
+``TOP_SPEF``        parasitics of the top, empty for none
+``CLOCK_TREE``      1 where the netlists hold clock trees, 0 for ideal clocks
+``EXPORT_DB``       a placed level to write as ``EXPORT_NETLIST`` and
+                    ``EXPORT_SPEF``, with the parasitics estimated from its
+                    placement
+=================== ============================================================
+
+The inputs of the three kinds of run are listed below.
+
+======== =========================================== ============================================= ==========
+run      netlists                                    parasitics                                    clocks
+======== =========================================== ============================================= ==========
+placed   written from each level's ``4_place.odb``   estimated from the placement                  ideal
+final    ``final/srse_tile.v``, ``final/srse_top.v`` ``final/*.spef`` of each level                propagated
+sign-off ``build/signoff/NAME/layout/final.v``       ``build/signoff/NAME/parasitics/CORNER.spef`` propagated
+======== =========================================== ============================================= ==========
+
+Each session takes 17 to 19 s for both modes with four threads on the placed
+netlists, and 41 to 43 s on the routed netlists with extracted SPEF. The
+first timing update of the same placed design took 137 s in OpenSTA's own
+executable with four threads, against 2.4 s in the router, so the script
+runs in the router.
+
+Placed run
+==========
+
+This run is placed and estimated. The netlists were written from the placed
+databases of both levels, and their parasitics were estimated from the
+placement. Clocks are ideal and no hold repair has run. The top was placed
+against the views of an earlier tile placement, which has the same ports.
+The 823 drivers left without parasitics (291 in the top and 133 in each
+tile) are 691 outputs without a load, 107 tie cells, 24 unused input ports
+and one pin without a net.
+
+========= ===== ========== ========== ======== ========== ============ ========
+corner    mode  setup WNS  setup TNS  failing  hold WNS   hold TNS     failing
+========= ===== ========== ========== ======== ========== ============ ========
+SS        func  -2.3 ps    -9.2 ps    4        -21.1 ps   -1,134.4 ps  130
+SS        shift 3,668.2 ps 0          0        -21.1 ps   -1,118.8 ps  130
+FF        func  182.4 ps   0          0        -17.6 ps   -33,085.1 ps 9,859
+FF        shift 4,293.8 ps 0          0        -17.6 ps   -33,085.1 ps 9,859
+========= ===== ========== ========== ======== ========== ============ ========
+
+The setup miss lies inside the tiles, from ``u_fft_ctrl.tw_near[45]`` to
+``u_fft_ctrl.tw_sum[70]``, once in each of the four instances. At SS all 130
+hold misses run from input ports to spine registers with a minimum input
+delay of 0 against an ideal clock, the worst from ``apb_presetn`` to
+``u_apb_reset_sync.stage1``. At FF 131 run from ports and 9,728 lie inside
+the tiles, 2,432 in each. No path across a tile boundary misses setup or
+hold.
+
+Tile boundaries
+---------------
+
+The table gives the worst path through the inputs and through the outputs
+of each instance in functional mode, for setup at SS and hold at FF. Every
+one runs from register to register.
+
+========= ====== ========== ======== ====================================================================
+instance  side   setup SS   hold FF  worst setup path
+========= ====== ========== ======== ====================================================================
+u_tile0   into   177.6 ps   34.3 ps  ``u_ingress.gw_valid[0]`` to ``u_tile0/gw_valid_q``
+u_tile0   out of 111.3 ps   109.3 ps ``u_tile0/u_port.tr_data[87]`` to ``u_xbar.return_data[87]``
+u_tile1   into   236.1 ps   34.2 ps  ``u_sequencer.tile_cor_data[85]`` to ``u_tile1/cor_data_q[19]``
+u_tile1   out of 203.7 ps   33.4 ps  ``u_tile1/ctl_idle`` to ``u_sequencer.state[2]``
+u_tile2   into   151.5 ps   33.2 ps  ``u_ingress.gw_addr[22]`` to ``u_tile2/gw_addr_q[0]``
+u_tile2   out of 90.1 ps    109.5 ps ``u_tile2/u_port.tr_data[83]`` to ``u_xbar.return_data[595]``
+u_tile3   into   238.2 ps   36.1 ps  ``u_sequencer.tile_cor_data[255]`` to ``u_tile3/cor_kind_q[1]``
+u_tile3   out of 212.4 ps   39.5 ps  ``u_tile3/ctl_idle`` to ``u_sequencer.state[2]``
+========= ====== ========== ======== ====================================================================
+
+In shift mode the paths through the tile pins are the tiles' scan chains,
+from ``scan_in`` to the first flop of a chain and from the last one to
+``scan_out``, with at least 3,668 ps of setup slack at SS and 33.2 ps of
+hold slack at FF.
+
+Spine to bank
+-------------
+
+A tap or peak read leaves the spine edge register ``u_xbar.tile_tr_*``, is
+captured by the tile's input register ``u_port.in_*``, sets the address and
+enable registers of the tap banks (``u_port.tap_*``) or of the grid banks
+(``u_port.grid_*``), and reaches the bank. Its data returns through the bank
+multiplexer register ``u_port.mux_data``, the output register
+``u_port.tr_data`` and the spine edge register ``u_xbar.return_data``
+(*BUCKSAW-SRSE block specification*, section Tap read path). The stages
+that cross a tile's pins differ by instance.
+
+========= ================================ ========== ========
+instance  stage                            setup SS   hold FF
+========= ================================ ========== ========
+u_tile0   spine edge to input register     459.9 ps   35.9 ps
+u_tile0   output register to spine edge    111.3 ps   109.3 ps
+u_tile1   spine edge to input register     239.3 ps   166.5 ps
+u_tile1   output register to spine edge    357.7 ps   33.4 ps
+u_tile2   spine edge to input register     468.2 ps   38.8 ps
+u_tile2   output register to spine edge    90.1 ps    109.5 ps
+u_tile3   spine edge to input register     264.3 ps   169.6 ps
+u_tile3   output register to spine edge    290.4 ps   39.5 ps
+========= ================================ ========== ========
+
+The stages inside the tile have the same slack in every instance, within
+0.1 ps.
+
+================================ ========== ========= ===================================================
+stage                            setup SS   hold FF   worst setup path
+================================ ========== ========= ===================================================
+input to tap bank register       95.3 ps    105.6 ps  ``u_port.in_tap[3]`` to ``u_port.tap_addr[9]``
+tap bank register to tap bank    466.1 ps   -7.9 ps   ``u_port.tap_addr[71]`` to ``u_tap_u11`` ``addr_in``
+input to grid bank register      46.0 ps    148.7 ps  ``u_port.in_req`` to ``u_port.grid_we[7]``
+grid bank register to grid bank  367.5 ps   -6.8 ps   ``u_port.grid_addr[5]`` to ``u_grid_s0_a0`` ``addr_in``
+tap bank to multiplexer          81.0 ps    231.8 ps  ``u_tap_u8`` ``rd_out[81]`` to ``u_port.mux_data[81]``
+grid bank to multiplexer         65.4 ps    273.0 ps  ``u_grid_s0_a2`` ``rd_out[24]`` to ``u_port.mux_data[88]``
+multiplexer to output register   195.7 ps   18.4 ps   ``u_port.mux_req`` to ``u_port.tr_data[77]``
+================================ ========== ========= ===================================================
+
+The worst request stage of every tile is the input register to the grid
+bank's write enable (46.0 ps at SS). The two hold misses into the banks at
+FF are measured with ideal clocks. The clock tree leads the banks' clock
+pins, which adds that lead to these hold slacks.
+
+Routed run
+==========
+
+The layout flow then routed both levels, the top against the views of the
+routed tile, and wrote their netlists and extracted SPEF under
+``final/``. The run on these has propagated clocks. Every driver left
+without parasitics (259 in the top and 277 in each tile) drives no load.
+
+========= ===== ========== ============= ======= ======== ========= =======
+corner    mode  setup WNS  setup TNS     failing hold WNS hold TNS  failing
+========= ===== ========== ============= ======= ======== ========= =======
+SS        func  -137.2 ps  -142,154.6 ps 3,576   20.2 ps  0         0
+SS        shift 3,832.8 ps 0             0       -73.2 ps -167.2 ps 4
+FF        func  -5.1 ps    -102.3 ps     28      5.5 ps   0         0
+FF        shift 4,396.8 ps 0             0       -45.9 ps -116.2 ps 4
+========= ===== ========== ============= ======= ======== ========= =======
+
+Every setup miss lies inside the tiles, 894 endpoints in each instance at
+SS: 451 in the transform lanes (``g_lane``), 305 in ``u_port``, 131 in
+``u_window``, 5 in ``u_fft_ctrl`` and 2 in ``u_despread``. The worst, from
+``proc_set`` to ``u_window.cut_word[79]``, is the tile's own worst routed
+path and has the same slack there. At FF the 28 misses run from grid banks
+into ``g_lane``. The four hold misses in shift mode run from ``scan_in[61]``
+to the first flop of its chain in ``u_ingress``, a path of the top alone.
+
+Every path through a tile's pins meets, with at least 44.2 ps of setup
+slack at SS and 37.8 ps of hold slack at FF.
+
+========= ====== ========== ======== ====================================================================
+instance  side   setup SS   hold FF  worst setup path
+========= ====== ========== ======== ====================================================================
+u_tile0   into   113.8 ps   43.4 ps  ``u_ingress.cfg_valid[0]`` to ``u_tile0/cfg_valid_q``
+u_tile0   out of 47.7 ps    118.4 ps ``u_tile0/u_port.tr_data[115]`` to ``u_xbar.return_data[115]``
+u_tile1   into   107.4 ps   60.4 ps  ``u_ingress.gw_data[173]`` to ``u_tile1/gw_data_q[45]``
+u_tile1   out of 108.7 ps   37.8 ps  ``u_tile1/ctl_idle`` to ``u_sequencer.state[3]``
+u_tile2   into   122.1 ps   43.0 ps  ``u_ingress.gw_addr[24]`` to ``u_tile2/gw_addr_q[2]``
+u_tile2   out of 44.2 ps    121.5 ps ``u_tile2/u_port.tr_data[118]`` to ``u_xbar.return_data[630]``
+u_tile3   into   110.1 ps   55.4 ps  ``u_sequencer.tile_cor_data[216]`` to ``u_tile3/cor_data_q[22]``
+u_tile3   out of 66.6 ps    42.9 ps  ``u_tile3/ctl_done`` to ``u_sequencer.tiles_done[3]``
+========= ====== ========== ======== ====================================================================
+
+On the tap read path the stages across the pins meet in every instance.
+Inside the tiles the grid bank's read data misses the multiplexer register
+by 85.7 ps at SS, from ``u_grid_s1_a1`` ``rd_out[2]`` to
+``u_port.mux_data[34]``. The bank lead and hold repair have lifted the hold
+slack into the banks to 16.6 ps (tap) and 22.6 ps (grid) at FF.
+
+========= ================================ ========== ========
+instance  stage                            setup SS   hold FF
+========= ================================ ========== ========
+u_tile0   spine edge to input register     236.8 ps   81.7 ps
+u_tile0   output register to spine edge    47.7 ps    118.4 ps
+u_tile1   spine edge to input register     164.6 ps   126.0 ps
+u_tile1   output register to spine edge    122.8 ps   37.8 ps
+u_tile2   spine edge to input register     292.6 ps   81.4 ps
+u_tile2   output register to spine edge    44.2 ps    121.5 ps
+u_tile3   spine edge to input register     147.7 ps   115.9 ps
+u_tile3   output register to spine edge    186.2 ps   42.9 ps
+all       input to tap bank register       34.4 ps    77.7 ps
+all       tap bank register to tap bank    286.5 ps   16.6 ps
+all       input to grid bank register      7.3 ps     95.1 ps
+all       grid bank register to grid bank  270.7 ps   22.6 ps
+all       tap bank to multiplexer          22.8 ps    159.5 ps
+all       grid bank to multiplexer         -85.7 ps   219.4 ps
+all       multiplexer to output register   203.2 ps   17.9 ps
+========= ================================ ========== ========
+
+Failure on bad input
+====================
+
+Two runs at SS were given inputs that do not fit, and both stopped with a
+non-zero exit before any report. With the top's netlist given as the tile's,
+``srse_tile`` had no module and the link check stopped:
+
+::
+
+    cells with neither a module nor a Liberty cell: {srse_tile (4)}
+
+With the top's SPEF given as the tile's, the read for ``u_tile0`` stopped
+with an error, since the file's net ``apb_irq`` leaves the instance through a
+port that ``srse_tile`` does not have.

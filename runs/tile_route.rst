@@ -1,0 +1,135 @@
+..
+   ===========================================================================
+   tile_route.rst : srse_tile from placement to GDS
+   ===========================================================================
+
+=====================
+Tile: tree to GDS
+=====================
+
+The tile's flow runs from the placed database through the clock tree
+(``5_cts``), global routing with repair (``6_groute``), detailed routing
+with repair on extracted parasitics (``7_route``) and fillers, extraction
+and hand-off files (``8_final``). Each stage times SS for setup and FF for
+hold. The runs below each decided a step of the flow; all were made with 8
+threads. Slack is the flow's own, on the stage's parasitics; sign-off's
+figures are in ``signoff_tile.rst``.
+
+Runs
+====
+
+=== =================================================================== =========== ========== ======== === ==========
+run change                                                              GR overflow WNS (ps)   TNS      DRC decided
+=== =================================================================== =========== ========== ======== === ==========
+A   first pass, two tap columns of six banks                            41,890      not routed              floorplan
+B   three tap columns of four                                           8,803       -106.9     -18.7 ns 16  estimates
+C   extraction rules for estimates, repair on extracted parasitics      not kept    -137.2     -35.8 ns 16  tree
+D   bank branch from the clock port, global route adjustment 0.10       127         -9.0       -13.1 ps 16  layout
+E   2.16 um between stacked banks, 6 rounds                             20          -65.5      -14.6 ns 0   RTL
+F   cut register near the banks, set copies, scan_en free, port buffers 59          +3.6       0        0   scan ports
+G   scan ports with no delay as most, narrower tile ports               256         -10.6      -44.3 ps 0   kept
+=== =================================================================== =========== ========== ======== === ==========
+
+A: the wall of tap banks
+========================
+
+Global routing stopped with 41,890 tracks of overflow, 31,065 of them on
+M6. Its report named the cause: 3,721 nets had to cross the east edge of
+the region from (0, 0) to (217.2, 298.1) um, the west side of the first tap
+column, over 3,051 tracks. The two columns of six tap banks covered 280.8
+of the 298.1 um height, and the banks block M1 to M4, so everything between
+the lanes and the east pins crossed them on M6 or in the 13 um gap.
+
+Fix: three columns of four banks, two at the north edge and two at the
+south edge, which leave a corridor of about 107 um in the middle of the east
+edge on every layer. The channels narrowed from 28.1 to 19.4 um, still over
+the 18 um that taps need. The floorplan document gives the new positions.
+
+B and C: estimates and the tree
+===============================
+
+With the corridor, global routing left 8,803 tracks of overflow and the
+router closed to 16 violations. The first extraction (B) missed setup by
+106.9 ps. Once every estimate read the extraction rules (C), global routing
+foretold -307.8 ps, and the routed tile missed by 137.2 ps. Its worst path
+read::
+
+    launch  proc_set                 467.8 ps clock
+    capture u_window.cut_word[181]   371.5 ps clock
+
+The capture register sat behind the window's clock gate. The tree had been
+built with ``-latency_as_skew`` and a lead of -70 ps asked for at the bank
+pins. The builder met the lead by delaying the register tree to 457 ps, but
+left the gated branches and the registers clustered with the banks early,
+and the routed tree showed 174 ps of skew.
+
+D: the bank branch
+==================
+
+The banks now leave the main tree. The main tree balances the registers
+alone (CTS: 329.6 to 352.8 ps, skew 23.2 ps). The banks hang on a branch of
+their own, built from the clock port (28 sinks, 279 to 291 ps), and buffers
+on the main trunk delay the registers until the banks lead by about 70 ps.
+One or two trunk buffers do it. A check of each gated branch against the
+registers' mean found them within 8 ps, so no gate got a delay buffer.
+
+Global routing with an adjustment of 0.10 in place of 0.25 left 127 tracks
+of overflow; the router's own rules still hold the rest. Repair on
+extracted parasitics took the routed tile from -110.7 ps to -8.2 ps in four
+rounds, and the final extraction read -9.0 ps with 16 router violations.
+
+E: stacked banks
+================
+
+The 16 router violations were all M4 spacing at y = 130.08 and 214.08 um
+for the grid banks and 46.8 and 251.28 um for the tap banks: the bottom pin
+of an upper bank against the top edge of the bank below. With 2.16 um
+between stacked banks the router finished with none. That placement drew a
+worse start for repair, which stopped after one kept round at -65.5 ps.
+Its worst paths named two RTL causes:
+
+* ``u_grid_s0_a1.u_sram/rd_out[22]`` to ``u_window.cut_word[54]``: the
+  window cut took each bank's word over about 200 um of wire into a
+  multiplexer beside the tap banks (239.8 ps SRAM read, 339.0 ps at the
+  first gate behind 72.4 fF of wire).
+* ``proc_set`` to ``g_lane[1].u_lane.collect[424]``: one register selected
+  the processed set for all 1,024 read multiplexer bits.
+
+F: the RTL changes and scan
+===========================
+
+Two RTL changes answer E. The window cut registers each antenna's slot
+between the antenna's two banks (``cut_near``) and writes the tap bank one
+cycle later, which adds one cycle to a symbol (``FIGURE symbol_cycles``
+14,306 to 14,307). Each antenna's read multiplexer has its own copy of the
+processed set (``proc_set_bank``). All ten bench runs pass on both.
+
+The first whole sign-off run, on layout D, showed two scan faults that the
+flow could not see, since its constraints held ``scan_en`` at 0 and took
+the scan ports out of timing: 588 ``SE`` pins over the slew limit at SS
+(``scan_en`` had no buffer tree) and hold misses of up to 80 ps from
+``scan_in[0]`` in shift mode. The layout flow now sets ``scan_free``, which
+leaves ``scan_en`` free and times the scan ports at shift mode's least
+delay, and every port gets a buffer (``buffer_ports``).
+
+Run F met setup in the flow: global routing left 59 tracks of overflow,
+repair on extracted parasitics took -64.1 ps to +3.7 ps in two rounds, and
+the final extraction read +3.6 ps setup and +7.6 ps hold with no router
+violation. The tile holds 126,073 cells at 67.27% (SLVT 13.3%), with 6,141
+hold buffers inserted after the tree; the banks lead the registers by 68.3
+to 97.8 ps at SS and 33.4 to 55.1 ps at FF.
+
+G: the scan ports at the top
+============================
+
+The top's flow found its paths from the ``scan_in`` ports to the tiles'
+scan pins held to the functional budget of 407 ps (``top_route``, run C).
+The flow's constraints now time the scan ports with no delay as most, and
+shift mode's least delay for hold, at both levels; the tile's configuration
+and correction ports carry only the bits the tile reads (the sign-off
+structure check had found 37 unread inputs). Run G is the run that went to
+sign-off: -10.6 ps setup in the flow's own extraction (sign-off's
+extraction of run D had read +1.9 ps where the flow read -9.0 ps), +8.1 ps
+hold, no router violation, 127,368 cells at 67.41% and 12.4% SLVT, 6,488
+hold buffers after the tree, banks 48.3 to 102.7 ps ahead at SS and 23.1
+to 55.1 ps at FF.

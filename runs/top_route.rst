@@ -1,0 +1,62 @@
+..
+   ===========================================================================
+   top_route.rst : srse_top from placement to GDS
+   ===========================================================================
+
+==================
+Top: tree to GDS
+==================
+
+The top runs the same stages as the tile (``5_cts`` to ``8_final``) on the
+spine, with the four tiles as macros seen through the tile's final views,
+signals on M2 to M7 and the tile GDS merged into the top's. All runs used 8
+threads.
+
+Runs
+====
+
+=== =========================================== ======== ========= === ===== =======
+run change                                      WNS (ps) hold (ps) DRC SLVT  decided
+=== =========================================== ======== ========= === ===== =======
+A   first pass on the tile views of tile run D  +10.3    +7.3      14  28.4% SLVT
+B   no SLVT cells from the tree on              -56.6    +5.5      24  6.3%  swap
+C   scan ports timed at 407 ps in the flow      -219.8   +2.0      10  21.4% SDC
+D   scan ports with no delay as most, SLVT swap +1.1     +8.6      12  27.8% swap
+E   SLVT swap before the fillers                +0.9     +7.2      12  24.0% kept
+=== =========================================== ======== ========= === ===== =======
+
+A and B: the SLVT share
+=======================
+
+The first routed top met setup with 28.4% SLVT cells, over the 25% limit;
+repair at global route had raised the share from 23.9% to 27.8%. Banning
+SLVT cells from the tree on (B) swapped resized cells to LVT and missed by
+56.6 ps. The final stage now swaps SLVT cells for their LVT twins, which
+keep footprint and pins, one at a time in the order of their slack, and
+takes back any swap that leaves less than 50 ps at the cell's outputs
+(``recover_slvt``). In run D the loop also counted SLVT fillers, which stood
+already; in E it runs before the fillers. It swapped 4,825 cells, kept 302
+whose slack fell under 50 ps, and left the share at 24.0% with the worst
+setup slack unchanged.
+
+C and D: scan ports in the flow
+===============================
+
+With the scan ports timed in the flow (``tile_route``, run F), the top's
+paths from its ``scan_in`` ports on the south and north edges to the tiles'
+``scan_in`` pins were held to the functional budget of 407 ps, and missed by
+219.8 ps through eleven buffers. Shift mode runs at a tenth of the rate, so
+the flow now times the scan ports with no delay as most and shift mode's
+least delay for hold.
+
+E: result
+=========
+
+The clock tree of ``core_clk`` reaches 27,832 sinks; the tile pins stand
+early by the tiles' own insertion delay (latency 248.0 to 634.6 ps from
+the port). Hold repair added 6,854 buffers. Global routing left no
+overflow. The router left 12 violations, all end-of-line keep-outs on M5
+between a ``res_`` or ``apb_`` pin at the north or south edge and the VSS
+strap beside it; the pins need to keep clear of the M5 straps, which is
+open. The final extraction reads +0.9 ps setup and +7.2 ps hold, with
+128,145 cells and 24.0% SLVT.
