@@ -336,8 +336,8 @@ SIGNOFF := signoff
 .PHONY: signoff-function signoff-mutants early-tile early-top check-final-tile check-final-top signoff ci
 
 signoff-function:
-	$(SIGNOFF) run signoff/srse_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/srse_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/srse_tile.toml --only lock,design,bench,coverage
+	$(SIGNOFF) run signoff/srse_top.toml --only lock,design,bench,mutants,coverage
 
 signoff-mutants:
 	$(SIGNOFF) run signoff/srse_top.toml --only mutants

@@ -33,9 +33,10 @@ R1   A toggle commit seen after a core-only Four-phase level hand-shake. A core 
      core reset is reported done but never  the last committed table again.
      captured.
 R2   A clock gate closed at reset keeps its Every clock gate is forced open while   four-state run with no control output
-     unit's synchronous reset from acting.  the core reset is asserted. The reset   unknown after reset, ``test=reset_both``
-                                            length covers synchronizer, tile        from a random start
-                                            register and gate latch.
+     unit's synchronous reset from acting.  the core reset is asserted. The reset   unknown after reset (``make fourstate``),
+                                            length covers synchronizer, tile        ``test=reset_both`` from a random start;
+                                            register and gate latch.                neither sees a gate left closed
+                                                                                    (runs/fourstate.rst)
 R3   Grid set chosen as n mod 2 with no     A busy flag per grid set from           ``test=irregular`` (cut short, overlong),
      busy check lets a later symbol         ``in_first`` to the last record beat,   ``test=backpressure`` (result port held
      overwrite a set still in use.          and for the tap banks. ``in_ready``     low for two symbol periods)
@@ -53,11 +54,12 @@ R7   The next symbol's configuration        Two configuration contexts per tile,
      reaches the tile before the window     written by ``cfg_set`` and read by      roots, comb offsets at the minimum gap)
      cut of the current one.                grid set.
 R8   The top's share of the drop cannot be  0.5% in the tile and 2.5% at the top,   sign-off ``ir`` at both levels on the
-     met with one feed point per bump.      bumps modelled as points under their    workload's power
-                                            16 um pads, M8 and M9 mesh.
-R9   The SRAMs' 50 ps hold needs about      SRAM clock branch about 70 ps early,    hold at FF after clock tree synthesis,
-     27,000 hold buffers a tile.            SRAM inputs registered next to the      hold-buffer count in the run record
-                                            macro.
+     met with one feed point per bump.      bumps modelled as points under their    workload's power (runs/signoff_tile.rst,
+                                            16 um pads, M8 and M9 mesh.             runs/signoff_top.rst)
+R9   The SRAMs' 50 ps hold needs about      SRAM clock branch about 70 ps early,    hold at FF after clock tree synthesis
+     27,000 hold buffers a tile.            SRAM inputs registered next to the      (``flow/srse_tile/cts.tcl``), hold-buffer
+                                            macro.                                  count in runs/tile_route.rst,
+                                                                                    ``make check-clocks-tile``
 R10  Peak vectors in the engines cost over  Peak capture into the tile's own grid   ``test=users`` (a peak planted in an edge
      12,000 flip-flops, and a peak in an    set, streamed through the tap read      zone, checked bit for bit)
      edge zone makes results order-         port.
@@ -83,8 +85,10 @@ R14  An iterative CORDIC cannot give 384    Pipelined CORDIC, one phase a cycle.
      phases in the report phase.
 R15  The kit's fakeram_256x128 model ORs    Own SRAM models with plain writes,      every bench run, gate-level runs
      writes, and fakeram7_64x256 has none.  named under each macro.
-R16  Two columns of six tap banks are       Macro positions and channels fixed in   placement run and the floorplan check
-     taller than the tile.                  *BUCKSAW-SRSE floorplan*.
+R16  Two columns of six tap banks are       Macro positions and channels fixed in   placement run and the floorplan check;
+     taller than the tile.                  *BUCKSAW-SRSE floorplan*: three columns routing of runs/tile_route.rst
+                                            of four, with a corridor between the
+                                            north and south pairs.
 R17  A tap rule from another kit.           ASAP7 rule: every cell within 30 um of  ``signoff run --early`` on the placed tile
                                             a tap.
 ==== ====================================== ======================================= ===========================================

@@ -502,3 +502,38 @@ Floorplan
 
 The floorplan is given in *BUCKSAW-SRSE floorplan*, with every macro's
 position and every channel width.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that carries this section. It follows the
+first whole sign-off runs of both levels, and the changes those runs asked
+for: the window cut's register between each antenna's banks and a copy of
+the processed set per antenna (routed tile paths of -65.5 ps), and the
+tile's configuration and correction ports narrowed to the bits the tile
+reads (37 unread tile inputs in the structure check). From here on, an RTL
+change needs a reason from a report, a review or a failing test, and code
+coverage runs in continuous integration.
+
+At freeze the tile synthesizes to 101,908 cells (21,269 registers) and the
+spine to 104,244. The tile's outline is reported below in the
+specification's measure of utilization: cell, tap and macro area over the
+core.
+
+=============================== ============= ===============================================
+figure                          value         source
+=============================== ============= ===============================================
+macro area                      41,144.9 um2  16 grid and 12 tap banks
+cell area, scan netlist         16,294 um2    after the scan swap
+cell area, routed               18,386.5 um2  with the clock tree, 6,488 hold buffers and
+                                              repair, fillers aside
+taps                            310.8 um2     10,657 tap and end cells
+die at 66%, routed cells        90,670 um2    (41,144.9 + 18,386.5 + 310.8) / 0.66
+outline at 66%                  302.022 x     height 139 rows of 2.16 um, width rounded up to
+                                300.24 um     the 0.054 um site
+outline built                   297.81 x      sized from the scan netlist with 7% growth:
+                                298.08 um     66.37% placed, 67.41% routed
+=============================== ============= ===============================================
+
+The outline at 66% of the routed area, 302.022 x 300.24 um, is the one to
+join the limits.

@@ -142,3 +142,25 @@ It failed all four items and exited with 1:
 The other 10,915 register clock pins lie behind the tile's three clock
 gates. A run without ``CLOCK_SKEW_PS`` stopped before reading the database,
 with ``CLOCK_SKEW_PS is not set: the clock limits have no default``.
+
+Run at commit 37f5a8c
+=====================
+
+``make check-clocks-tile check-clocks-top`` on the clock-tree databases of
+commit 37f5a8c (tile run G of ``tile_route``, top run E of ``top_route``),
+with the limits of the Makefile. The top's tile-pin windows follow the
+tile's mean register latency of that run (377.4 ps at SS, 224.5 ps at FF)
+within the 40 ps skew limit. Every item passes.
+
+===== ====== ===================== =============== ==================================
+level corner register skew (ps)    latency (ps)    lead of SRAM or tile clock pins
+===== ====== ===================== =============== ==================================
+tile  SS     25.3                  324.2 to 405.2  56.4 to 68.8 ps (50 to 90)
+tile  FF     35.4                  192.8 to 257.6  23.8 to 40.6 ps (20 to 90)
+top   SS     32.1                  547.9 to 666.3  363.7 to 382.0 ps (337 to 417)
+top   FF     36.1                  345.5 to 429.0  221.7 to 245.9 ps (185 to 265)
+===== ====== ===================== =============== ==================================
+
+The SRAM branch is built for about 70 ps at SS and leads by less at FF,
+where every delay is shorter; the remaining SRAM hold is met by hold
+buffers (6,488 in the tile after the tree).

@@ -161,10 +161,11 @@ bank's write enable (46.0 ps at SS). The two hold misses into the banks at
 FF are measured with ideal clocks. The clock tree leads the banks' clock
 pins, which adds that lead to these hold slacks.
 
-Routed run
-==========
+First routed run
+================
 
-The layout flow then routed both levels, the top against the views of the
+This run was made on the first routed layouts (tile run C of
+``tile_route``). The layout flow had routed both levels, the top against the views of the
 routed tile, and wrote their netlists and extracted SPEF under
 ``final/``. The run on these has propagated clocks. Every driver left
 without parasitics (259 in the top and 277 in each tile) drives no load.
@@ -242,3 +243,64 @@ non-zero exit before any report. With the top's netlist given as the tile's,
 With the top's SPEF given as the tile's, the read for ``u_tile0`` stopped
 with an error, since the file's net ``apb_irq`` leaves the instance through a
 port that ``srse_tile`` does not have.
+
+Routed run at commit 37f5a8c
+============================
+
+``make flat-timing`` on the final netlists and SPEF of commit 37f5a8c
+(tile run G of ``tile_route``, top run E of ``top_route``), with
+propagated clocks, one corner a session.
+
+========= ===== ========== ============ ======= ======== ======== =======
+corner    mode  setup WNS  setup TNS    failing hold WNS hold TNS failing
+========= ===== ========== ============ ======= ======== ======== =======
+SS        func  -10.6 ps   -163.8 ps    84      20.9 ps  0        0
+SS        shift 4,181.7 ps 0            0       20.9 ps  0        0
+FF        func  104.7 ps   0            0       7.2 ps   0        0
+FF        shift 4,548.5 ps 0            0       7.2 ps   0        0
+========= ===== ========== ============ ======= ======== ======== =======
+
+The setup misses at SS lie inside the tiles and equal the tile's own
+routed figure (-10.6 ps). The shift-mode hold misses of the first run are
+gone, since the flow now repairs hold on the scan ports. Every path through
+a tile's pins meets:
+
+========= ====== ========== ======== ============================================================
+instance  side   setup SS   hold FF  worst setup path
+========= ====== ========== ======== ============================================================
+u_tile0   into   58.7 ps    35.7 ps  ``u_ingress.gw_addr[3]`` to ``u_tile0/gw_addr_q[3]``
+u_tile0   out of 52.3 ps    87.1 ps  ``u_tile0/u_port.tr_data[226]`` to ``u_xbar.return_data[226]``
+u_tile1   into   58.5 ps    58.1 ps  ``u_sequencer.tile_cor_data[67]`` to ``u_tile1/cor_data_q[19]``
+u_tile1   out of 67.7 ps    28.2 ps  ``u_tile1/ctl_idle`` to ``u_sequencer.state[3]``
+u_tile2   into   68.3 ps    38.2 ps  ``u_ingress.gw_valid[2]`` to ``u_tile2/gw_valid_q``
+u_tile2   out of 58.8 ps    88.9 ps  ``u_tile2/u_port.tr_data[154]`` to ``u_xbar.return_data[666]``
+u_tile3   into   69.0 ps    51.6 ps  ``u_sequencer.tile_cor_data[164]`` to ``u_tile3/cor_data_q[20]``
+u_tile3   out of 134.3 ps   24.6 ps  ``u_tile3/ctl_idle`` to ``u_sequencer.state[3]``
+========= ====== ========== ======== ============================================================
+
+The worst spine-to-bank path of each tile, stage by stage, at SS (setup)
+and SS (hold):
+
+========= ================================ ========= ========= ========= =========
+stage                                      u_tile0   u_tile1   u_tile2   u_tile3
+========= ================================ ========= ========= ========= =========
+setup     spine edge to input register     238.6 ps  119.4 ps  268.5 ps  121.2 ps
+setup     input to tap bank register       90.7 ps   90.7 ps   90.7 ps   90.7 ps
+setup     tap bank register to tap bank    236.3 ps  235.9 ps  236.4 ps  236.0 ps
+setup     input to grid bank register      30.0 ps   30.0 ps   30.0 ps   30.0 ps
+setup     grid bank register to grid bank  150.1 ps  149.7 ps  150.2 ps  149.7 ps
+setup     tap bank to multiplexer          23.0 ps   22.6 ps   23.1 ps   22.6 ps
+setup     grid bank to multiplexer         27.7 ps   27.4 ps   27.8 ps   27.4 ps
+setup     multiplexer to output register   147.3 ps  147.3 ps  147.3 ps  147.3 ps
+setup     output register to spine edge    52.3 ps   207.3 ps  58.8 ps   246.2 ps
+hold      spine edge to input register     199.6 ps  276.2 ps  183.5 ps  282.9 ps
+hold      tap bank register to tap bank    116.1 ps  115.7 ps  116.2 ps  115.8 ps
+hold      grid bank register to grid bank  113.7 ps  113.3 ps  113.8 ps  113.3 ps
+hold      output register to spine edge    173.0 ps  71.4 ps   166.5 ps  72.8 ps
+========= ================================ ========= ========= ========= =========
+
+The bank paths meet in every tile; the worst is the tap or grid bank read
+into the port's multiplexer register (22.6 ps), whose SRAM clock leads by
+the bank branch. The grid bank read that missed by 85.7 ps in the placed
+run now has 27.4 ps.
+

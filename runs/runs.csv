@@ -28,3 +28,13 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22T21:59,uncommitted,srse_top,place,0.3,0.0,n/a,n/a,n/a,19989.8
 2026-12-22T23:05,f875123,srse_tile,place,20.4,0.0,n/a,n/a,n/a,n/a
 2026-12-22T23:05,f875123,srse_top,place,-4.2,-5.6,n/a,n/a,n/a,n/a
+2026-12-23T00:35,uncommitted,srse_tile,groute two tap columns,n/a,n/a,n/a,41890,n/a,n/a
+2026-12-23T00:55,uncommitted,srse_tile,final three tap columns,-106.9,-18688.1,5.4,8803,16,18203.2
+2026-12-23T01:05,uncommitted,srse_tile,final extraction rules,-137.2,-35847.4,5.5,n/a,16,n/a
+2026-12-23T01:20,uncommitted,srse_tile,final bank branch,-9.0,-13.1,5.8,127,16,18351.2
+2026-12-23T01:25,uncommitted,srse_top,final on tile views of bank branch,-56.6,-8921.4,5.5,n/a,24,21856.8
+2026-12-23T02:00,uncommitted,srse_tile,final bank gap,-65.5,-14619.4,5.4,20,0,n/a
+2026-12-23T02:30,uncommitted,srse_tile,final cut register and scan_free,3.6,0.0,7.6,59,0,18263.8
+2026-12-23T02:45,uncommitted,srse_top,final scan ports at 407 ps,-219.8,-56071.8,2.0,0,10,21312.0
+2026-12-23T03:50,37f5a8c,srse_tile,final,-10.6,-44.3,8.1,256,0,18386.5
+2026-12-23T03:50,37f5a8c,srse_top,final,0.9,0.0,7.2,0,12,21042.5

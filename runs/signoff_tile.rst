@@ -1,0 +1,99 @@
+..
+   ===========================================================================
+   signoff_tile.rst : whole sign-off runs of srse_tile
+   ===========================================================================
+
+========================
+Tile: whole sign-off runs
+========================
+
+Each run is ``signoff run signoff/srse_tile.toml -j 4`` on the files of
+``[files]``: the synthesized netlist, the final DEF and the GDS. Both modes
+(func, shift) and the three corners are timed in every run.
+
+First run: layout D
+===================
+
+Layout D of ``tile_route`` (three tap columns, bank branch, before the RTL
+changes; not committed). Verdict ``SIGNOFF FAIL`` in 50 minutes. Fifteen
+checks failed only because their pending rows found nothing to fail
+(equiv, rtl, crossings, placement, macros, grid, antenna, power, drc, lvs,
+corners, parasitics, clocks, sdc, constrained). The misses, as the report
+gave them:
+
+::
+
+    gatesim    synth/test=workload: fails from ones: BENCH FAIL: 0 errors, 2 result
+               mismatches, after: MISMATCH at 0.407 ns, cycle 0: result beat 0: data
+               ffffffffffffffff last 1, no beat expected (every run, synth and final)
+    structure  unread_input: 37 unread inputs ...: cfg_data[10], cfg_data[11], ...
+    routing    rules/Metal_Spacing/M4: 16 ... u_grid_s0_a1.u_sram at 16.708 214.104 um
+    ir         drop/VDD: 0.54929 % (at most 0.5), 3.84 mV at _114202_ (85.833, 203.31)
+               drop/VSS: 0.63914 % (at most 0.5), 4.47 mV at clkbuf_leaf_9_clkbank
+    slack      hold/shift/SS: -0.080336 ns, scan_in[0] to u_port.tap_wdata[2849]/SI;
+               6 of 47353 endpoints miss
+    electrical slew/func/SS: 588 pins over; worst u_window.result_word[70]/SE 0.6549 ns
+               (at most 0.32); port_buffers: 11 ports meet logic with no buffer
+    exceptions paths: 2 of 6 exceptions match no path in any mode:
+               set_false_path at constraints/srse_tile_func.sdc:23, :24
+
+Setup met at every corner in func mode (+1.9 ps at SS, where the flow's
+own extraction read -9.0 ps), hold met in func mode (+5.4 ps at FF), DRC
+clean (0 violations), 243.2 mW on the workload.
+
+What each miss asked for, and what was done:
+
+* gatesim: the bench counted a result beat in cycle 0 of a start from all
+  ones, before the first core reset had reached ``res_valid``. The bench
+  now counts beats only from the cycle in which the reset has taken
+  ``in_ready`` and ``res_valid`` low.
+* structure: the tile's ``cfg_data`` and ``cor_data`` were narrowed to the
+  bits it reads (RTL freeze, specification).
+* routing: 2.16 um between stacked banks (``tile_route``, run E).
+* slack and electrical: the flow held ``scan_en`` at 0 and left the scan
+  ports untimed; it now leaves ``scan_en`` free, times the scan ports for
+  hold and buffers every port (``tile_route``, run F).
+* exceptions: with ``scan_en`` held at 0 the scan inputs reach no timed
+  check, so the two false paths on the scan ports were removed.
+* ir: local drops at rail ends beside the banks and at the top row, 0.05
+  and 0.14 points over the limit. A trial with M5 straps at 2.16 um in
+  place of 4.32 um raised global routing overflow from 256 to 1,268 and
+  was stopped before detailed routing. Open.
+
+Second run: commit 37f5a8c
+==========================
+
+Layout G of ``tile_route``, with the RTL changes of the freeze, started at
+03:50 with ``--record``. The checks that had reported when this record was
+written:
+
+::
+
+    PASS  lock, size, design (14 of 14), coverage (3 of 3), bench (13 of 13)
+    pass but for stale pending rows: antenna, placement, structure, grid,
+          equiv, crossings, lvs, parasitics, corners, macros, exceptions,
+          constrained, sdc, rtl, power, routing
+    OPEN  electrical  slew/func/SS: 3 pins over; worst _177291_/B1 0.3494 ns
+                      (at most 0.32); 1 pin at TT and FF
+    OPEN  slack       setup/func/SS: -0.003367 ns, u_window.sum_word[32] to
+                      u_window.result_word[41]; 3 of 47903 endpoints miss
+                      hold/shift/FF: -0.000593 ns, gw_data[125] to
+                      gw_data_q[125]; 12 of 47903 endpoints miss
+    OPEN  clocks      slew/func/TT: 143.75 ps (at most 60),
+                      g_lane[0].u_lane.result_im[13]/CLK; 1 of 21269 pins over
+    OPEN  ir          drop/VDD: 0.53671 % (at most 0.5), 3.76 mV at
+                      clkbuf_6_33__f_core_clk (280.368, 31.59)
+                      drop/VSS: 0.51443 % (at most 0.5), 3.6 mV at _134065_
+                      (19.197, 297.54)
+
+The structure check now passes with the narrowed ports, the exceptions
+check with the scan false paths removed, routing with the 2.16 um between
+stacked banks, and the shift-mode hold misses fell from 80 ps to 0.6 ps.
+The setup miss at SS is 3.4 ps on three endpoints in the window's result
+path, where the flow's own extraction read -10.6 ps.
+
+What stays open, each in ``signoff/pending``: the three slew and one clock
+slew pins and the small setup and hold misses want a scripted ECO on the
+routed database (resize and buffer the named nets, route incrementally),
+which the flow does not have yet; the drop wants denser straps or vias at
+the rail ends next to the banks.

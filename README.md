@@ -12,56 +12,74 @@ a spine (`srse_top`), 112 SRAM macros in all.
 
 <img src="doc/images/srse_top_placed.png" width="360" alt="placed top level: four tiles around the spine">
 
-The design is **not signed off**. Both levels are placed at full size on
-their designed floorplans; clock tree, routing and the layout checks of
-sign-off are not built yet.
+The design is **not signed off**. Both levels run at full size from RTL to
+GDS on their designed floorplans, and whole sign-off runs exist at both
+levels; their misses stand in `signoff/pending` with their figures. The
+whole runs had not yet reported every check when this was written, and
+runs/signoff_tile.rst and runs/signoff_top.rst give what they had. The RTL
+is frozen (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-The layout figures below come from the CI run of commit f875123 on a clean
-clone (runs/ci_flow.rst), and the bench and mutant figures from commit
-e19288a, whose test cases catch more mutants; the RTL and the flow are the
-same in both. runs/runs.csv holds every layout run and runs/*.rst the runs
-that decided something.
+Layout and check figures come from commit 37f5a8c (runs/tile_route.rst run
+G, runs/top_route.rst run E, and the project's checks on those layouts);
+sign-off figures from the whole runs recorded in runs/signoff_tile.rst and
+runs/signoff_top.rst. runs/runs.csv holds every layout run and runs/*.rst
+the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | +20.4 ps tile, -4.2 ps top (target for placement: -41 ps), placed, ideal clocks | placement runs, runs/runs.csv |
-| results against the reference model | bit for bit | 9 of 9 bench runs pass at both levels | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 95% (19 of 20) | `signoff run --only mutants`, runs/mutants.rst |
-| symbol time at two lanes | under 16,000 cycles | 14,306 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
-| tap read latency | exactly 10 cycles | assertion on every read in `srse_xbar`, never fired | every bench run |
-| tile utilization | 66% | 66.3% | placed tile, `make check-tile` |
-| tile outline | near square | 296.9 x 298.1 um | doc/floorplan.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile -3.4 ps (3 endpoints), top -10.6 ps at the tiles' clock pins; flow: tile -10.6 ps, top +0.9 ps; flat -10.6 ps inside the tiles | runs/signoff_*.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile -0.6 ps in shift mode (12 input ports), top met; flat +7.2 ps | same |
+| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels | `signoff run --only lock,design,bench` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% at the top, 95% in control (clean-clone CI run of 37f5a8c) | `signoff run --only mutants`, runs/mutants.rst |
+| code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches | runs/coverage.rst |
+| symbol time at two lanes | under 16,000 cycles | 14,307 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
+| tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists | runs/tap_latency.rst |
+| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | runs/equivalence.rst |
+| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift`, runs/scan_shift.rst |
+| no control output unknown after reset | four-state run | passes, 8 seeds | runs/fourstate.rst |
+| tile utilization | 66% | 66.37% placed, 67.41% routed | `make check-tile` |
+| tile outline | near square | 297.81 x 298.08 um | doc/floorplan.rst |
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
-| SLVT share per level | at most 25% | 14.1% tile, 23.6% top | placement reports |
-| cells, tile | planned 124,000 | 100,970 synthesized | `signoff run --only size` |
-| cells, top level (spine) | planned 72,000, at most 1.5 times that | 105,070 synthesized, 46% over plan | `signoff run --only size` |
-| static IR drop | 0.5% tile, 2.5% top | not measured | open |
-| setup and hold with extracted parasitics, both modes, SS and FF | no negative slack | not measured | open |
-| DRC and LVS | clean | not measured | open |
+| SLVT share per level | at most 25% | 12.4% tile, 24.0% top | final stage reports |
+| SRAM clock lead | about 70 ps | 56.4 to 68.8 ps at SS, 23.8 to 40.6 ps at FF (after the tree) | `make check-clocks-tile` |
+| router violations | none | tile 0, top 12 (M5 end-of-line at edge pins, open) | runs/top_route.rst |
+| slew, clock slew | within limits | tile: 3 pins over 320 ps at SS, 1 clock pin at 143.75 ps at TT (open); top met | runs/signoff_tile.rst |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.537% VDD, 0.514% VSS (open); top not yet reported | sign-off `ir`, runs/signoff_tile.rst |
+| DRC and LVS | clean | tile LVS clean, DRC 0 in the first whole run; top LVS 1 short at edge pins (open) | sign-off `drc`, `lvs`, runs/signoff_*.rst |
 
 Every open item stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, sign-off's lock, design and bench checks on both levels, the flow
-at full size through placement at both levels, the floorplan checks and
-sign-off's early run on each placed level.
+self-test, sign-off's lock, design and bench checks on both levels and the
+mutants at the top, the flow at full size through detailed routing and GDS
+at both levels, the floorplan checks, the gate on each routed level
+(`check-final-*`), the equivalence proofs, the scan shift simulation and
+sign-off's early run on each placed level. `make signoff` rebuilds both
+levels, runs the whole sign-off of the tile and then the top, and the
+project's own checks.
 
 | command | what it does |
 |---|---|
 | `make model` | model self-test and cycle schedule |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make bench` | the nine top-level bench runs in Verilator |
+| `make bench` | the ten top-level bench runs in Verilator |
 | `make units` | the unit benches of tile, spine and router |
-| `make flow` | both levels from RTL through placement |
+| `make route` | both levels from RTL to GDS, with the tile's views |
 | `make check-tile check-top` | floorplan and scan targets on the placed levels |
+| `make check-final-tile check-final-top` | the gate on each routed level |
+| `make check-clocks-tile check-clocks-top` | clock skew, latency and the SRAM and tile leads |
+| `make flat-timing` | both levels linked, each tile's SPEF by instance, SS and FF |
+| `make equiv-tile equiv-top` | equivalence proofs of the netlists |
+| `make scan-shift fourstate tap-latency` | simulations of scan, reset and tap reads |
 | `make early-tile early-top` | sign-off's early run on each placed level |
+| `make signoff` | everything above and the whole sign-off of both levels |
 
 The project needs the installed `signoff` command, which is its sign-off,
-and the synthesis, layout and simulation tools listed in
+and the synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), with Verilator, OpenROAD, Python 3
 and NumPy. `build/` holds every result and may be a link to a cache folder.
 
