@@ -81,12 +81,20 @@ written:
                       gw_data_q[125]; 12 of 47903 endpoints miss
     OPEN  clocks      slew/func/TT: 143.75 ps (at most 60),
                       g_lane[0].u_lane.result_im[13]/CLK; 1 of 21269 pins over
+    OPEN  gatesim     synth/test=workload: fails from ones: ... MISMATCH at
+                      1.221 ns, cycle 1: result beat 0: data ffffffffffffffff
+                      last 1, no beat expected (18 of 20 items)
     OPEN  ir          drop/VDD: 0.53671 % (at most 0.5), 3.76 mV at
                       clkbuf_6_33__f_core_clk (280.368, 31.59)
                       drop/VSS: 0.51443 % (at most 0.5), 3.6 mV at _134065_
                       (19.197, 297.54)
 
-The structure check now passes with the narrowed ports, the exceptions
+The gate runs from all-ones start states still counted a beat, now in
+cycle 1: the bench took the outputs as defined from the second edge after
+the reset pin fell, while ``res_valid`` falls at the third. The bench now
+counts beats from the third edge on, as its own reset window check does;
+all ten runs pass on the RTL, and the gate runs have not been repeated
+since. The structure check now passes with the narrowed ports, the exceptions
 check with the scan false paths removed, routing with the 2.16 um between
 stacked banks, and the shift-mode hold misses fell from 80 ps to 0.6 ps.
 The setup miss at SS is 3.4 ps on three endpoints in the window's result

@@ -936,7 +936,7 @@ module srse_tb;
 
     // Before the first core reset has reached in_ready and res_valid, their
     // values are whatever the registers started with, and carry no beat.
-    if (checks_armed && core_low_edges >= RESET_FALL_EDGES) outputs_defined = 1'b1;
+    if (checks_armed && core_low_edges > RESET_FALL_EDGES) outputs_defined = 1'b1;
     ingress_handshake = checks_armed && outputs_defined && in_valid === 1'b1 && in_ready === 1'b1;
     result_handshake  = checks_armed && outputs_defined && res_valid === 1'b1 && res_ready === 1'b1;
 
