@@ -64,15 +64,17 @@ Second run: commit 37f5a8c
 ==========================
 
 Layout G of ``tile_route``, with the RTL changes of the freeze, started at
-03:50 with ``--record``. The checks that had reported when this record was
-written:
+03:50 with ``--record`` and ended after 115 minutes with ``SIGNOFF FAIL``
+(its row is in runs/signoff.csv, which the run wrote). DRC found 0
+violations, the tile's mutants were caught at 86.7% (95% in control), and
+the workload drew 242.9 mW. Its checks:
 
 ::
 
     PASS  lock, size, design (14 of 14), coverage (3 of 3), bench (13 of 13)
     pass but for stale pending rows: antenna, placement, structure, grid,
           equiv, crossings, lvs, parasitics, corners, macros, exceptions,
-          constrained, sdc, rtl, power, routing
+          constrained, sdc, rtl, power, routing, drc, record
     OPEN  electrical  slew/func/SS: 3 pins over; worst _177291_/B1 0.3494 ns
                       (at most 0.32); 1 pin at TT and FF
     OPEN  slack       setup/func/SS: -0.003367 ns, u_window.sum_word[32] to
@@ -94,7 +96,9 @@ cycle 1: the bench took the outputs as defined from the second edge after
 the reset pin fell, while ``res_valid`` falls at the third. The bench now
 counts beats from the third edge on, as its own reset window check does;
 all ten runs pass on the RTL, and the gate runs have not been repeated
-since. The structure check now passes with the narrowed ports, the exceptions
+since. The verdict was FAIL, not OPEN, only because of the stale pending rows;
+those rows are removed from signoff/pending, and the checks they covered
+passed in this run. The structure check now passes with the narrowed ports, the exceptions
 check with the scan false paths removed, routing with the 2.16 um between
 stacked banks, and the shift-mode hold misses fell from 80 ps to 0.6 ps.
 The setup miss at SS is 3.4 ps on three endpoints in the window's result

@@ -32,7 +32,7 @@ the runs that decided something.
 | core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile -3.4 ps (3 endpoints), top -10.6 ps at the tiles' clock pins; flow: tile -10.6 ps, top +0.9 ps; flat -10.6 ps inside the tiles | runs/signoff_*.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
 | hold, every corner and mode | no negative slack | sign-off: tile -0.6 ps in shift mode (12 input ports), top met; flat +7.2 ps | same |
 | results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% at the top, 95% in control (clean-clone CI run of 37f5a8c) | `signoff run --only mutants`, runs/mutants.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control (clean-clone CI run of 37f5a8c); tile 86.7%, 95% (whole run) | `signoff run --only mutants`, runs/mutants.rst |
 | code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches | runs/coverage.rst |
 | symbol time at two lanes | under 16,000 cycles | 14,307 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists | runs/tap_latency.rst |
@@ -47,7 +47,7 @@ the runs that decided something.
 | router violations | none | tile 0, top 12 (M5 end-of-line at edge pins, open) | runs/top_route.rst |
 | slew, clock slew | within limits | tile: 3 pins over 320 ps at SS, 1 clock pin at 143.75 ps at TT (open); top met | runs/signoff_tile.rst |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.537% VDD, 0.514% VSS (open); top not yet reported | sign-off `ir`, runs/signoff_tile.rst |
-| DRC and LVS | clean | tile LVS clean, DRC 0 in the first whole run; top LVS 1 short at edge pins (open) | sign-off `drc`, `lvs`, runs/signoff_*.rst |
+| DRC and LVS | clean | tile DRC 0 and LVS clean; top LVS 1 short at edge pins (open), top DRC not yet reported | sign-off `drc`, `lvs`, runs/signoff_*.rst |
 
 Every open item stands in `signoff/pending` with its figure.
 
