@@ -232,6 +232,35 @@ if {$level eq "srse_tile"} {
         }
         verdict [expr {![llength $wrong]}] "$patterns on the $edge edge of the spine ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
     }
+
+    # Edge pins stand clear of the supply straps on their layer, whose via
+    # pads reach the die edge: at least the clearance in x from a strap that
+    # lies within a micron of the pin in y.
+    set clearance 0.2
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                dict lappend straps [[$box getTechLayer] getName] [box_um $box]
+            }
+        }
+    }
+    set close {}
+    foreach pin [pins_of {*}] {
+        lassign $pin name layer x0 y0 x1 y1
+        if {![dict exists $straps $layer]} continue
+        foreach strap [dict get $straps $layer] {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 - $clearance < $x1 - 1e-4 && $x0 + 1e-4 < $sx1 + $clearance
+                && $sy0 - 1.0 < $y1 && $y0 < $sy1 + 1.0} {
+                lappend close $name
+                break
+            }
+        }
+    }
+    verdict [expr {![llength $close]}] \
+        "edge pins $clearance um or more from the supply straps on their layer ([llength $close] closer: [lrange $close 0 4])"
 }
 
 # ----------------------------------------------------------------------------

@@ -48,4 +48,57 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ----------------------------------------------------------------------------
+# Pins clear of the straps
+# ----------------------------------------------------------------------------
+
+# The M5 straps' via pads on the edge rails reach the die edge, so a pin on a
+# strap's track shorts to it and one beside it breaks the end-of-line rule.
+# The pins are placed again, on the floorplan's sides, off the x spans of
+# the M5 and M7 straps widened by the clearance.
+proc strap_exclusions {layers clearance} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set spans {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[[$box getTechLayer] getName] ni $layers} continue
+                if {[$box getDX] >= [$box getDY]} continue
+                lappend spans [list [expr {[$box xMin] / $units - $clearance}] \
+                                    [expr {[$box xMax] / $units + $clearance}]]
+            }
+        }
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span lo hi
+        if {[llength $merged] && $lo <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $hi)}]
+        } else {
+            lappend merged [list $lo $hi]
+        }
+    }
+    set args {}
+    foreach span $merged {
+        foreach edge {bottom top} {
+            lappend args -exclude [format "%s:%.3f-%.3f" $edge {*}$span]
+        }
+    }
+    return $args
+}
+
+set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set spine_west [expr {[[[find_macro u_tile1] getBBox] xMax] / $units}]
+set spine_east [expr {[[[find_macro u_tile3] getBBox] xMin] / $units}]
+set margin 2.0
+set_io_pin_constraint -pin_names [port_names {in_* apb_* core_clk core_rst_n}] \
+    -region bottom:[expr {$spine_west + $margin}]-[expr {$spine_east - $margin}]
+set_io_pin_constraint -pin_names [port_names {res_* scan_*}] \
+    -region top:[expr {$spine_west + $margin}]-[expr {$spine_east - $margin}]
+set exclusions [strap_exclusions {M5 M7} 0.2]
+puts "pin exclusions: [expr {[llength $exclusions] / 4}] strap spans on each edge"
+place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* {*}$exclusions
+
 save_stage 3_pdn
