@@ -89,8 +89,13 @@ $(TILE)/route.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/route
 $(TILE)/7_route.odb: $(TILE)/6_groute.odb $(TILE)/route.stamp
 	$(call layout,flow/srse_tile/route.tcl,$(TILE)/7_route.log,FAST_CORNER=1)
 
+# The last slew, clock and timing misses are mended on the routed database.
+$(TILE)/eco.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/eco.tcl
+$(TILE)/7_eco.odb: $(TILE)/7_route.odb $(TILE)/eco.stamp
+	$(call layout,flow/srse_tile/eco.tcl,$(TILE)/7_eco.log,FAST_CORNER=1)
+
 $(TILE)/final.stamp: STAMP_FILES = $(TILE_FLOW) $(TILE_SDC) flow/srse_tile/final.tcl
-$(TILE)/8_final.odb $(TILE)/final/srse_tile.def $(TILE)/final/srse_tile.gds &: $(TILE)/7_route.odb $(TILE)/final.stamp
+$(TILE)/8_final.odb $(TILE)/final/srse_tile.def $(TILE)/final/srse_tile.gds &: $(TILE)/7_eco.odb $(TILE)/final.stamp
 	$(call layout,flow/srse_tile/final.tcl,$(TILE)/8_final.log,FAST_CORNER=1)
 
 # ---------------------------------------------------------------------------

@@ -62,8 +62,11 @@ set_input_delay  {*}$core -max 407 $tile_inputs
 set_input_delay  {*}$core -min  20 $tile_inputs
 
 # The flow times the scan ports at shift mode's least delay, for hold, and
-# with no delay as most, since shift mode runs at a tenth of the rate.
+# with no delay as most, since shift mode runs at a tenth of the rate. The
+# other inputs keep the functional budget as most and take shift mode's
+# least delay (none), so that hold repair covers both modes.
 if {[info exists ::scan_free]} {
+    set_input_delay  {*}$core -min 0 $tile_inputs
     set_input_delay  {*}$core -max 0 [get_ports scan_in*]
     set_input_delay  {*}$core -min 0 [get_ports scan_in*]
     set_output_delay {*}$core -max 0 [get_ports scan_out*]

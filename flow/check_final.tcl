@@ -144,14 +144,16 @@ verdict [expr {$unrouted == 0}] "every signal net routed ($unrouted without wire
 set faults [check_wiring]
 miss [expr {$faults == 0}] routing "wiring without opens ($faults faults)"
 
-set route_log [open $level_dir/7_route.log]
+# The tile's last routing is its ECO stage.
+set route_stage [expr {$level eq "srse_tile" ? "7_eco" : "7_route"}]
+set route_log [open $level_dir/$route_stage.log]
 set violations ""
 foreach line [split [read $route_log] "\n"] {
     regexp {^router violations (\d+)} $line -> violations
 }
 close $route_log
 if {$violations eq ""} {
-    verdict 0 "router violation count found in 7_route.log"
+    verdict 0 "router violation count found in $route_stage.log"
 } else {
     miss [expr {$violations == 0}] routing "no router violation ($violations left)"
 }

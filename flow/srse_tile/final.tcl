@@ -4,7 +4,7 @@
 
 source flow/srse_tile/setup.tcl
 set ::clock_tree_built 1
-load_stage 7_route $tile_sdc
+load_stage 7_eco $tile_sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
