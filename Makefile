@@ -183,9 +183,13 @@ $(TOP)/route.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/route.tcl
 $(TOP)/7_route.odb: $(TOP)/6_groute.odb $(TOP)/route.stamp
 	$(call layout,flow/srse_top/route.tcl,$(TOP)/7_route.log,$(TOP_STAGE_ENV))
 
+$(TOP)/eco.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/eco.tcl
+$(TOP)/7_eco.odb: $(TOP)/7_route.odb $(TOP)/eco.stamp
+	$(call layout,flow/srse_top/eco.tcl,$(TOP)/7_eco.log,$(TOP_STAGE_ENV))
+
 $(TOP)/final.stamp: STAMP_FILES = $(TOP_FLOW) $(TOP_SDC) flow/srse_top/final.tcl $(TILE)/final/srse_tile.gds
 $(TOP)/final.stamp: $(TILE)/final/srse_tile.gds
-$(TOP)/8_final.odb $(TOP)/final/srse_top.def $(TOP)/final/srse_top.gds &: $(TOP)/7_route.odb $(TOP)/final.stamp
+$(TOP)/8_final.odb $(TOP)/final/srse_top.def $(TOP)/final/srse_top.gds &: $(TOP)/7_eco.odb $(TOP)/final.stamp
 	$(call layout,flow/srse_top/final.tcl,$(TOP)/8_final.log,$(TOP_STAGE_ENV))
 
 doc/images/srse_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl

@@ -168,6 +168,12 @@ well, and the banks' M4 supply pins join the M5 straps. The M6 straps are
 the tile's supply pins, so that the top reaches them from M7. The tile's
 top layer is M6 for signals and supply.
 
+The static drop peaks where a row ends at a bank's halo: such a rail is fed
+from one side only, and the nearest M5 strap can stand up to a pitch from
+its end. Straps at 2.16 um, and a strap pair beside each halo, both took
+M4 and M5 tracks where the banks' pins are reached and were not kept
+(runs/tile_route.rst, run H).
+
 Budgets
 -------
 
@@ -238,7 +244,11 @@ Pins
 ----
 
 ``in_``, ``apb_``, ``core_clk`` and ``core_rst_n`` are on the south edge of
-the spine, ``res_`` and ``scan_`` on its north edge, on M5 and M7.
+the spine, ``res_`` and ``scan_`` on its north edge, on M5 and M7. The M5
+straps' via pads on the edge rails reach the die edge, so the pins are
+placed again once the grid stands, off the x spans of the M5 and M7 straps
+widened by 0.2 um; a pin on a strap's track had shorted to it, and one
+beside it broke the M5 end-of-line rule.
 
 Power grid
 ----------

@@ -144,8 +144,8 @@ verdict [expr {$unrouted == 0}] "every signal net routed ($unrouted without wire
 set faults [check_wiring]
 miss [expr {$faults == 0}] routing "wiring without opens ($faults faults)"
 
-# The tile's last routing is its ECO stage.
-set route_stage [expr {$level eq "srse_tile" ? "7_eco" : "7_route"}]
+# The last routing of each level is its ECO stage.
+set route_stage 7_eco
 set route_log [open $level_dir/$route_stage.log]
 set violations ""
 foreach line [split [read $route_log] "\n"] {

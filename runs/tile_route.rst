@@ -133,3 +133,75 @@ extraction of run D had read +1.9 ps where the flow read -9.0 ps), +8.1 ps
 hold, no router violation, 127,368 cells at 67.41% and 12.4% SLVT, 6,488
 hold buffers after the tree, banks 48.3 to 102.7 ps ahead at SS and 23.1
 to 55.1 ps at FF.
+
+H: merged-mode hold and the ECO stage
+=====================================
+
+The second whole sign-off run of layout G left four kinds of small miss
+(runs/signoff_tile.rst): 3 load pins over the 320 ps slew limit, one
+register clock pin at 143.75 ps of slew, -3.4 ps of setup on three
+endpoints, and -0.6 ps of hold on 12 ``gw_data`` ports in shift mode. Read
+on G's final database:
+
+* The slew pins and the clock pin sat across a bank wall from their
+  drivers. ``_177291_/B1`` was fed by a BUFx6f 42 um away on the far side
+  of ``u_grid_s1_a6`` and ``u_grid_s0_a7``; its net was routed 232 um, 78
+  um of it on M6 and 122 um on M5, round the wall. ``result_im[13]`` had
+  been placed 48 um from its leaf buffer, beyond the same wall.
+* The shift-mode hold misses were the functional budget's 20 ps of least
+  input delay, which shift mode does not give (no delay at all).
+
+Run H puts both answers into the flow. The flow's constraints, under
+``scan_free``, give every tile input shift mode's least delay, so that
+hold repair covers both modes. A new stage, 7_eco, reads the routed
+database and: moves each register clock pin over 60 ps of slew at SS to
+the nearest leaf of its own tree (bank leaves left out); routes again each
+net whose load is over its slew limit, first and within twice its pins'
+span, in passes until no new miss comes (a net routed first can push
+others round); then repairs on extracted wires for any gain, with 3 ps of
+setup and 5 ps of hold in hand.
+
+Two tries on G's routed database came first. A buffer halfway along each
+long wire was legalized onto the driver's side of the bank, so the wire
+round the bank stayed, and the slews grew (the clock pin to 172 ps, the
+data pins to 413 and 421 ps); it was dropped. Routing the three data nets
+again within twice their span cleared them and pushed ten others over the
+limit; a second pass cleared those.
+
+On the flow of run H (8 threads):
+
+====================================== ===================================
+step                                   result
+====================================== ===================================
+placement                              117,126 cells, 66.37%
+tree, hold repair                      147 and 6,339 hold buffers
+global routing                         398 tracks of overflow
+detailed routing and repair            +7.2 ps setup, +7.1 ps hold, 0
+                                       violations, 5 pins over slew
+ECO pass 1                             5 nets routed again, 1 new miss
+ECO pass 2                             1 net, no miss left
+ECO repair                             nothing to gain: +7.1 / +7.1 ps
+final extraction                       +7.0 ps setup, +7.1 ps hold, 0
+                                       router violations, 127,695 cells,
+                                       67.51%, SLVT 12.9%
+====================================== ===================================
+
+The banks lead the registers by 56.4 to 68.8 ps at SS and 24.0 to 40.6 ps
+at FF after the tree (``make check-clocks-tile``, all items pass), and the
+final stage reads 55.3 to 105.2 ps at SS against a register spread of
+351.7 to 499.2 ps. Two identical runs of the flow at 8 threads gave the
+same figures.
+
+Drop trial: strap pairs beside the halos
+----------------------------------------
+
+The tile's static drop peaks at rail ends beside the banks, where the
+regular M5 straps stand up to a pitch from the end (the worst places of
+the second sign-off run: a clock buffer at 280.4, 31.6 um, 2.5 um from
+the first strap east of ``u_tap_u11``; a bank leaf buffer at 139.2, 297.8
+um, 4.3 um west of the first strap that the halo of ``u_grid_s1_a7``
+leaves). A trial added a strap pair beside each row end over a micron from
+a regular pair (10 pairs). Global routing overflow rose from 398 to 562,
+and detailed routing ended at -15.6 ps with 122 pins over their slew limit
+(run H: +7.2 ps and 5): the pairs' M2 to M5 via stacks stand where the
+banks' pins are reached. It was not kept.

@@ -40,9 +40,11 @@ report_worst_slack -min -digits 1
 # The delay cells serve hold repair.
 unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
+# Setup repair keeps the tree: moving registers to other clock nets had
+# widened the registers' latency spread by 11.8 ps, to 45 ps at SS.
 set_opt_config -area_per_period 20
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_cell_moves
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@
 
 source flow/srse_top/setup.tcl
 set ::clock_tree_built 1
-load_stage 7_route $top_sdc
+load_stage 7_eco $top_sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
