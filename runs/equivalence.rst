@@ -124,3 +124,11 @@ Limits
 * The tile is proved against its RTL, and the top against its RTL with the
   tile as a box, so the tile's Liberty view only has to match the tile's
   pins.
+
+Routed netlists of commit 701cfc4
+=================================
+
+``make equiv-tile equiv-top`` on the layouts of tile run H and top run F
+(``tile_route``, ``top_route``), with the ECO stages: all four proofs
+ended equivalent, the tile's synthesized and final netlists in 26 s each
+(2.7 and 2.9 GB), the top's in 40 and 49 s (3.2 and 3.1 GB).

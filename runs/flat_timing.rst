@@ -304,3 +304,71 @@ into the port's multiplexer register (22.6 ps), whose SRAM clock leads by
 the bank branch. The grid bank read that missed by 85.7 ps in the placed
 run now has 27.4 ps.
 
+
+Routed run at commit 701cfc4
+============================
+
+``make flat-timing`` on the final netlists and SPEF of commit 701cfc4
+(tile run H of ``tile_route``, top run F of ``top_route``), with
+propagated clocks, one corner a session.
+
+========= ===== ========== ============ ======= ======== ======== =======
+corner    mode  setup WNS  setup TNS    failing hold WNS hold TNS failing
+========= ===== ========== ============ ======= ======== ======== =======
+SS        func  -20.0 ps   -20.0 ps     1       24.3 ps  0        0
+SS        shift 4,023.1 ps 0            0       24.3 ps  0        0
+FF        func  82.5 ps    0            0       5.6 ps   0        0
+FF        shift 4,503.8 ps 0            0       5.6 ps   0        0
+========= ===== ========== ============ ======= ======== ======== =======
+
+Every register-to-register path meets, inside the tiles too. The one
+setup miss is the output port ``in_ready`` (from
+``u_core_reset_sync.stage2``), -20.0 ps against its 370 ps budget. The
+SDC counts that budget from the mean register latency, and in the flat
+netlist the mean takes in the tiles' registers: the reference pin is a
+tile register at 527.5 ps, where the top's own registers' mean is 688.5 ps
+at SS (``make check-clocks-top``). The top's flow, which times the top with
+the tiles' views, reads +3.2 ps over all its paths; the sign-off run of
+the top times it the same way. Held to the top's own mean, this port would
+have about 160 ps more; it is listed here, not closed.
+
+Paths through the tiles' pins, setup at SS and hold at FF:
+
+========= ====== ========== ======== ============================================================
+instance  side   setup SS   hold FF  worst setup path
+========= ====== ========== ======== ============================================================
+u_tile0   into   79.4 ps    84.5 ps  ``u_ingress.gw_set[0]`` to ``u_tile0/gw_set_q``
+u_tile0   out of 50.6 ps    47.8 ps  ``u_tile0/u_port.tr_data[36]`` to ``u_xbar.return_data[36]``
+u_tile1   into   60.9 ps    101.9 ps ``u_sequencer.tile_cor_data[53]`` to ``u_tile1/cor_data_q[5]``
+u_tile1   out of 118.2 ps   19.8 ps  ``u_tile1/ctl_idle`` to ``u_sequencer.state[1]``
+u_tile2   into   81.8 ps    87.9 ps  ``u_ingress.gw_set[2]`` to ``u_tile2/gw_set_q``
+u_tile2   out of 56.1 ps    59.9 ps  ``u_tile2/u_port.tr_data[44]`` to ``u_xbar.return_data[556]``
+u_tile3   into   71.8 ps    106.2 ps ``u_xbar.tile_tr_tap[18]`` to ``u_tile3/u_port.in_tap[0]``
+u_tile3   out of 107.5 ps   20.5 ps  ``u_tile3/ctl_idle`` to ``u_sequencer.state[1]``
+========= ====== ========== ======== ============================================================
+
+The worst spine-to-bank path of each tile, stage by stage, at SS (setup
+and hold):
+
+========= ================================ ========= ========= ========= =========
+stage                                      u_tile0   u_tile1   u_tile2   u_tile3
+========= ================================ ========= ========= ========= =========
+setup     spine edge to input register     296.2 ps  69.0 ps   199.8 ps  71.8 ps
+setup     input to tap bank register       94.0 ps   94.0 ps   94.0 ps   94.0 ps
+setup     tap bank register to tap bank    180.2 ps  179.9 ps  180.2 ps  179.9 ps
+setup     input to grid bank register      29.5 ps   29.5 ps   29.5 ps   29.5 ps
+setup     grid bank register to grid bank  241.0 ps  240.8 ps  241.0 ps  240.8 ps
+setup     tap bank to multiplexer          40.3 ps   40.0 ps   40.3 ps   40.0 ps
+setup     grid bank to multiplexer         27.1 ps   26.8 ps   27.1 ps   26.9 ps
+setup     multiplexer to output register   116.8 ps  116.8 ps  116.8 ps  116.8 ps
+setup     output register to spine edge    50.6 ps   282.6 ps  56.1 ps   277.7 ps
+hold      spine edge to input register     194.7 ps  416.0 ps  231.4 ps  421.3 ps
+hold      input to tap bank register       142.9 ps  142.9 ps  142.9 ps  142.9 ps
+hold      tap bank register to tap bank    116.7 ps  116.5 ps  116.7 ps  116.5 ps
+hold      input to grid bank register      192.8 ps  192.8 ps  192.8 ps  192.8 ps
+hold      grid bank register to grid bank  106.0 ps  105.7 ps  106.0 ps  105.8 ps
+hold      tap bank to multiplexer          146.1 ps  145.8 ps  146.1 ps  145.8 ps
+hold      grid bank to multiplexer         193.2 ps  193.0 ps  193.2 ps  193.0 ps
+hold      multiplexer to output register   57.1 ps   57.1 ps   57.1 ps   57.1 ps
+hold      output register to spine edge    132.9 ps  75.4 ps   142.7 ps  73.5 ps
+========= ================================ ========= ========= ========= =========

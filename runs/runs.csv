@@ -38,3 +38,5 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23T02:45,uncommitted,srse_top,final scan ports at 407 ps,-219.8,-56071.8,2.0,0,10,21312.0
 2026-12-23T03:50,37f5a8c,srse_tile,final,-10.6,-44.3,8.1,256,0,18386.5
 2026-12-23T03:50,37f5a8c,srse_top,final,0.9,0.0,7.2,0,12,21042.5
+2026-12-23T08:20,a8f357f,srse_tile,final ECO stage and shift-mode hold,7.0,0.0,7.1,398,0,18477.0
+2026-12-23T09:00,82aa689,srse_top,final pins off straps tree kept ECO stage,3.2,0.0,7.6,1,0,21186.5

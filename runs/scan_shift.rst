@@ -107,3 +107,8 @@ take its neighbour's new value at the same edge. A chain of four
 ``SDFHx1`` cells took the scan input into all four stages at one edge. The
 four-state simulator keeps the kit's models unchanged and runs both levels
 in 22 to 27 s, so the check uses it.
+
+The routed netlists of commit 701cfc4 (tile run H, top run F), each after
+its ECO stage, passed ``make scan-shift``: the tile's 21,269 scan flops on
+12 chains of 1,772 and 1,773 stages, none off a chain or on two, and the
+top's 64 chains, in 7 s of shift.

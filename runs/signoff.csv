@@ -1,14 +1,14 @@
 name,figure,value
 srse_tile,bench_symbol_cycles,14307
-srse_tile,cell_area_um2,18386.5
+srse_tile,cell_area_um2,18477
 srse_tile,core_area_um2,88771.2
 srse_tile,die_area_um2,88771.2
 srse_tile,excepted_endpoints,0
 srse_tile,exceptions,2
-srse_tile,hold_slack_ns,-0.000593
+srse_tile,hold_slack_ns,0.006635
 srse_tile,period_ns,0.8138
-srse_tile,power_mw,242.911
-srse_tile,setup_slack_ns,-0.003367
+srse_tile,power_mw,243.008
+srse_tile,setup_slack_ns,0.010168
 srse_tile,synth_cells,101880
 srse_tile,timed_endpoints,96348
-srse_tile,wire_length_um,2.0183e+06
+srse_tile,wire_length_um,2.02241e+06

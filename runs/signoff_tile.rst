@@ -109,3 +109,41 @@ slew pins and the small setup and hold misses want a scripted ECO on the
 routed database (resize and buffer the named nets, route incrementally),
 which the flow does not have yet; the drop wants denser straps or vias at
 the rail ends next to the banks.
+
+Third run: commit a8f357f
+=========================
+
+Layout H of ``tile_route`` (the ECO stage, and hold timed at shift mode's
+least delay), from commit a8f357f with the pending list of 6c9c116.
+``signoff run signoff/srse_tile.toml -j 8 --record`` started at 08:24 and
+ended after 58 minutes with ``SIGNOFF OPEN``: 26 checks passed and only
+``ir`` stayed open (its row is in runs/signoff.csv).
+
+::
+
+    PASS  lock, size, placement, structure, grid, design (14 of 14),
+          crossings, bench (13 of 13), coverage, parasitics, electrical
+          (13 of 13), slack (36 of 36), corners, lvs, equiv, rtl, macros,
+          exceptions, constrained, clocks, sdc, power, routing,
+          gatesim (20 of 20), drc, mutants
+    OPEN  ir     drop/VDD: 0.54914 % (at most 0.5), 3.84 mV at
+                 clkbuf_5_2_0_core_clk (125.064, 197.91)
+                 drop/VSS: 0.519 % (at most 0.5), 3.63 mV at
+                 clkbuf_leaf_1_clkbank (72.414, 297.54)
+    SIGNOFF OPEN srse_tile (not signed off): 26 passed; open: ir
+
+Figures: setup +10.2 ps at SS (the flow read +7.0 ps), hold +6.6 ps at FF
+in both modes, register clock slew at most 53.8 ps, 0 DRC violations on
+180 of the 900 windows, 243.0 mW for the workload, 127,695 cells at
+67.51%, mutants 86.7% (95% in control), lines 99.02% and branches 99.12%.
+The gate runs, repeated with the bench's reset window of 193e654, pass
+from every start state.
+
+The four kinds of miss of the second run are closed by the ECO stage and
+the constraints of run H. The drop is not: both worst places are clock
+buffers where a row starts beside a bank (the rows east of
+``u_grid_s0_a7`` and ``u_grid_s1_a3`` start at 124.43 um; the bank leaf
+buffer stands at the west end of a row beside ``u_grid_s0_a5``), fed from
+one side by a rail whose first M5 strap stands up to a pitch away. Both
+grid changes tried so far cost more routing than the tile has
+(``tile_route``, run H).

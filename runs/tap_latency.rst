@@ -77,6 +77,7 @@ RTL                  Verilator   all 5      all 10       120 of 120 1 s      PAS
 RTL                  four-state  all 5      all 10       120 of 120 1 s      PASS
 synthesized netlists four-state  all 5      not visible  120 of 120 15-18 s  PASS
 final netlists       four-state  all 5      not visible  120 of 120 26 s     PASS
+final netlists H/F   four-state  all 5      not visible  120 of 120 30 s     PASS
 ==================== =========== ========== ============ ========== ======== ======
 
 The Verilator build of the RTL takes 50 to 105 s with one or two jobs. The
@@ -85,7 +86,9 @@ with ``build/srse_tile/synth/srse_tile.v`` (ba439f3190fe), and copies of
 ``build/srse_top/final/srse_top.v`` (78f602cbb8cd) and
 ``build/srse_tile/final/srse_tile.v`` (51977743491d), each with the kit's
 cell models and the SRAM models of ``sim/``. Every register of a netlist
-starts unknown.
+starts unknown. The row "final netlists H/F" is ``make tap-latency
+NETLIST=final`` on the routed netlists of commit 701cfc4 (tile run H, top
+run F: 22f760b560bd and 0a4ffa52bd2f).
 
 Bad inputs
 ==========

@@ -60,3 +60,41 @@ between a ``res_`` or ``apb_`` pin at the north or south edge and the VSS
 strap beside it; the pins need to keep clear of the M5 straps, which is
 open. The final extraction reads +0.9 ps setup and +7.2 ps hold, with
 128,145 cells and 24.0% SLVT.
+
+F: pins off the straps, the tree kept, and the ECO stage
+========================================================
+
+The whole sign-off run of E found the LVS short at the same places as the
+router's 12 violations: the pins had been placed before the grid, and 39
+stood on or beside an M5 strap, whose via pads on the edge rails reach the
+die edge. The grid stage now places the pins again off the x spans of the
+M5 and M7 straps widened by 0.2 um; the floorplan check holds them to that
+(runs/check_floorplan.rst). A first layout with the tile of run G routed
+with no violation at +1.8 ps.
+
+With the tile of run H, the project's clock check failed on the tree:
+register skew 45.0 ps at SS against its 40 ps. Setup repair after the tree
+had moved four registers to other clock nets and widened the latency span
+by 11.8 ps (RSZ-9941). With ``-skip_cell_moves`` the tree stays: skew 32.6
+ps at SS and 30.3 ps at FF, the tiles' clock pins 410.4 to 415.4 ps ahead
+at SS and 253.8 to 261.5 ps at FF, all items pass.
+
+That layout routed at -3.4 ps after three kept rounds of repair, the fourth
+undone for too little gain. An ECO stage like the tile's (7_eco) found no
+slew or clock-slew miss and repaired on extracted wires for any gain, to
++3.4 ps.
+
+====================================== ===================================
+step                                   result
+====================================== ===================================
+tree, hold repair                      51 and 7,137 hold buffers; latency
+                                       260.1 to 679.2 ps (tiles early)
+global routing                         1 track of overflow, 2,616 more
+                                       hold buffers
+detailed routing and repair            -3.4 ps setup, +7.6 ps hold, 0
+                                       violations
+ECO                                    +3.4 ps setup, +7.6 ps hold
+final extraction                       +3.2 ps setup, +7.6 ps hold, 0
+                                       router violations, 130,304 cells,
+                                       22.5% SLVT
+====================================== ===================================

@@ -13,41 +13,44 @@ a spine (`srse_top`), 112 SRAM macros in all.
 <img src="doc/images/srse_top_placed.png" width="360" alt="placed top level: four tiles around the spine">
 
 The design is **not signed off**. Both levels run at full size from RTL to
-GDS on their designed floorplans, and whole sign-off runs exist at both
-levels; their misses stand in `signoff/pending` with their figures. The
-whole runs had not yet reported every check when this was written, and
-runs/signoff_tile.rst and runs/signoff_top.rst give what they had. The RTL
-is frozen (doc/specification.rst, RTL freeze).
+GDS on their designed floorplans, each with an ECO stage on its routed
+database. The tile's whole sign-off run on that layout ends `SIGNOFF OPEN`
+with one open check, its static IR drop (0.549% against 0.5%); every other
+check passes. The top's whole run on the same layouts is recorded in
+runs/signoff_top.rst as far as it went. Every open item stands in
+`signoff/pending` with its figure. The RTL is frozen
+(doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout and check figures come from commit 37f5a8c (runs/tile_route.rst run
-G, runs/top_route.rst run E, and the project's checks on those layouts);
-sign-off figures from the whole runs recorded in runs/signoff_tile.rst and
-runs/signoff_top.rst. runs/runs.csv holds every layout run and runs/*.rst
-the runs that decided something.
+Layout and check figures come from commit 701cfc4 (runs/tile_route.rst run
+H, runs/top_route.rst run F, and the project's checks on those layouts);
+sign-off figures from the whole runs in runs/signoff_tile.rst (third run)
+and runs/signoff_top.rst. runs/runs.csv holds every layout run and
+runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile -3.4 ps (3 endpoints), top -10.6 ps at the tiles' clock pins; flow: tile -10.6 ps, top +0.9 ps; flat -10.6 ps inside the tiles | runs/signoff_*.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile -0.6 ps in shift mode (12 input ports), top met; flat +7.2 ps | same |
-| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control (clean-clone CI run of 37f5a8c); tile 86.7%, 95% (whole run) | `signoff run --only mutants`, runs/mutants.rst |
-| code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches | runs/coverage.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +10.2 ps; flow: tile +7.0 ps, top +3.2 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +6.6 ps (func and shift, FF); flow: tile +7.1 ps, top +7.6 ps | same |
+| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels; tile gate runs 20 of 20 | `signoff run --only lock,design,bench`, tile whole run |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control (clean-clone CI run of 37f5a8c); tile 86.7%, 95% (third whole run) | `signoff run --only mutants`, runs/mutants.rst |
+| code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches; tile 99.02%, 99.12% | runs/coverage.rst, tile whole run |
 | symbol time at two lanes | under 16,000 cycles | 14,307 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
-| tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists | runs/tap_latency.rst |
-| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | runs/equivalence.rst |
-| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift`, runs/scan_shift.rst |
+| tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists of 37f5a8c | runs/tap_latency.rst |
+| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed (701cfc4) | runs/equivalence.rst |
+| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists (701cfc4) | `make scan-shift`, runs/scan_shift.rst |
 | no control output unknown after reset | four-state run | passes, 8 seeds | runs/fourstate.rst |
-| tile utilization | 66% | 66.37% placed, 67.41% routed | `make check-tile` |
+| tile utilization | 66% | 66.37% placed, 67.51% routed | `make check-tile`, tile whole run |
 | tile outline | near square | 297.81 x 298.08 um | doc/floorplan.rst |
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
-| SLVT share per level | at most 25% | 12.4% tile, 24.0% top | final stage reports |
-| SRAM clock lead | about 70 ps | 56.4 to 68.8 ps at SS, 23.8 to 40.6 ps at FF (after the tree) | `make check-clocks-tile` |
-| router violations | none | tile 0, top 12 (M5 end-of-line at edge pins, open) | runs/top_route.rst |
-| slew, clock slew | within limits | tile: 3 pins over 320 ps at SS, 1 clock pin at 143.75 ps at TT (open); top met | runs/signoff_tile.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.537% VDD, 0.514% VSS (open); top not yet reported | sign-off `ir`, runs/signoff_tile.rst |
-| DRC and LVS | clean | tile DRC 0 and LVS clean; top LVS 1 short at edge pins (open), top DRC not yet reported | sign-off `drc`, `lvs`, runs/signoff_*.rst |
+| SLVT share per level | at most 25% | 12.9% tile, 22.5% top | final stage reports |
+| SRAM clock lead | about 70 ps | 56.4 to 68.8 ps at SS, 24.0 to 40.6 ps at FF (after the tree) | `make check-clocks-tile` |
+| clock skew (project's own limit) | at most 40 ps | tile 25.4 ps SS, 35.5 ps FF; top 32.6 ps SS, 30.3 ps FF | `make check-clocks-tile check-clocks-top` |
+| router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
+| slew, clock slew | within limits | tile: no pin over, register clock slew at most 53.8 ps | tile whole run |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.549% VDD, 0.519% VSS (open); top 0.52% VDD, 0.53% VSS on the layout of 37f5a8c | sign-off `ir`, runs/signoff_*.rst |
+| DRC and LVS | clean | tile DRC 0 and LVS clean (third whole run); top see runs/signoff_top.rst | sign-off `drc`, `lvs` |
 
 Every open item stands in `signoff/pending` with its figure.
 
