@@ -192,6 +192,17 @@ $(TOP)/final.stamp: $(TILE)/final/srse_tile.gds
 $(TOP)/8_final.odb $(TOP)/final/srse_top.def $(TOP)/final/srse_top.gds &: $(TOP)/7_eco.odb $(TOP)/final.stamp
 	$(call layout,flow/srse_top/final.tcl,$(TOP)/8_final.log,$(TOP_STAGE_ENV))
 
+# Each stage repeats exactly at a fixed thread count: these are the counts
+# of the layouts that went to sign-off (runs/tile_route.rst run H,
+# runs/top_route.rst run F), the top's from the clock tree on at 6.
+TILE_STAGES := $(addprefix $(TILE)/,2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_groute.odb \
+                 7_route.odb 7_eco.odb 8_final.odb final/srse_tile.def final/srse_tile.gds) $(TILE_VIEWS)
+TOP_EARLY   := $(addprefix $(TOP)/,2_floorplan.odb 3_pdn.odb 4_place.odb)
+TOP_LATE    := $(addprefix $(TOP)/,5_cts.odb 6_groute.odb 7_route.odb 7_eco.odb 8_final.odb \
+                 final/srse_top.def final/srse_top.gds)
+$(TILE_STAGES) $(TOP_EARLY): override LAYOUT_THREADS := 8
+$(TOP_LATE): override LAYOUT_THREADS := 6
+
 doc/images/srse_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call picture,flow/picture.tcl,$(TOP)/picture.log,LEVEL=srse_top DEF=$(TOP)/4_place.def IMAGE=$@ TILE_VIEWS='$(TILE_VIEWS)')
