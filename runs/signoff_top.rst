@@ -76,3 +76,49 @@ The pins are now placed clear of the M5 and M7 straps (check_floorplan,
 edge pins against the supply straps), which removes the short and the
 router violations on the next layout; the tile's miss is closed by its ECO
 stage (``tile_route``, run H).
+
+Fifth start: commit d919628, the layouts of 701cfc4
+===================================================
+
+``signoff run signoff/srse_top.toml -j 12 --record``, started at 09:22 on
+top run F of ``top_route`` with the tile of run H (the tile's third whole
+run had ended), and ended after 92 minutes with ``SIGNOFF FAIL`` (its row
+is in runs/signoff.csv). The DRC deck ran on 818 of the die's 4,087
+windows and found nothing.
+
+::
+
+    PASS  lock, size, placement, design (14 of 14), structure, bench
+          (14 of 14), grid, crossings, coverage, equiv, macros, parasitics,
+          electrical (13 of 13), slack (36 of 36), corners, exceptions,
+          constrained, clocks, sdc, power, lvs (7 of 7), ir, rtl, routing,
+          mutants, drc, goals
+    FAIL  gatesim  final/test=irregular: fails from seed3: reset value:
+                   register 084 reads 00000002, expected 00000000 (and 8
+                   result mismatches)
+                   final/test=reset_both,seed=4: fails from seed1, seed3,
+                   ones: apb_pready 0 outside the APB reset (155 ns)
+    OPEN  levels   srse_tile: report.json says OPEN (the tile's drop)
+    SIGNOFF FAIL srse_top (not signed off): 27 passed; failed: gatesim;
+                 open: levels
+
+Figures: setup +6.3 ps at SS (the flow read +3.2 ps), hold +7.5 ps,
+register clock slew at most 29.1 ps, static drop 2.22% against 2.5%, 1,005.6
+mW for the workload, 130,304 cells in the spine, mutants 96.7% (95% in
+control), lines 99.51% and branches 99.44%. The LVS short and the router
+violations of the earlier layouts are gone.
+
+The gate runs fail only on the routed netlist; the synthesized netlist
+passes all 20, and eqcheck proves the routed netlist equal to the RTL with
+``scan_en`` at 0. Register 084 is STATUS, whose bit 1 is the table-valid
+flag that the APB side takes from the core's snapshot. In ``irregular``
+the bench holds ``scan_en`` at 0 from the start and the flag is set right
+after the power-on reset; in ``reset_both`` the random phase drives
+``scan_en`` at random, which in the routed netlist shifts the chains
+(``ready_q`` behind ``apb_pready`` among them) while the bench checks
+``apb_pready``. Neither cause is established. One reading, not yet tested:
+the core leaves its reset about 10 core cycles after power-on, while the
+APB side's handshake registers (``commit_req`` and ``status_req``, reset
+through a two-stage synchronizer at 10 ns a cycle) may still hold their
+start values, so the core can take a commit and a table from them. The
+item is listed in signoff/pending.

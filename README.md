@@ -16,8 +16,10 @@ The design is **not signed off**. Both levels run at full size from RTL to
 GDS on their designed floorplans, each with an ECO stage on its routed
 database. The tile's whole sign-off run on that layout ends `SIGNOFF OPEN`
 with one open check, its static IR drop (0.549% against 0.5%); every other
-check passes. The top's whole run on the same layouts is recorded in
-runs/signoff_top.rst as far as it went. Every open item stands in
+check passes. The top's whole run on the same layouts ends `SIGNOFF FAIL`
+on the gate runs of the routed netlist (2 of 20 runs from random starts),
+with the tile's open run as its other item; its DRC, LVS, timing, drop and
+every other check pass. Every open item stands in
 `signoff/pending` with its figure. The RTL is frozen
 (doc/specification.rst, RTL freeze).
 
@@ -26,15 +28,16 @@ runs/signoff_top.rst as far as it went. Every open item stands in
 Layout and check figures come from commit 701cfc4 (runs/tile_route.rst run
 H, runs/top_route.rst run F, and the project's checks on those layouts);
 sign-off figures from the whole runs in runs/signoff_tile.rst (third run)
-and runs/signoff_top.rst. runs/runs.csv holds every layout run and
+and runs/signoff_top.rst (fifth start). A clean-clone run of `.ci/run` at
+commit a8c7fea passed in about 45 minutes and gave the same layouts. runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +10.2 ps; flow: tile +7.0 ps, top +3.2 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile +6.6 ps (func and shift, FF); flow: tile +7.1 ps, top +7.6 ps | same |
-| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels; tile gate runs 20 of 20 | `signoff run --only lock,design,bench`, tile whole run |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control (clean-clone CI run of 37f5a8c); tile 86.7%, 95% (third whole run) | `signoff run --only mutants`, runs/mutants.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +10.2 ps, top +6.3 ps; flow: tile +7.0 ps, top +3.2 ps; flat: register paths meet, output in_ready -20.0 ps against a budget counted from the tiles' registers too | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +6.6 ps, top +7.5 ps; flow: tile +7.1 ps, top +7.6 ps; flat +5.6 ps | same, runs/flat_timing.rst |
+| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels; gate runs: tile 20 of 20, top 18 of 20 on the routed netlist (open), 20 of 20 on the synthesized one | `signoff run --only lock,design,bench`, whole runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control; tile 86.7%, 95% (whole runs) | `signoff run --only mutants`, runs/mutants.rst |
 | code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches; tile 99.02%, 99.12% | runs/coverage.rst, tile whole run |
 | symbol time at two lanes | under 16,000 cycles | 14,307 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists of 37f5a8c | runs/tap_latency.rst |
@@ -49,8 +52,8 @@ runs/*.rst the runs that decided something.
 | clock skew (project's own limit) | at most 40 ps | tile 25.4 ps SS, 35.5 ps FF; top 32.6 ps SS, 30.3 ps FF | `make check-clocks-tile check-clocks-top` |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
 | slew, clock slew | within limits | tile: no pin over, register clock slew at most 53.8 ps | tile whole run |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.549% VDD, 0.519% VSS (open); top 0.52% VDD, 0.53% VSS on the layout of 37f5a8c | sign-off `ir`, runs/signoff_*.rst |
-| DRC and LVS | clean | tile DRC 0 and LVS clean (third whole run); top see runs/signoff_top.rst | sign-off `drc`, `lvs` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.549% VDD, 0.519% VSS (open); top 2.22% | sign-off `ir`, runs/signoff_*.rst |
+| DRC and LVS | clean | DRC 0 and LVS clean at both levels (whole runs) | sign-off `drc`, `lvs` |
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -80,6 +83,11 @@ project's own checks.
 | `make scan-shift fourstate tap-latency` | simulations of scan, reset and tap reads |
 | `make early-tile early-top` | sign-off's early run on each placed level |
 | `make signoff` | everything above and the whole sign-off of both levels |
+
+Each layout stage runs at a pinned thread count (8 for the tile, and for
+the top's floorplan, grid and placement; 6 for the top's later stages),
+those of the layouts that went to sign-off, since a run repeats exactly
+only at its own count.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
