@@ -94,3 +94,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Proves a netlist of a level, the arguments level and netlist, equal to its
+# RTL.
+define equivalence
+	BUILD=$(BUILD) tools/eqcheck.sh $(1) $(2)
+endef
