@@ -340,12 +340,12 @@ check-clocks-top: $(TOP)/5_cts.odb
 
 .PHONY: equiv-tile equiv-top
 equiv-tile: $(TILE)/synth/srse_tile.v $(TILE)/8_final.odb
-	BUILD=$(BUILD) tools/eqcheck.sh srse_tile $(TILE)/synth/srse_tile.v
-	BUILD=$(BUILD) tools/eqcheck.sh srse_tile $(TILE)/final/srse_tile.v
+	$(call equivalence,srse_tile,$(TILE)/synth/srse_tile.v)
+	$(call equivalence,srse_tile,$(TILE)/final/srse_tile.v)
 
 equiv-top: $(TOP)/synth/srse_top.v $(TOP)/8_final.odb
-	BUILD=$(BUILD) tools/eqcheck.sh srse_top $(TOP)/synth/srse_top.v
-	BUILD=$(BUILD) tools/eqcheck.sh srse_top $(TOP)/final/srse_top.v
+	$(call equivalence,srse_top,$(TOP)/synth/srse_top.v)
+	$(call equivalence,srse_top,$(TOP)/final/srse_top.v)
 
 # ============================================================================
 # Sign-off

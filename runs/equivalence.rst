@@ -10,7 +10,8 @@ Equivalence
 Method
 ======
 
-``tools/eqcheck.sh LEVEL NETLIST`` writes a flat word-level reference of the
+The equivalence step (``make equiv-tile`` and ``make equiv-top``, through
+the tools' make include) writes a flat word-level reference of the
 level from its RTL, copies the netlist and the stages of its synthesis run
 into a run folder, and proves the netlist against the reference. It exits 0
 only when the proof holds. Each level is proved whole, so no unit-by-unit

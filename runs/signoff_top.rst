@@ -109,7 +109,7 @@ control), lines 99.51% and branches 99.44%. The LVS short and the router
 violations of the earlier layouts are gone.
 
 The gate runs fail only on the routed netlist; the synthesized netlist
-passes all 20, and eqcheck proves the routed netlist equal to the RTL with
+passes all 20, and the equivalence check proves the routed netlist equal to the RTL with
 ``scan_en`` at 0. Register 084 is STATUS, whose bit 1 is the table-valid
 flag that the APB side takes from the core's snapshot. In ``irregular``
 the bench holds ``scan_en`` at 0 from the start and the flag is set right
