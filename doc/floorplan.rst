@@ -25,7 +25,8 @@ Outline
 The core of ``srse_tile`` holds standard cells, taps and macros at 66%
 utilization, measured as sign-off measures it: cell, tap and macro area over
 the core. The die and the core are the same rectangle, so that macros can
-stand flush with the core edge. The outline is near square.
+stand flush with the core edge. The tile is built with one transform lane,
+and the figures below are those of its scan netlist.
 
 =========================== ================ ===========================================
 figure                      value            source
@@ -33,82 +34,97 @@ figure                      value            source
 grid banks                  16 x 1,404.5 um2 fakeram_256x128, 16.72 x 84.0 um
 tap banks                   12 x 1,556.1 um2 fakeram7_64x256, 33.25 x 46.8 um
 macro area                  41,144.9 um2
-cell area, scan netlist     16,294 um2       after the scan swap
+cell area, scan netlist     12,587.2 um2     after the scan swap
 cell growth                 7%               repair buffers, resizing and taps
 target utilization          66%
-core area                   88,771 um2       (41,144.9 + 1.07 x 16,294) / 0.66
-height                      298.08 um        square root of the core area (297.9 um),
-                                             rounded up to a multiple of 2.16 um
-width                       297.810 um       core area over height, on the site grid
-aspect ratio                1.001            height over width
+core area                   82,747 um2       (41,144.9 + 1.07 x 12,587.2) / 0.66
+least width                 292.06 um        nine macro columns (200.06 um), four
+                                             channels of 18 um and the east strip of 20 um
+height                      282.96 um        the largest multiple of 2.16 um at which the
+                                             core area over the height holds the least width
+width                       292.464 um       core area over height, on the site grid
+aspect ratio                1.034            width over height
 =========================== ================ ===========================================
 
-The height is a multiple of 2.16 um, a whole number of rows and of M4
-tracks, so that banks flush with the north edge sit on both. It must also
-hold four tap banks, two gaps between stacked banks and a corridor of at
-least 96 um (288.1 um), which the square root exceeds. The placed tile
-measured 66.40% after repair, with 17,487 um2 of cells, and 67.27% once
-routed, with the clock tree and the hold buffers (run ``tile_route``).
+The square root of the core area (287.7 um) would leave 64 um beside the
+macro columns for four channels and the east strip, while each channel
+needs 18 um (next section). The height is therefore lowered from the
+square root in steps of 2.16 um, a whole number of rows and of M4 tracks,
+until the width holds the columns and channels. It still holds three
+stacked grid banks (256.3 um) over a strip of tapped rows. The routed tile
+measured 67.58%, with 14,476 um2 of cells after the clock tree, 6,459 hold
+buffers and repair (run ``tile_route``, one lane).
 
 Macros
 ------
 
-The grid banks fill the west part in six columns of up to three banks, all
-flush with the north edge. Stacked banks stand 2.16 um apart: where two
-banks abut, the bottom pin of the upper one and the top of the lower one
-break the M4 spacing rule (run ``tile_route``). Below the columns a strip of
-rows 41.76 um tall runs along the south edge from the west edge to the
-tap banks. Each channel between grid columns has a mirrored column (MY, pins
-on the east edge) on its west side and a column in R0 (pins on the west
-edge) on its east side, so that every bank's pins face the channel.
+The one lane reads and writes all 16 grid banks, two antennas at a time,
+and every bank input starts at a register next to the bank. The grid banks
+therefore stand in six columns around the lane: the lane channel lies in
+the middle of the grid columns, and the west and east bank channels hold
+only the registers of the banks that face them. Each channel has a
+mirrored column (MY, pins on the east edge) on its west side and a column
+in R0 (pins on the west edge) on its east side. Stacked banks stand 2.16 um
+apart, since where two banks abut, the bottom pin of the upper one and the
+top of the lower one break the M4 spacing rule.
 
-====== ======== ============================== ======================
-column x (um)   banks from north to south      faces
-====== ======== ============================== ======================
-0      0.000    s0_a0, s0_a1, s0_a2 (MY)       lane 0 channel
-1      36.126   s1_a0, s1_a1, s1_a2 (R0)       lane 0 channel
-2      52.846   s0_a4, s0_a5, s0_a6 (MY)       lane 1 channel
-3      88.992   s1_a4, s1_a5, s1_a6 (R0)       lane 1 channel
-4      105.712  s0_a3, s1_a3, s0_a7 (MY)       middle channel
-5      141.858  s1_a7 (R0)                     middle channel
-====== ======== ============================== ======================
+====== ========= ============================== ==========================
+column x (um)    banks from north to south      faces
+====== ========= ============================== ==========================
+0      0.000     s0_a0, s0_a1, s0_a2 (MY)       west bank channel
+1      34.722    s1_a0, s1_a1, s1_a2 (R0)       west bank channel
+2      51.442    s0_a3, s0_a4, s0_a5 (MY)       lane channel
+3      86.346    s1_a3, s1_a4 (R0)              lane channel
+4      103.066   s0_a6, s0_a7, s1_a5 (MY)       east bank channel
+5      137.808   s1_a6, free, s1_a7 (R0)        east bank channel
+====== ========= ============================== ==========================
 
-The banks of antennas 0 to 2 face the lane 0 channel and those of antennas 4
-to 6 the lane 1 channel. The banks of antennas 3 and 7 face the middle
-channel, which also holds the de-spread, the window cut and the control.
-Column 0 is flush with the west edge. Columns 1 and 2, 3 and 4, and column 5
-and the first tap column stand back to back.
+Column 3 holds two banks, and the lane stands in the lane channel and in
+the pocket of rows under column 3, in the middle of the banks' pins.
+Column 5 leaves its middle level free, in line with the tap corridor. A
+first layout with column 5 full and columns 2 and 3 at two banks each put
+that column in front of the corridor: global routing then reported 1,201
+tracks of overflow, mostly on M6 over the banks and at the corridor's
+west mouth, and with the gap it reported 214. Column 0 is flush with the
+west edge, and columns 1 and 2, 3 and 4, and column 5 and the first tap
+column stand back to back.
+
+The placer drew the bank registers towards the lane, up to 50 um from
+their bank, and a bank's data input then ran through a long wire (-93.7 ps
+at global routing). Each bank's address, data and enable registers (138
+per bank) are therefore held to a strip 6 um wide beside its pin edge,
+outside the halo, by a region that other cells may share.
 
 The tap banks stand in three columns of four, two flush with the north edge
-and two with the south edge, with a corridor of 106.56 um between the pairs
+and two with the south edge, with a corridor of 91.44 um between the pairs
 in the middle of the east edge, beside the ``tr_`` pins and ``core_clk``.
 The first column (MY) and the second (R0) face the tap channel, which holds
 the tap multiplexer and the correction pipeline. The third column (MY)
-stands back to back with the second and faces the east strip. A first
-layout with two columns of six banks walled the lanes off from the east
-pins: global routing found 3,721 nets to cross its west edge over 3,051
-tracks (run ``tile_route``). The corridor now carries that traffic on every
-layer.
+stands back to back with the second and faces the east strip. A layout
+with two columns of six banks walled the grid side off from the east pins:
+global routing found 3,721 nets to cross its west edge over 3,051 tracks
+(run ``tile_route``). The corridor carries that traffic on M2 and M4 as
+well.
 
 ============== ========= ======== ======= ========== ======== ======== =======
 bank           x (um)    y (um)   orient  bank       x (um)   y (um)   orient
 ============== ========= ======== ======= ========== ======== ======== =======
-u_grid_s0_a0   0.000     214.080  MY      u_tap_u0   158.578  251.280  MY
-u_grid_s0_a1   0.000     127.920  MY      u_tap_u1   158.578  202.320  MY
-u_grid_s0_a2   0.000      41.760  MY      u_tap_u2   158.578   48.960  MY
-u_grid_s1_a0   36.126    214.080  R0      u_tap_u3   158.578    0.000  MY
-u_grid_s1_a1   36.126    127.920  R0      u_tap_u4   211.248  251.280  R0
-u_grid_s1_a2   36.126     41.760  R0      u_tap_u5   211.248  202.320  R0
-u_grid_s0_a4   52.846    214.080  MY      u_tap_u6   211.248   48.960  R0
-u_grid_s0_a5   52.846    127.920  MY      u_tap_u7   211.248    0.000  R0
-u_grid_s0_a6   52.846     41.760  MY      u_tap_u8   244.498  251.280  MY
-u_grid_s1_a4   88.992    214.080  R0      u_tap_u9   244.498  202.320  MY
-u_grid_s1_a5   88.992    127.920  R0      u_tap_u10  244.498   48.960  MY
-u_grid_s1_a6   88.992     41.760  R0      u_tap_u11  244.498    0.000  MY
-u_grid_s0_a3   105.712   214.080  MY
-u_grid_s1_a3   105.712   127.920  MY
-u_grid_s0_a7   105.712    41.760  MY
-u_grid_s1_a7   141.858   214.080  R0
+u_grid_s0_a0   0.000     198.960  MY      u_tap_u0   154.528  236.160  MY
+u_grid_s0_a1   0.000     112.800  MY      u_tap_u1   154.528  187.200  MY
+u_grid_s0_a2   0.000      26.640  MY      u_tap_u2   154.528   48.960  MY
+u_grid_s1_a0   34.722    198.960  R0      u_tap_u3   154.528    0.000  MY
+u_grid_s1_a1   34.722    112.800  R0      u_tap_u4   205.956  236.160  R0
+u_grid_s1_a2   34.722     26.640  R0      u_tap_u5   205.956  187.200  R0
+u_grid_s0_a3   51.442    198.960  MY      u_tap_u6   205.956   48.960  R0
+u_grid_s0_a4   51.442    112.800  MY      u_tap_u7   205.956    0.000  R0
+u_grid_s0_a5   51.442     26.640  MY      u_tap_u8   239.206  236.160  MY
+u_grid_s1_a3   86.346    198.960  R0      u_tap_u9   239.206  187.200  MY
+u_grid_s1_a4   86.346    112.800  R0      u_tap_u10  239.206   48.960  MY
+u_grid_s0_a6   103.066   198.960  MY      u_tap_u11  239.206    0.000  MY
+u_grid_s0_a7   103.066   112.800  MY
+u_grid_s1_a5   103.066    26.640  MY
+u_grid_s1_a6   137.808   198.960  R0
+u_grid_s1_a7   137.808    26.640  R0
 ============== ========= ======== ======= ========== ======== ======== =======
 
 The positions are the lower-left corners of the banks.
@@ -116,31 +132,36 @@ The positions are the lower-left corners of the banks.
 Channels
 --------
 
-The width beside the nine macro columns and the east strip is shared evenly
-by the four vertical channels. Every channel is wider than 14 um after the
-2 um halos on both sides, so its rows keep their taps and every cell lies
-within 30 um of one.
+A channel between two macro columns must keep at least 14 um of rows after
+the 2 um halos on both sides, or its rows get no taps and cells in it lie
+more than 30 um from one, so every channel is at least 18 um wide. The
+bank channels hold only 276 bank registers each, with their drivers, which
+fill under 5% of their rows, so they get that least width. The lane and
+tap channels share what the outline leaves over it, since they hold the
+lane and the window unit. The east strip keeps the port registers beside
+the pins and faces the last tap column.
 
 =============== ============ ============= ==========================================
 channel         width (um)   after halos   holds
 =============== ============ ============= ==========================================
-lane 0          19.41        15.41         lane 0 of the transform, pins of columns
-                                           0 and 1
-lane 1          19.43        15.43         lane 1 of the transform, pins of columns
-                                           2 and 3
-middle          19.43        15.43         de-spread, window cut, control, pins of
-                                           columns 4 and 5
-tap             19.42        15.42         tap multiplexer, correction pipeline,
+west bank       18.00        14.00         registers of columns 0 and 1
+lane            18.18        14.18         the lane and its control, registers of
+                                           columns 2 and 3; the pocket under column 3
+east bank       18.02        14.02         registers of columns 4 and 5; open to the
+                                           tap corridor through column 5
+tap             18.18        14.18         tap multiplexer, correction pipeline,
                                            pins of tap columns 0 and 1
-east strip      20.06        16.06         port registers beside the pins, pins of
+east strip      20.01        18.01         port registers beside the pins, pins of
                                            tap column 2
-tap corridor    106.56       102.56        rows between the north and south tap
+tap corridor    91.44        87.44         rows between the north and south tap
                                            banks, beside the ``tr_`` pins
-south strip     41.76        39.76         rows under the grid columns
+south strip     26.64        24.64         rows under the grid columns
 =============== ============ ============= ==========================================
 
-Every macro has a halo of 2 um in which no rows remain. The rows are cut
-around the macros and taps stand every 25 um.
+The pocket under column 3 is 16.72 um wide and 112.8 um tall, and joins the
+lane channel, so the lane has rows 34.9 um wide along its south part. Every macro has a halo of 2 um in
+which no rows remain. The rows are cut around the macros and taps stand
+every 25 um.
 
 Pins
 ----

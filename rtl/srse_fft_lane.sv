@@ -3,7 +3,7 @@
 // ============================================================================
 
 module srse_fft_lane #(
-  parameter  int LANES   = 2,
+  parameter  int LANES   = 1,
   parameter  int LANE    = 0,
   localparam int LOCAL_W = $clog2(8 / LANES)
 ) (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module srse_tile #(
-  parameter  int LANES   = 2,
+  parameter  int LANES   = 1,
   localparam int LOCAL_W = $clog2(8 / LANES)
 ) (
   input  logic          core_clk,

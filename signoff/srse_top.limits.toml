@@ -69,4 +69,4 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_symbol_cycles"
-max = 16000
+max = 22000

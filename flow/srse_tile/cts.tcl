@@ -51,12 +51,14 @@ report_worst_slack -min -digits 1
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The delay cells serve hold repair, which the bank branch keeps small.
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-
 set_opt_config -area_per_period 20
 repair_design
 repair_timing -setup -repair_tns 100
+
+# The delay cells serve hold repair alone, which the bank branch keeps
+# small. Left free for design repair, they were taken as slew buffers on
+# long nets (an HB2xp67 driving 33 fF at 780 ps).
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -28,12 +28,13 @@ report_worst_slack -min -digits 1
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_opt_config -area_per_period 20
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+# delay cells for hold repair alone, as in the tree stage
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/6_groute_congestion_after.rpt

@@ -8,6 +8,57 @@ load_stage 3_pdn $tile_sdc
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # ----------------------------------------------------------------------------
+# Bank registers
+# ----------------------------------------------------------------------------
+
+# Every grid bank input starts at a register next to the macro. The lane
+# drives all 16 banks' registers, and the placer drew them towards the lane,
+# up to 50 um from their bank, so each bank's address, data and enable
+# registers are held to a strip beside its pin edge. Other cells may stand
+# there too.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set bank_strip 6.0
+set macro_halo 2.0
+set widths {wdata 128 addr 8 ce 1 we 1}
+
+foreach inst [$block getInsts] {
+    if {![regexp {^u_grid_s([01])_a([0-7])[./]} [$inst getName] -> set antenna]} continue
+    if {![[$inst getMaster] isBlock]} continue
+    set bank [expr {8 * $set + $antenna}]
+    set box [$inst getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] eq "R0"} {
+        set x1 [expr {[$box xMin] - round($macro_halo * $units)}]
+        set x0 [expr {$x1 - round($bank_strip * $units)}]
+    } else {
+        set x0 [expr {[$box xMax] + round($macro_halo * $units)}]
+        set x1 [expr {$x0 + round($bank_strip * $units)}]
+    }
+    set region [odb::dbRegion_create $block bank_registers_$bank]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set bank_group($bank) [odb::dbGroup_create $region bank_registers_$bank]
+}
+if {[array size bank_group] != 16} {
+    error "found [array size bank_group] grid banks, not 16"
+}
+
+set held 0
+foreach inst [$block getInsts] {
+    # names keep the netlist's escapes, as in u_port.grid_addr\[9\]
+    if {![regexp {^u_port\.grid_(wdata|addr|ce|we)\\?\[([0-9]+)\\?\]} [$inst getName] -> field bit]} continue
+    set bank [expr {$bit / [dict get $widths $field]}]
+    $bank_group($bank) addInst $inst
+    incr held
+}
+if {$held != 16 * 138} {
+    error "held $held bank registers, not [expr {16 * 138}]"
+}
+puts "bank registers held beside their banks: $held"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

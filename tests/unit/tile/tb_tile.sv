@@ -6,7 +6,7 @@
 
 module tb;
 
-  parameter int LANES = 2;
+  parameter int LANES = 1;
 
   localparam int USERS      = 12;
   localparam int TAPS       = 64;
