@@ -30,7 +30,7 @@ registered.
 port         dir   width clock    use
 ============ ===== ===== ======== ====================================================
 core_clk     in    1              core clock, 813.8 ps
-core_rst_n   in    1              core reset, active low
+core_rst_n   in    1              core reset, active low, asynchronous
 in_valid     in    1     core_clk ingress beat valid
 in_ready     out   1     core_clk ingress beat accepted when both are high
 in_first     in    1     core_clk first beat of a symbol
@@ -40,7 +40,7 @@ res_ready    in    1     core_clk record beat accepted when both are high
 res_last     out   1     core_clk tenth beat of a record
 res_data     out   64    core_clk record beat
 apb_pclk     in    1              APB clock, 10 ns
-apb_presetn  in    1              APB reset, active low
+apb_presetn  in    1              APB reset, active low, asynchronous
 apb_psel     in    1     apb_pclk select
 apb_penable  in    1     apb_pclk access phase
 apb_pwrite   in    1     apb_pclk write
@@ -50,7 +50,7 @@ apb_prdata   out   32    apb_pclk read data
 apb_pready   out   1     apb_pclk ready, low only during APB reset
 apb_pslverr  out   1     apb_pclk error
 apb_irq      out   1     apb_pclk interrupt, level, high while any enabled flag is set
-scan_en      in    1              scan shift enable
+scan_en      in    1              scan shift enable, 0 in functional operation
 scan_in      in    64             chains 0 to 47 are the tiles' (tile ``t``: 12t to 12t+11),
                                   48 to 62 the spine's core_clk chains, 63 the APB chain
 scan_out     out   64             scan chain outputs
@@ -58,6 +58,18 @@ scan_out     out   64             scan chain outputs
 
 An RE is 32 bits, with the signed 16-bit real part (I) in bits 15:0 and the
 imaginary part (Q) in bits 31:16.
+
+Resets and scan
+---------------
+
+The minimum low time of each reset and the power-on sequence are given in
+*BUCKSAW-SRSE block specification*, section Clocks, resets and modes.
+
+``scan_en`` may change only while both resets are asserted, and each reset
+must then stay asserted for at least its minimum low time after
+``scan_en`` falls. Scan shift bypasses the synchronous resets, so the state
+it leaves is cleared only by a reset that continues past the fall of
+``scan_en``.
 
 Ingress
 =======
@@ -175,11 +187,17 @@ commit reaches the core during a symbol      the open and processing symbols kee
                                              captured at their ``in_first``
 commit captured at the same edge as          the symbol takes the table from before the commit
 ``in_first``
-core reset                                   the core's table is cleared and STATUS bit 1 falls.
-                                             The APB side then sends the last committed table
-                                             again unless a commit is pending, which completes.
+core reset                                   the core's table is cleared, and STATUS bit 1 falls
+                                             within 5 apb_pclk cycles of the pin's fall. Once the
+                                             core is out of reset it takes the last committed
+                                             table again, or the pending commit, and bit 1 rises.
 APB reset                                    the shadow, the transmit copy and any pending commit
-                                             are cleared. The core keeps its table.
+                                             are cleared. The core keeps its table, which is the
+                                             pending commit's if the core took it before the
+                                             reset. STATUS bit 1 reads 0 until the status
+                                             hand-shake first completes after the reset.
+both resets                                  the core holds no table, and STATUS bit 1 reads 0
+                                             until the first commit after the resets is done.
 access while the core is in reset            completes normally. Counters read their last value.
 ============================================ ======================================================
 

@@ -58,21 +58,58 @@ A reset shorter than the minimum has no defined effect.
 ============ ===================== =============================================================
 reset        minimum low time      effect
 ============ ===================== =============================================================
-core_rst_n   16 core_clk cycles    Every core-domain register and the tiles return to their reset
+core_rst_n   50 core_clk cycles    Every core-domain register and the tiles return to their reset
                                    state. The core's user table is cleared, so the core holds no
                                    committed table. Symbols in flight are lost and produce no
                                    record. Counters return to zero. ``in_ready`` and
                                    ``res_valid`` are low from the second core_clk edge after the
-                                   pin falls until the third edge after it rises.
+                                   pin falls until the third edge after it rises. The APB side
+                                   clears its table-valid flag and sends the last committed
+                                   table again once the core is out of reset.
 apb_presetn  4 apb_pclk cycles     Every APB register returns to its reset value and any commit in
                                    progress is abandoned. ``apb_pready`` is low from the second
                                    apb_pclk edge after the pin falls until the third after it
                                    rises. The core keeps its table and goes on processing.
 ============ ===================== =============================================================
 
-The 16 core cycles cover the synchronizer (2), the tile's reset register
-(1), the clock-gate enable register and latch (2), and a margin for the
-pipelines, which all clear in one edge once their gate is open.
+Each side of the commit crossing holds a two-flop copy of the other side's
+synchronized reset. The core treats the commit request as low while its
+copy shows the APB side in reset, so it takes a table only from a commit
+that the APB side made after its own reset. The APB side takes no
+acknowledge and no status from the core while its copy shows the core in
+reset.
+
+At power-on both resets must be asserted with both clocks running, and the
+minimum low times count from then. The resets can be released in either
+order. Until a reset has been sampled, the registers behind it and every
+synchronizer hold random values, so a side must not leave reset before its
+copy of the other side's reset is valid. A synchronizer output falls at
+most 3 edges of its clock after its input, because the first edge can miss
+the change, and rises at least 2 edges after it. The minimum low times are
+derived below for the worst case, in which both pins fall together at an
+arbitrary phase of both clocks.
+
+========================= ================================== ==================================
+step                      core_rst_n                         apb_presetn
+========================= ================================== ==================================
+other side's output low   3 apb_pclk edges, 30 ns            3 core_clk edges, 2.4 ns
+own copy of it low        3 core_clk edges, 2.4 ns           3 apb_pclk edges, 30 ns
+less own release delay    2 core_clk edges, 1.6 ns           2 apb_pclk edges, 20 ns
+least low time            37.9 core_clk cycles, 30.8 ns      1.2 apb_pclk cycles, 12.4 ns
+minimum                   50 core_clk cycles, 40.7 ns        4 apb_pclk cycles, 40 ns
+========================= ================================== ==================================
+
+The least low time is the sum of the first two rows less the third. The
+core's 12 cycles of margin cover the wire delay of the crossing, up to one
+core_clk period, and clock start-up. The APB reset is bound by a second
+need. Its hand-shake registers must be cleared well before the core can see
+the APB side released, so that the core never reads a request left from
+before the reset. A pin low for 3 apb_pclk cycles clears them one cycle
+before the release, and the minimum of 4 leaves a cycle of margin. The 50
+core cycles also cover the earlier needs of the core reset: the
+synchronizer (2), the tile's reset register (1), the clock-gate enable
+register and latch (2), and the pipelines, which all clear in one edge once
+their gate is open.
 
 Interfaces
 ==========
@@ -226,8 +263,10 @@ After the fifth pass, tap ``k`` of the delay profile stands at position
 ``rev(k)``, the five base-4 digits of ``k`` reversed, which is word
 ``rev(k) div 4``, slot ``rev(k) mod 4``.
 
-Each tile has ``LANES`` transform lanes (default 2, range 1 to 2). With two
-lanes, lane 0 serves antennas 0 to 3 and lane 1 antennas 4 to 7. A lane
+Each tile has ``LANES`` transform lanes (range 1 to 2), and is built with
+one. The one lane serves all eight antennas and so reads and writes all 16
+grid banks. With two lanes, lane 0 serves antennas 0 to 3 and lane 1
+antennas 4 to 7. A lane
 takes two antennas at a time and alternates between their banks, reading
 one and writing the other in every cycle, so each single-port bank is busy
 every cycle. One butterfly of four words takes four reads and four writes.
@@ -469,16 +508,20 @@ total               limit 16,000 and 22,000                    14,325     19,605
 =================== ========================================== ========== ==========
 
 Both totals lie at least 5% below their limits (15,200 and 20,900). The
-workload run measures 14,307 cycles at two lanes.
+tile is built with one lane, and the workload run measures 19,427 cycles
+(11.7% below 22,000); at two lanes it measured 14,307.
 
 Sizing
 ======
 
-The tile is built with two transform lanes. One lane would save about 20%
-of the tile's cells, but the symbol would then take 19,604 cycles, above the
-16,000-cycle goal that the sign-off limits set for the top level. The first
-synthesis of the tile at two lanes gave 101,002 cells, within the planned
-124,000, against the requirements' estimate of 62,000.
+The tile is built with one transform lane. The first synthesis counts were
+99,503 cells at one lane and 122,063 at two, and the tile frozen at two
+lanes had 101,908, against the requirements' estimate of 62,000. One lane
+comes nearest that estimate, meets its own schedule limit of 22,000 cycles,
+and makes the tile smaller, which serves the die cost that sets the 66%
+utilization. At one lane the tile synthesizes to 78,478 cells (16,813
+registers), and that count replaces the estimate as the tile's planned
+size.
 
 The spine synthesized at 105,070 cells, against the requirements' estimate
 of 36,000 and the 72,000 planned for the top level. Each joint engine takes
@@ -506,34 +549,38 @@ position and every channel width.
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that carries this section. It follows the
-first whole sign-off runs of both levels, and the changes those runs asked
-for: the window cut's register between each antenna's banks and a copy of
-the processed set per antenna (routed tile paths of -65.5 ps), and the
-tile's configuration and correction ports narrowed to the bits the tile
-reads (37 unread tile inputs in the structure check). From here on, an RTL
-change needs a reason from a report, a review or a failing test, and code
-coverage runs in continuous integration.
+The RTL is frozen again at the commit that carries this section, with the
+tile at one transform lane. The freeze follows the whole sign-off runs of
+the first full pass and the changes they asked for: one lane (section
+Sizing), and the commit hand-shake that takes the other side's levels only
+while it sees that side out of reset (section Clocks, resets and modes;
+gate-level runs of the routed top from random start states). An earlier
+freeze at two lanes had added the window cut's register between each
+antenna's banks, a copy of the processed set per antenna, and the tile's
+configuration and correction ports narrowed to the bits the tile reads.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, and code coverage runs in continuous integration.
 
-At freeze the tile synthesizes to 101,908 cells (21,269 registers) and the
-spine to 104,244. The tile's outline is reported below in the
-specification's measure of utilization: cell, tap and macro area over the
-core.
+At freeze the tile synthesizes to 78,478 cells (16,813 registers). The
+tile's outline is sized from its scan netlist at 66% in the specification's
+measure of utilization (cell, tap and macro area over the core), with 7%
+of growth for repair, and lowered from square until its channels fit
+(*BUCKSAW-SRSE floorplan*, section Outline).
 
 =============================== ============= ===============================================
 figure                          value         source
 =============================== ============= ===============================================
 macro area                      41,144.9 um2  16 grid and 12 tap banks
-cell area, scan netlist         16,294 um2    after the scan swap
-cell area, routed               18,386.5 um2  with the clock tree, 6,488 hold buffers and
-                                              repair, fillers aside
-taps                            310.8 um2     10,657 tap and end cells
-die at 66%, routed cells        90,670 um2    (41,144.9 + 18,386.5 + 310.8) / 0.66
-outline at 66%                  302.022 x     height 139 rows of 2.16 um, width rounded up to
-                                300.24 um     the 0.054 um site
-outline built                   297.81 x      sized from the scan netlist with 7% growth:
-                                298.08 um     66.37% placed, 67.41% routed
+cell area, scan netlist         12,587.2 um2  after the scan swap
+core area at 66%                82,747 um2    (41,144.9 + 1.07 x 12,587.2) / 0.66
+outline                         292.464 x     height 131 rows of 2.16 um, width on the
+                                282.96 um     0.054 um site
+die area                        82,755.6 um2
+cell area, routed               14,476.4 um2  with the clock tree, 6,459 hold buffers and
+                                              repair, fillers and taps aside
+taps                            301.7 um2     10,346 tap and end cells
+utilization, routed             67.58%        (41,144.9 + 14,476.4 + 301.7) / 82,755.6
 =============================== ============= ===============================================
 
-The outline at 66% of the routed area, 302.022 x 300.24 um, is the one to
-join the limits.
+The outline of 292.464 x 282.96 um (82,755.6 um2) is the one to join the
+limits, and every layout of the tile is built at it.

@@ -50,6 +50,11 @@ module srse_cfg_cdc
   logic commit_ack_sync;
   logic status_req_sync;
   logic status_ack_sync;
+  logic apb_running;
+  logic core_running;
+  logic commit_req_seen;
+  logic commit_ack_seen;
+  logic status_ack_seen;
 
   srse_sync u_commit_req_sync (
     .clk      (core_clk),
@@ -75,6 +80,26 @@ module srse_cfg_cdc
     .data_out (status_ack_sync)
   );
 
+  srse_sync u_apb_running_sync (
+    .clk      (core_clk),
+    .data_in  (apb_rst_n),
+    .data_out (apb_running)
+  );
+
+  srse_sync u_core_running_sync (
+    .clk      (apb_pclk),
+    .data_in  (core_rst_n),
+    .data_out (core_running)
+  );
+
+  // Each side takes the other's hand-shake levels only while it sees the
+  // other out of reset. Those levels start at random values at power-on,
+  // and an APB reset clears the transmit copy before the core sees the
+  // request fall.
+  assign commit_req_seen = commit_req_sync & apb_running;
+  assign commit_ack_seen = commit_ack_sync & core_running;
+  assign status_ack_seen = status_ack_sync & core_running;
+
   // ==========================================================================
   // Commit, APB side
   // ==========================================================================
@@ -89,18 +114,18 @@ module srse_cfg_cdc
     end else begin
       if (commit_start) begin
         commit_req <= 1'b1;
-      end else if (commit_ack_sync) begin
+      end else if (commit_ack_seen) begin
         commit_req <= 1'b0;
       end
-      if (commit_req && commit_ack_sync) begin
+      if (commit_req && commit_ack_seen) begin
         commit_wait <= 1'b1;
-      end else if (!commit_ack_sync) begin
+      end else if (!commit_ack_seen) begin
         commit_wait <= 1'b0;
       end
     end
   end
 
-  assign commit_done = commit_wait & ~commit_ack_sync;
+  assign commit_done = commit_wait & ~commit_ack_seen;
 
   // ==========================================================================
   // Commit, core side
@@ -113,11 +138,11 @@ module srse_cfg_cdc
       commit_ack       <= 1'b0;
       core_table_valid <= 1'b0;
       core_table       <= '0;
-    end else if (commit_req_sync && !commit_ack) begin
+    end else if (commit_req_seen && !commit_ack) begin
       commit_ack       <= 1'b1;
       core_table_valid <= 1'b1;
       core_table       <= commit_table;
-    end else if (!commit_req_sync) begin
+    end else if (!commit_req_seen) begin
       commit_ack       <= 1'b0;
     end
   end
@@ -163,7 +188,7 @@ module srse_cfg_cdc
 
   logic status_load;
 
-  assign status_load = status_req & status_ack_sync;
+  assign status_load = status_req & status_ack_seen;
 
   // A snapshot taken before the core captured a commit always arrives before
   // that commit's done, which needs two more crossings, so commit_done can
@@ -176,8 +201,13 @@ module srse_cfg_cdc
       status_dropped     <= 16'd0;
       status_discarded   <= 16'd0;
     end else begin
-      status_req <= ~status_ack_sync;
-      if (commit_done) begin
+      status_req <= ~status_ack_seen;
+
+      // The core's reset clears its table, so the flag falls with it and the
+      // last committed table is sent again.
+      if (!core_running) begin
+        status_table_valid <= 1'b0;
+      end else if (commit_done) begin
         status_table_valid <= 1'b1;
       end else if (status_load) begin
         status_table_valid <= snapshot.table_valid;

@@ -205,3 +205,69 @@ a regular pair (10 pairs). Global routing overflow rose from 398 to 562,
 and detailed routing ended at -15.6 ps with 122 pins over their slew limit
 (run H: +7.2 ps and 5): the pairs' M2 to M5 via stacks stand where the
 banks' pins are reached. It was not kept.
+
+Run I: one lane
+===============
+
+The tile is now built with one transform lane (78,478 cells at synthesis,
+12,587.2 um2 of cells in the scan netlist). Sized at 66% and square, the
+outline would leave 64 um beside the nine macro columns, against 4 x 18 um
+of channels and a 20 um east strip, so the outline is lowered from square
+until they fit: 292.464 x 282.96 um. Three placements of the redrawn
+floorplan, each taken to global routing (8 threads):
+
+============================ ============ ============ ===================
+layout                       overflow     WNS at GR    worst paths
+                             (tracks)     (repaired)
+============================ ============ ============ ===================
+a: lane channel in the       1,201        -54.4 ps     ``u_fft_ctrl`` to
+middle, columns 3,3,2,2,3,3                            the lane, 44 fF
+                                                       wire
+b: column 5 with its middle  214          -93.7 ps     bank register to
+level free, 3,3,3,2,3,2                                its bank (50 um
+                                                       wire through an
+                                                       HB2xp67), bank to
+                                                       the lane
+c: b with bank registers     854          -52.5 ps     bank to
+held beside their banks and                            ``u_window``
+delay cells kept from design
+repair
+============================ ============ ============ ===================
+
+In layout a, overflow gathered on M6 over the grid banks (172 of the 239
+congested edges' total) and at the west mouth of the tap corridor, where
+the full column 5 stood in front of it: all traffic between the grid side
+and the east pins crossed that column on M6. Leaving column 5's middle
+level free opens the corridor westwards on every layer (b). In b the
+placer drew the registers of the banks in columns 4 and 5 up to 50 um
+towards the lane, and design repair drove the wire back to the bank with
+a delay cell (HB2xp67, 33 fF, 780 ps of slew). Layout c holds each bank's
+138 registers to a 6 um strip beside its pins and frees the delay cells
+only for hold repair. Its overflow rose again, all on edges with free
+tracks, and the worst paths moved to the window unit, which the placer
+put in the tap corridor.
+
+Layout c went on to detailed routing:
+
+====================================== ===================================
+step                                   result
+====================================== ===================================
+placement                              +13.7 ps, 66.45%
+tree, hold repair                      179 and 5,270 hold buffers, +13.6 ps
+                                       setup, +5.2 ps hold
+global routing and repair              854 tracks of overflow, -52.5 ps,
+                                       1,010 hold buffers
+detailed routing and repair            0 violations, +5.7 ps setup,
+                                       +7.0 ps hold, 0 pins over limits
+                                       after the second round (11 after
+                                       the first)
+ECO stage                              nothing to do: no slew miss, no
+                                       clock pin over 60 ps
+final extraction                       +4.2 ps setup, +7.0 ps hold, 0
+                                       router violations, 99,791 cells,
+                                       67.58%, SLVT 20.8%
+====================================== ===================================
+
+The tile's register mean clock latency from its pin, on the final
+extraction, is 354.7 ps at SS and 218.1 ps at FF (the views' latency
+files).

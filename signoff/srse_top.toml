@@ -57,6 +57,16 @@ from   = ["u_cfg_cdc.commit_req", "u_cfg_cdc.commit_ack", "u_cfg_cdc.status_req"
 reason = "the commit and status four-phase hand-shakes, each level through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset_sync.stage2"]
+reason = "the APB side's synchronized reset reaches the core side of the commit crossing through a two-flop synchronizer, which holds the commit request low while it reads low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2"]
+reason = "the core's synchronized reset reaches the APB side of the commit crossing through a two-flop synchronizer, which blocks the acknowledges and the status snapshot while it reads low"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.commit_table"]
 to     = ["u_cfg_cdc.core_table"]

@@ -10,7 +10,7 @@ module tb_tap_latency;
 
   localparam realtime CORE_PERIOD    = 0.8138;
   localparam realtime APB_PERIOD     = 10.0;
-  localparam int      CORE_RESET_MIN = 16;
+  localparam int      CORE_RESET_MIN = 50;
   localparam int      APB_RESET_MIN  = 4;
   localparam int      SYMBOL_BEATS   = 26112;
   localparam int      TILES          = 4;

@@ -468,7 +468,7 @@ module tb_apb;
         begin
           @(posedge apb_pclk iff (psel && penable));
           core_wait(k);
-          reset_core(16);
+          reset_core(50);
         end
       join
       apb_wait(60);
@@ -484,7 +484,7 @@ module tb_apb;
     write(ADDR_IRQ_STATUS, 32'd7);
     write_table(random_table());
     fork
-      reset_core(16);
+      reset_core(50);
       begin
         core_wait(4);
         expect_read(ADDR_DONE, 32'(done_count), "counters read during core reset");
