@@ -122,3 +122,102 @@ S5   An asynchronous reset assertion        Both reset edges are synchronized, a
      inside the neighbours' setup window.   a core_clk edge. The reset length       clock edges)
                                             includes these cycles.
 ==== ====================================== ======================================= ===========================================
+
+Review of the first full pass
+-----------------------------
+
+After both levels had been taken to GDS and through whole sign-off runs,
+the project was read again: the records, the constraints, the tile
+floorplan script and the layout pictures. No flow was run for the reading.
+The findings below changed the plan in four places (one transform lane,
+reset sequencing, the tiles' clock at the top, and the drop).
+
+==== ====================================== ======================================= ===========================================
+id   failing case                           fix                                     covered by
+==== ====================================== ======================================= ===========================================
+P1   The tile synthesized at 99,500 cells   The tile is built at one lane, the      ``FIGURE symbol_cycles`` (19,427 against
+     at one lane and 122,000 at two         throughput goal is the one-lane limit   22,000), the one-lane synthesis count,
+     against 62,000; two lanes were kept    of 22,000 cycles, the floorplan is      runs/tile_route.rst run I, the outline in
+     for a two-lane goal.                   redrawn around the lane and the outline the specification's RTL freeze section
+                                            sized again at 66%.
+P2   Both resets from a random start: the   Each side of the commit crossing takes  ``test=reset_order`` (both resets at their
+     core leaves reset while the APB side's the other's levels only while a         minimum length from a random start,
+     hand-shake registers still hold start  synchronized copy shows it out of       released in each order),
+     values, and takes a table nobody       reset; core reset 50 core_clk cycles,   ``test=reset_sweep`` (each reset alone in
+     committed.                             derived for both resets falling         every cycle of a commit and of the status
+                                            together.                               hand-shake), gate runs on the routed top
+P3   ``test=reset_both`` drove ``scan_en``  ``scan_en`` may change only while both  ``test=reset_both`` on the routed netlists
+     at random in a functional run, so the  resets are asserted, and each reset
+     chains shifted and ``apb_pready`` read stays asserted its minimum length after
+     0 outside the APB reset.               the fall; the bench follows the rule.
+P4   Flat timing put its port reference     The flat analysis was right: the top's  ``make flat-timing`` (register latency per
+     160 ps before the top registers' mean; tree placed each tile pin by the        tile and spine, each within 40 ps, no
+     ``in_ready`` missed by 20 ps.          view's latest register, on a gated      negative slack at SS and FF in both modes)
+                                            branch 100 ps behind the tile's mean.
+                                            The tile's mean latency is written
+                                            beside its views, and the top delays
+                                            each tile pin until the means meet.
+P5   The four-state reset check passed a    The check also requires every register  ``make fourstate`` with its self-test on
+     copy with a clock gate held closed.    with a reset value to be known after    the closed-gate copy
+                                            reset.
+P6   The 10-cycle read was shown on RTL     The latency bench also probes the       ``make tap-latency NETLIST=final``
+     only.                                  engines' registers in the assembled
+                                            routed netlists.
+P7   Tile drop 0.549% against 0.5% at       Measured again at the one-lane tile's   sign-off ``ir`` on the tile
+     clock buffers on one-side-fed rail     power.
+     ends beside the banks.
+P8   The equivalence tool was named outside The step is called through the tools'   reading
+     the tools folder.                      make include and named as a step.
+==== ====================================== ======================================= ===========================================
+
+Review of the one-lane floorplan and the reset change
+-----------------------------------------------------
+
+The one-lane floorplan and the reset change were reviewed by a reader who
+had no part in them and read only the requirements and the specification
+with its floorplan and interface. The reader worked the outline, channels
+and pin bands, the one-lane schedule, both resets at their minimum lengths
+released in each order, each reset alone over a commit and a status
+transfer, and the scan rule. The cases that held are not listed.
+
+==== ========= ================================ ====================================== ===========================================
+id   severity  failing case                     fix or reason                          covered by
+==== ========= ================================ ====================================== ===========================================
+Q1   serious   The top floorplan section still  The top outline is computed from the   top placement run, ``make check-top``
+               gave the two-lane tile's outline tile's abstract (655.128 x 570.24 um);
+               and positions.                   the section now gives it.
+Q2   minor     The scan chain table counted the The table gives the one-lane chains.   ``make check-tile`` (flops on chains)
+               two-lane tile's flops.
+Q3   minor     Channel figures left from two    Corrected in the floorplan.            reading
+               lanes (registers per channel,
+               fill, the square root's width).
+Q4   minor     The outline assumes 7% cell      None: the outline is fixed at freeze   ``tile_route`` run I, sign-off utilization
+               growth; the routed tile grew 15% from the scan netlist at 66%, as the
+               and stands at 67.58%.            requirements set it. The routed
+                                                figure is reported beside it.
+Q5   serious   A core reset alone during a      The core takes no snapshot while in    ``test=reset_sweep`` (core reset in every
+               status transfer: the snapshot    reset, so the APB side loads the last  cycle of the status hand-shake)
+               was reloaded in reset while the  stable snapshot, or none.
+               APB side could still load it
+               under an acknowledge not yet
+               fallen there.
+Q6   serious   ``in_ready`` registered behind   None in the design: ``in_ready``,      ``test=reset_core`` (beats offered around
+               the synchronizer would accept a  ``res_valid`` and ``apb_pready`` are   the reset)
+               beat at the edge where reset     the register ANDed with the
+               reaches the logic.               synchronized reset. The edge counts
+                                                now allow for the edge that misses.
+Q7   minor     The derivation took the rise of  Corrected: one period; least low       reading, ``test=reset_order``
+               a synchronizer as two periods.   times 31.6 ns and 22.4 ns.
+Q8   minor     The scan rule would keep capture The rule binds the return to           scan shift simulation
+               in reset.                        functional operation; capture runs
+                                                with the reset pins high.
+Q9   serious   Core reset alone: ``in_ready``   Stated in the interface: a symbol in   not covered by a directed run
+               rises before the re-sent table   that window (up to 60 core cycles) has
+               arrives, and a symbol in that    no active user and gives no record.
+               window has no table.
+Q10  minor     APB reset, then core reset: no   Stated: software commits again after   not covered by a directed run
+               table is left to send again.     every APB reset; a COMMIT write during
+                                                a re-send gets ``apb_pslverr``.
+Q11  minor     A core reset during a record     Stated: the record stops without       ``test=reset_core``
+               leaves it without ``res_last``.  ``res_last`` and the receiver drops it.
+==== ========= ================================ ====================================== ===========================================

@@ -46,9 +46,9 @@ width                       292.464 um       core area over height, on the site 
 aspect ratio                1.034            width over height
 =========================== ================ ===========================================
 
-The square root of the core area (287.7 um) would leave 64 um beside the
-macro columns for four channels and the east strip, while each channel
-needs 18 um (next section). The height is therefore lowered from the
+At the square root of the core area (287.7 um) the width would leave
+87.6 um beside the macro columns, 67.6 um after the east strip, for four
+channels that need 18 um each (section Channels). The height is therefore lowered from the
 square root in steps of 2.16 um, a whole number of rows and of M4 tracks,
 until the width holds the columns and channels. It still holds three
 stacked grid banks (256.3 um) over a strip of tapped rows. The routed tile
@@ -85,7 +85,9 @@ Column 5 leaves its middle level free, in line with the tap corridor. A
 first layout with column 5 full and columns 2 and 3 at two banks each put
 that column in front of the corridor: global routing then reported 1,201
 tracks of overflow, mostly on M6 over the banks and at the corridor's
-west mouth, and with the gap it reported 214. Column 0 is flush with the
+west mouth, and with the gap it reported 214. With the bank registers
+held beside their banks (below) it reports 854, all on edges with free
+tracks, and detailed routing ends with no violation. Column 0 is flush with the
 west edge, and columns 1 and 2, 3 and 4, and column 5 and the first tap
 column stand back to back.
 
@@ -135,8 +137,9 @@ Channels
 A channel between two macro columns must keep at least 14 um of rows after
 the 2 um halos on both sides, or its rows get no taps and cells in it lie
 more than 30 um from one, so every channel is at least 18 um wide. The
-bank channels hold only 276 bank registers each, with their drivers, which
-fill under 5% of their rows, so they get that least width. The lane and
+bank channels hold only the registers of six banks (828 in the west, 690
+in the east, 138 a bank), which fill about 6% of their rows, so they get
+that least width. The lane and
 tap channels share what the outline leaves over it, since they hold the
 lane and the window unit. The east strip keeps the port registers beside
 the pins and faces the last tap column.
@@ -159,7 +162,8 @@ south strip     26.64        24.64         rows under the grid columns
 =============== ============ ============= ==========================================
 
 The pocket under column 3 is 16.72 um wide and 112.8 um tall, and joins the
-lane channel, so the lane has rows 34.9 um wide along its south part. Every macro has a halo of 2 um in
+lane channel, so the lane has rows 30.9 um wide after the halos along its
+south part. Every macro has a halo of 2 um in
 which no rows remain. The rows are cut around the macros and taps stand
 every 25 um.
 
@@ -236,16 +240,16 @@ the die is 2W + S wide and 2H + C tall.
 ============== ===================== =============================================
 figure         value                 reason
 ============== ===================== =============================================
-tile W x H     296.946 x 298.08 um   placed tile
+tile W x H     292.464 x 282.96 um   the tile's abstract
 spine S        70.2 um               within 60 to 80 um, on the site grid
 channel C      4.32 um               at most 10 um, a multiple of 2.16 um so that
                                      the north tiles stand on rows and M4 tracks
-die            664.092 x 600.48 um   2W + S by 2H + C
+die            655.128 x 570.24 um   2W + S by 2H + C
 ============== ===================== =============================================
 
 The halo of the tiles is 2.16 um, half the channel, so that no rows remain
 between the tile rows. Standard cells stand in the spine alone, whose rows
-hold 39,560 um2. The placed spine has 20,184 um2 of cells (51.0%).
+hold about 37,600 um2.
 
 Tiles
 -----
@@ -253,10 +257,10 @@ Tiles
 ========= ============ ========== ======== ====================================
 tile      corner       x (um)     y (um)   orientation
 ========= ============ ========== ======== ====================================
-u_tile0   north-west   0.0        302.40   R0, pins on the east edge
+u_tile0   north-west   0.0        287.28   R0, pins on the east edge
 u_tile1   south-west   0.0        0.0      R0
-u_tile2   north-east   367.146    302.40   MY, pins on the west edge
-u_tile3   south-east   367.146    0.0      MY
+u_tile2   north-east   362.664    287.28   MY, pins on the west edge
+u_tile3   south-east   362.664    0.0      MY
 ========= ============ ========== ======== ====================================
 
 All four tiles stand flush against the spine, so that their pins face it.
@@ -322,10 +326,10 @@ Chains
 =========== ================ ========= ============ ===================
 level       chains           domain    flops        length
 =========== ================ ========= ============ ===================
-srse_tile   0 to 11          core_clk  20,994       1,749 and 1,750
-srse_top    48 to 62         core_clk  28,079       1,871 and 1,872
-srse_top    63               apb_pclk  276          276
-srse_top    0 to 47          tiles     4 x 20,994   through the tiles
+srse_tile   0 to 11          core_clk  16,813       1,401 and 1,402
+srse_top    48 to 62         core_clk  27,828       1,855 and 1,856
+srse_top    63               apb_pclk  278          278
+srse_top    0 to 47          tiles     4 x 16,813   through the tiles
 =========== ================ ========= ============ ===================
 
 At the top, ``scan_in[12t+i]`` feeds ``scan_in[i]`` of ``u_tile<t>`` and

@@ -70,6 +70,9 @@ must then stay asserted for at least its minimum low time after
 ``scan_en`` falls. Scan shift bypasses the synchronous resets, so the state
 it leaves is cleared only by a reset that continues past the fall of
 ``scan_en``.
+The rule binds the return to functional operation. A test that captures
+scan data runs in shift mode with the reset pins high, and its state is
+cleared by the reset that follows it.
 
 Ingress
 =======
@@ -93,7 +96,9 @@ no symbol is open
 sets busy                        accepted.
 symbol with no active user       accepted and completed, no record. DONE counts it.
 core reset                       the open symbol and every symbol in processing are lost without
-                                 record. The next symbol must start with ``in_first``.
+                                 record. A record already under way at the result port stops
+                                 without ``res_last``, and the receiver drops it. The next symbol
+                                 must start with ``in_first``.
 ================================ ===================================================================
 
 ``in_ready`` is a registered output. It is high when the core is out of
@@ -181,7 +186,8 @@ commit takes at most 12 apb_pclk cycles and 6 core_clk cycles.
 ============================================ ======================================================
 case                                         outcome
 ============================================ ======================================================
-COMMIT written while a commit is pending     ``apb_pslverr`` high, ignored
+COMMIT written while a commit is pending,    ``apb_pslverr`` high, ignored
+a sent-again table included
 table register written while pending         the shadow changes, the commit in flight is unchanged
 commit reaches the core during a symbol      the open and processing symbols keep the table
                                              captured at their ``in_first``
@@ -191,6 +197,12 @@ core reset                                   the core's table is cleared, and ST
                                              within 5 apb_pclk cycles of the pin's fall. Once the
                                              core is out of reset it takes the last committed
                                              table again, or the pending commit, and bit 1 rises.
+                                             Until then, up to 60 core_clk cycles after
+                                             ``in_ready`` rises, the core holds no table, and a
+                                             symbol whose ``in_first`` comes in that time has no
+                                             active user. A status snapshot is not captured
+                                             while the core is in reset, so a count read across
+                                             the reset gives its last value or zero.
 APB reset                                    the shadow, the transmit copy and any pending commit
                                              are cleared. The core keeps its table, which is the
                                              pending commit's if the core took it before the
@@ -198,6 +210,10 @@ APB reset                                    the shadow, the transmit copy and a
                                              hand-shake first completes after the reset.
 both resets                                  the core holds no table, and STATUS bit 1 reads 0
                                              until the first commit after the resets is done.
+APB reset, then core reset                   the APB side no longer holds a committed table, so
+                                             nothing is sent again and the core holds no table
+                                             until software commits one. Software commits again
+                                             after every APB reset.
 access while the core is in reset            completes normally. Counters read their last value.
 ============================================ ======================================================
 

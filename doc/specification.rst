@@ -63,12 +63,14 @@ core_rst_n   50 core_clk cycles    Every core-domain register and the tiles retu
                                    committed table. Symbols in flight are lost and produce no
                                    record. Counters return to zero. ``in_ready`` and
                                    ``res_valid`` are low from the second core_clk edge after the
-                                   pin falls until the third edge after it rises. The APB side
+                                   pin falls (the third where the first edge misses the
+                                   fall) until the third edge after it rises. The APB side
                                    clears its table-valid flag and sends the last committed
                                    table again once the core is out of reset.
 apb_presetn  4 apb_pclk cycles     Every APB register returns to its reset value and any commit in
                                    progress is abandoned. ``apb_pready`` is low from the second
-                                   apb_pclk edge after the pin falls until the third after it
+                                   apb_pclk edge after the pin falls (the third where the
+                                   first edge misses the fall) until the third after it
                                    rises. The core keeps its table and goes on processing.
 ============ ===================== =============================================================
 
@@ -85,7 +87,8 @@ order. Until a reset has been sampled, the registers behind it and every
 synchronizer hold random values, so a side must not leave reset before its
 copy of the other side's reset is valid. A synchronizer output falls at
 most 3 edges of its clock after its input, because the first edge can miss
-the change, and rises at least 2 edges after it. The minimum low times are
+the change, and rises on the second edge after it, which can come just over
+one period after the change. The minimum low times are
 derived below for the worst case, in which both pins fall together at an
 arbitrary phase of both clocks.
 
@@ -94,13 +97,13 @@ step                      core_rst_n                         apb_presetn
 ========================= ================================== ==================================
 other side's output low   3 apb_pclk edges, 30 ns            3 core_clk edges, 2.4 ns
 own copy of it low        3 core_clk edges, 2.4 ns           3 apb_pclk edges, 30 ns
-less own release delay    2 core_clk edges, 1.6 ns           2 apb_pclk edges, 20 ns
-least low time            37.9 core_clk cycles, 30.8 ns      1.2 apb_pclk cycles, 12.4 ns
+less own release delay    1 core_clk period, 0.8 ns          1 apb_pclk period, 10 ns
+least low time            38.9 core_clk cycles, 31.6 ns      2.2 apb_pclk cycles, 22.4 ns
 minimum                   50 core_clk cycles, 40.7 ns        4 apb_pclk cycles, 40 ns
 ========================= ================================== ==================================
 
 The least low time is the sum of the first two rows less the third. The
-core's 12 cycles of margin cover the wire delay of the crossing, up to one
+core's 11 cycles of margin cover the wire delay of the crossing, up to one
 core_clk period, and clock start-up. The APB reset is bound by a second
 need. Its hand-shake registers must be cleared well before the core can see
 the APB side released, so that the core never reads a request left from
@@ -536,7 +539,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.5% inside the tile, from its M6 supply pins, and 2.5% at
 the top, from the bumps to the tile pins. The top's feed dominates because
 each tile draws about 108 mW in macros alone (16 x 4.5 mW and 12 x 3 mW)
-plus its logic over about 0.09 mm2. Each bump is modelled as source points
+plus its logic over about 0.083 mm2. Each bump is modelled as source points
 on the M9 straps under its 16 um pad, with each rail's bumps on a 50 um
 grid.
 

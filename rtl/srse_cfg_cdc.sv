@@ -156,7 +156,9 @@ module srse_cfg_cdc
   logic    drop_sticky;
   logic    discard_sticky;
 
-  assign status_capture = status_req_sync & ~status_ack;
+  // No capture in reset: the APB side may still be loading the last
+  // snapshot under an acknowledge that has not yet fallen at its end.
+  assign status_capture = status_req_sync & ~status_ack & core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
