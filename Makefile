@@ -30,7 +30,8 @@ TILE_LIBS  ?= rtl
 TILE_FLOW  := $(wildcard flow/lib/*.tcl) flow/srse_tile/setup.tcl
 TILE_SDC   := constraints/srse_tile_func.sdc constraints/srse_tile_shift.sdc
 TILE_VIEWS := $(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib \
-              $(TILE)/views/srse_tile_tt.lib $(TILE)/views/srse_tile_ff.lib
+              $(TILE)/views/srse_tile_tt.lib $(TILE)/views/srse_tile_ff.lib \
+              $(TILE)/views/srse_tile_ss.latency $(TILE)/views/srse_tile_ff.latency
 
 .PHONY: synth-tile place-tile route-tile lanes-tile
 synth-tile: $(TILE)/1_synth.v $(TILE)/synth/srse_tile.v
@@ -103,13 +104,13 @@ $(TILE)/8_final.odb $(TILE)/final/srse_tile.def $(TILE)/final/srse_tile.gds &: $
 # ---------------------------------------------------------------------------
 
 # Each Liberty view in a session of its own, the abstract with the slow one.
-$(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib &: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
+$(TILE)/views/srse_tile.lef $(TILE)/views/srse_tile_ss.lib $(TILE)/views/srse_tile_ss.latency &: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_ss.log,VIEW_CORNER=SS)
 
 $(TILE)/views/srse_tile_tt.lib: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_tt.log,VIEW_CORNER=TT)
 
-$(TILE)/views/srse_tile_ff.lib: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
+$(TILE)/views/srse_tile_ff.lib $(TILE)/views/srse_tile_ff.latency &: $(TILE)/8_final.odb flow/srse_tile/views.tcl $(TILE_SDC)
 	$(call layout,flow/srse_tile/views.tcl,$(TILE)/views_ff.log,VIEW_CORNER=FF)
 
 # ---------------------------------------------------------------------------
@@ -293,7 +294,7 @@ flat-timing: $(FLAT_DEPS)
 	@status=0; for corner in SS FF; do \
 	  files="$(FLAT_FILES)"; set -- $${files//CORNER/$$corner}; \
 	  log=$(FLAT)/$(FLAT_FROM)/timing_$$corner.log; \
-	  CORNER=$$corner TILE_NETLIST=$$1 TOP_NETLIST=$$2 TILE_SPEF=$$3 TOP_SPEF=$$4 CLOCK_TREE=$(FLAT_TREE) \
+	  CORNER=$$corner TILE_NETLIST=$$1 TOP_NETLIST=$$2 TILE_SPEF=$$3 TOP_SPEF=$$4 CLOCK_TREE=$(FLAT_TREE) $(TOP_CLOCK_LIMITS) \
 	    $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 \
 	    || { tail -30 $$log; status=1; }; \
 	  echo "flat timing $$corner: $$log"; \
@@ -313,8 +314,8 @@ TILE_CLOCK_LIMITS := CLOCK_SKEW_PS=40 CLOCK_LATENCY_PS=600
 TOP_CLOCK_LIMITS  := CLOCK_SKEW_PS=40 CLOCK_LATENCY_PS=900
 TILE_LEAD_SS      := 50 90
 TILE_LEAD_FF      := 20 90
-TOP_LEAD_SS       := 337 417
-TOP_LEAD_FF       := 185 265
+TOP_LEAD_SS        = $$(awk '{ print $$1 - 40, $$1 + 40 }' $(TILE)/views/srse_tile_ss.latency)
+TOP_LEAD_FF        = $$(awk '{ print $$1 - 40, $$1 + 40 }' $(TILE)/views/srse_tile_ff.latency)
 
 # CHECK_DB holds another database to the same limits.
 .PHONY: check-clocks-tile check-clocks-top
@@ -326,11 +327,11 @@ check-clocks-tile: $(TILE)/5_cts.odb
 	  $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
 	exit $$status
 
-check-clocks-top: $(TOP)/5_cts.odb
+check-clocks-top: $(TOP)/5_cts.odb $(TILE)/views/srse_tile_ss.latency $(TILE)/views/srse_tile_ff.latency
 	@status=0; \
-	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=SS MACRO_LEAD_PS='$(TOP_LEAD_SS)' $(TOP_CLOCK_LIMITS) \
+	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=SS MACRO_LEAD_PS="$(TOP_LEAD_SS)" $(TOP_CLOCK_LIMITS) \
 	  TILE_VIEWS='$(TILE_VIEWS)' $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
-	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=FF MACRO_LEAD_PS='$(TOP_LEAD_FF)' $(TOP_CLOCK_LIMITS) \
+	LEVEL=srse_top DB=$(or $(CHECK_DB),$<) CORNER=FF MACRO_LEAD_PS="$(TOP_LEAD_FF)" $(TOP_CLOCK_LIMITS) \
 	  TILE_VIEWS='$(TILE_VIEWS)' $(LAYOUT_EXE) -no_splash -exit flow/check_clocks.tcl || status=1; \
 	exit $$status
 

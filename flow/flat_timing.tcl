@@ -34,6 +34,10 @@ set clock_tree   $::env(CLOCK_TREE)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 set modes {func constraints/srse_top_func.sdc shift constraints/srse_top_shift.sdc}
 
+# Each tile's registers must clock with the spine's, within the clock skew
+# limit, since the SDC counts the port budgets from the mean over both.
+set skew_limit $::env(CLOCK_SKEW_PS)
+
 # physical cells of a layout netlist, which have no timing
 set physical_only {TAPCELL_* FILLER* DECAP*}
 
@@ -41,6 +45,8 @@ set physical_only {TAPCELL_* FILLER* DECAP*}
 suppress_message STA 1212
 
 set missing {}
+set unbalanced {}
+set violated {}
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -101,6 +107,11 @@ proc path_row {section label args} {
 proc table_head {first} {
     puts [format "%-40s %-18s %-18s %s" $first "setup (ps)" "hold (ps)" "worst setup path"]
     puts [string repeat - 120]
+}
+
+# Pin of a name from a report, whose brackets are no pattern
+proc pin_named {name} {
+    get_pins -quiet [string map {[ \\[ ] \\]} $name]
 }
 
 # ----------------------------------------------------------------------------
@@ -189,13 +200,72 @@ foreach {mode sdc} $modes {
     foreach tile $tiles {
         dict set counts $tile 0
     }
+    set clock_counts $counts
+    set clock_first {}
     foreach line [split $unannotated \n] {
         if {![regexp {^\s+(\S+)$} $line -> pin]} continue
         set owner [lindex [split $pin /] 0]
         if {$owner ni $tiles} { set owner top }
         dict incr counts $owner
+        set object [pin_named $pin]
+        if {[llength $object] && [sta::is_clock [lindex $object 0]]} {
+            dict incr clock_counts $owner
+            if {![dict exists $clock_first $owner]} { dict set clock_first $owner $pin }
+        }
     }
     puts "drivers without parasitics  [join [lmap {owner count} $counts { format "%s %d" $owner $count }] ", "]"
+    puts "clock drivers among them    [join [lmap {owner count} $clock_counts { format "%s %d" $owner $count }] ", "]"
+
+    # A clock net without parasitics reads as a wire without delay, which
+    # moves every register behind it.
+    if {$clock_tree} {
+        dict for {owner pin} $clock_first {
+            lappend missing "$mode: $owner has [dict get $clock_counts $owner] clock drivers without parasitics, first $pin"
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Register clock latency
+    # ------------------------------------------------------------------------
+
+    # Late arrival of the rising edge at the register clock pins of the
+    # spine and of each tile, clock gates and banks left out
+    if {$clock_tree} {
+        title "Register clock latency, $corner $mode"
+        set latency [dict create spine {}]
+        foreach tile $tiles {
+            dict set latency $tile {}
+        }
+        foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+            set cell [get_property $pin instance]
+            if {[get_property $cell is_clock_gate]} continue
+            if {[string match fakeram* [get_property $cell ref_name]]} continue
+            set owner [lindex [split [get_property $pin full_name] /] 0]
+            if {$owner ni $tiles} { set owner spine }
+            dict lappend latency $owner [get_property $pin arrival_max_rise]
+        }
+        puts [format "%-8s %9s %9s %9s %9s %12s" registers count "min (ps)" "max (ps)" "mean (ps)" "offset (ps)"]
+        puts [string repeat - 61]
+        set spine_mean {}
+        dict for {owner values} $latency {
+            if {![llength $values]} {
+                lappend missing "$mode: no register clock pin in $owner"
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            if {$owner eq "spine"} { set spine_mean $mean }
+            if {$spine_mean eq ""} {
+                set offset ""
+            } else {
+                set offset [format %.1f [expr {$mean - $spine_mean}]]
+            }
+            set over [expr {$offset ne "" && abs($offset) > $skew_limit}]
+            if {$over} { lappend unbalanced "$mode: $owner registers $offset ps from the spine's mean" }
+            puts [format "%-8s %9d %9.1f %9.1f %9.1f %12s%s" $owner [llength $values] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $offset \
+                [expr {$over ? "  OVER $skew_limit" : ""}]]
+        }
+    }
 
     # ------------------------------------------------------------------------
     # Setup and hold
@@ -215,9 +285,40 @@ foreach {mode sdc} $modes {
             -group_path_count 1000000 -endpoint_path_count 1]]
         puts [format "%-6s %10.1f %12.1f %9d%s" $check [lindex $path 0] $tns $failing \
             [expr {$failing ? "  VIOLATED" : ""}]]
+        if {$failing} { lappend violated "$mode: $check $failing endpoints, worst [lindex $path 0] ps" }
     }
     report_checks -path_delay max -group_path_count 1 -fields {cap slew fanout} -digits 1
     report_checks -path_delay min -group_path_count 1 -fields {cap slew fanout} -digits 1
+
+    # ------------------------------------------------------------------------
+    # Ports
+    # ------------------------------------------------------------------------
+
+    # The scan ports are false paths in functional mode.
+    title "Ports, $corner $mode"
+    table_head "port"
+    set port_groups [list \
+        -from in_valid/in_first/in_data   [get_ports {in_valid in_first in_data*}] \
+        -to   in_ready                    [get_ports in_ready] \
+        -from res_ready                   [get_ports res_ready] \
+        -to   res_valid/res_last/res_data [get_ports {res_valid res_last res_data*}] \
+        -from core_rst_n                  [get_ports core_rst_n] \
+        -from "APB inputs"                [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] \
+        -to   "APB outputs"               [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]]
+    if {$mode eq "shift"} {
+        lappend port_groups \
+            -from "scan_in\[0:62\]"           [get_ports {scan_in[*]}  -filter "name != scan_in\[63\]"] \
+            -to   "scan_out\[0:62\]"          [get_ports {scan_out[*]} -filter "name != scan_out\[63\]"] \
+            -from "scan_in\[63\]"             [get_ports {scan_in[63]}] \
+            -to   "scan_out\[63\]"            [get_ports {scan_out[63]}]
+    }
+    foreach {side label ports} $port_groups {
+        if {![llength $ports]} {
+            lappend missing "$mode ports: no port $label"
+            continue
+        }
+        path_row "$mode ports" $label $side $ports
+    }
 
     # ------------------------------------------------------------------------
     # Tile boundaries
@@ -283,8 +384,16 @@ foreach {mode sdc} $modes {
 # ----------------------------------------------------------------------------
 
 title "Verdict, $corner"
+foreach item $unbalanced {
+    puts "CLOCK    $item, over the $skew_limit ps limit"
+}
+foreach item $violated {
+    puts "VIOLATED $item"
+}
 foreach item $missing {
     puts "MISSING  $item"
 }
+puts "[llength $violated] checks with negative slack"
+puts "[llength $unbalanced] register groups off the spine's clock"
 puts "[llength $missing] sections missing"
-exit [expr {[llength $missing] ? 1 : 0}]
+exit [expr {[llength $missing] || [llength $unbalanced] || [llength $violated] ? 1 : 0}]

@@ -26,12 +26,20 @@ adds the tile SDC's derates of the SRAM views (0.90 and 1.10 on their arcs,
 the mean register latency, which then takes in the tiles' registers too.
 
 The report gives, for each mode, the setup and hold WNS, TNS and failing
-endpoints, the worst path through the inputs and through the outputs of
-each tile instance, and in functional mode the stages of the tap read path
-of each tile. A negative slack is marked ``VIOLATED``. The script exits
-non-zero when a netlist or SPEF cannot be read, when a cell is neither a
-module of the netlists nor a Liberty cell (tap, filler and decap cells
-aside), or when a section finds no path.
+endpoints, the worst path from or to each group of the top's ports, the
+worst path through the inputs and through the outputs of each tile
+instance, and in functional mode the stages of the tap read path of each
+tile. A negative slack is marked ``VIOLATED``. With propagated clocks it
+also gives the late clock arrival at the register clock pins of the spine
+and of each tile (clock gates and banks left out), with each tile's mean
+against the spine's. A tile whose mean lies further from the spine's than
+the clock skew limit is marked ``OVER`` and listed in the verdict, because
+the SDC's port budgets then count from a mean that belongs to neither
+level. The script exits non-zero when a netlist or SPEF cannot be read,
+when a cell is neither a module of the netlists nor a Liberty cell (tap,
+filler and decap cells aside), when a section finds no path, or, with
+propagated clocks, when a driver of a clock net has no parasitics, since
+such a net reads as a wire without delay.
 
 =================== ============================================================
 variable            use
@@ -42,6 +50,8 @@ variable            use
 ``TILE_SPEF``       parasitics of the tile, read for each instance, empty for none
 ``TOP_SPEF``        parasitics of the top, empty for none
 ``CLOCK_TREE``      1 where the netlists hold clock trees, 0 for ideal clocks
+``CLOCK_SKEW_PS``   largest distance of a tile's mean register latency from
+                    the spine's, the clock check's skew limit
 ``EXPORT_DB``       a placed level to write as ``EXPORT_NETLIST`` and
                     ``EXPORT_SPEF``, with the parasitics estimated from its
                     placement
@@ -372,3 +382,153 @@ hold      grid bank to multiplexer         193.2 ps  193.0 ps  193.2 ps  193.0 p
 hold      multiplexer to output register   57.1 ps   57.1 ps   57.1 ps   57.1 ps
 hold      output register to spine edge    132.9 ps  75.4 ps   142.7 ps  73.5 ps
 ========= ================================ ========= ========= ========= =========
+
+Tile clock arrival at commit f992c0e
+====================================
+
+The routed run above reads ``in_ready`` at -20.0 ps against a reference
+pin in a tile at 527.5 ps, where the clock check gives the spine's
+registers a mean of 688.5 ps. That comparison sets an early arrival (the
+capture edge of a setup check) against a late mean taken on the tree
+stage's estimated wires, so it overstates the gap. The clock arrival was
+therefore measured on copies of the final layouts of commit f992c0e in
+three ways at SS and FF: flat with both SPEF files, the top alone against
+the tile's Liberty views, and the tile alone with its own SPEF and no
+driver on its clock port, as the views are written. The flat run's figures
+equal those of the run at 701cfc4 above.
+
+Measurements
+------------
+
+Late arrivals of the rising edge, with the SDC's derates, are listed below.
+A tile's registers clock at its pin's arrival plus its own latency.
+
+=============================================== ===================== =====================
+figure                                          SS                    FF
+=============================================== ===================== =====================
+spine register mean, flat and top alone         646.3 ps              400.3 ps
+tile clock pin, top alone                       249.4 to 250.1 ps     157.6 to 161.3 ps
+tile's first buffers, flat                      252.9 to 253.8 ps     161.4 to 165.3 ps
+tile register mean from its pin, tile alone     345.4 ps              212.4 ps
+tile register mean, flat                        598.0 to 600.4 ps     370.6 to 374.2 ps
+tile registers against the spine, flat          -45.8 to -48.2 ps     -26.1 to -29.7 ps
+view ``max_clock_tree_path`` (no slew, no OCV)  444.8 ps              302.9 ps
+view ``min_clock_tree_path``                    221.5 ps              144.1 ps
+=============================================== ===================== =====================
+
+The three analyses agree. The spine's mean is the same flat and alone, the
+tile's pin differs by the 3 ps of the tile's own port wire, and the tile's
+registers lie 345 ps (SS) behind the pin in both the flat run and the tile
+alone. Every clock net is annotated in the flat run. The 1,150 drivers
+without parasitics contain no clock driver, and the flat net at each tile
+pin carries the top's wire and the tile's port wire together (7.86 fF
+against 0.56 fF and 7.30 fF). Without the tile SPEF the script stops with
+1,302 clock drivers without parasitics in each tile, and the tiles then
+read 186 ps early.
+
+The tiles' registers clock 46 to 48 ps before the spine's at SS, over the
+40 ps skew limit, and 26 to 30 ps before at FF. The clock check did not see
+this. It holds the tile pins' lead (410.4 to 415.4 ps at SS on the tree
+stage's estimates) to a window of 337 to 417 ps, which was set from the
+tile of commit 37f5a8c (377.4 ps), and its statement that the tiles clock
+about 15 ps after the spine came from an earlier tile still (451.6 ps).
+The tile's clock check itself works on placement estimates with a driver
+on the clock port and gives 386.8 ps at the tree stage and 374.9 ps on the
+final database, against 345.4 ps from the extracted tile.
+
+Cause
+-----
+
+The top's tree places each tile's clock pin by the view's
+``max_clock_tree_path``, which is the tile's latest sink (467.0 ps at SS
+with the 5% derate), not its mean. The latest sinks are 543 of the
+window's 3,208 registers, on one branch behind the window's clock gate
+(``u_icg_window``), at 400 to 467 ps on the extracted wires. The gate's
+output net is 55.6 fF extracted against 31.4 fF estimated, and the next net
+on the branch 41.4 fF against 19.4 fF. Every other register of the tile
+lies at 319 to 387 ps. A tree built on a copy of the placed top with the
+view's ``max_clock_tree_path`` lowered by 115.8 ps (the latest sink less
+the mean) moved the tile pins' lead by 101 ps, from 404.4 to 409.4 ps to
+301.9 to 309.3 ps, which shows that the tree follows that figure.
+
+Also note that ``in_ready`` loses 60 ps in the flat run against the top
+alone (+40.0 ps), not 160 ps. The reference pin is 29.9 ps earlier (527.5
+against 557.4 ps) and, lying in a tile, shares less clock path with the
+launching register, so 30.0 ps less pessimism is removed (26.5 against 56.5
+ps).
+
+Change to the tree stage
+------------------------
+
+The view stage writes the tile's mean register latency beside each view
+(``srse_tile_ss.latency``, 345.4 ps, and ``srse_tile_ff.latency``, 212.4
+ps), and the top's tree stage, after the tree is built, puts buffers ahead
+of each tile's clock pin until the tile's registers meet the spine's mean at
+SS, within half a buffer. The SS and FF views written with the change are
+the same as before. A tree built with it on a copy of the placed top of
+f992c0e gave the leads below, on the tree stage's estimates, where the
+spine's mean is taken from every seventh register.
+
+======== ======== ============ ============ ============== =======
+corner   tile     lead before  lead after   tile's latency buffers
+======== ======== ============ ============ ============== =======
+SS       u_tile0  404.4 ps     336.3 ps     345.4 ps       4
+SS       u_tile1  408.3 ps     342.1 ps     345.4 ps       4
+SS       u_tile2  404.5 ps     337.1 ps     345.4 ps       4
+SS       u_tile3  409.4 ps     343.4 ps     345.4 ps       4
+FF       u_tile0  249.9 ps     208.2 ps     212.4 ps       4
+FF       u_tile1  256.4 ps     215.7 ps     212.4 ps       4
+FF       u_tile2  250.0 ps     208.8 ps     212.4 ps       4
+FF       u_tile3  257.6 ps     217.0 ps     212.4 ps       4
+======== ======== ============ ============ ============== =======
+
+At that stage the tiles' registers come 1.3 to 7.9 ps after the spine's at
+SS. Adding each tile's change in lead to its offset on the routed layout
+gives 19 to 20 ps after the spine at SS and 11 to 16 ps after at FF, within
+the limit. The lead of this layout shrank by about 16 ps at SS from the tree
+stage to extraction, which accounts for most of that. These figures are an
+estimate, since no layout has been routed with the change.
+
+Ports
+-----
+
+The worst setup and hold slack from or to each group of the top's ports,
+on the final layouts of f992c0e, is listed below.
+
+============================ ========= ========= ========= ========= ========= ========= ========= =========
+ports                        SS func   SS func   SS shift  SS shift  FF func   FF func   FF shift  FF shift
+                             setup     hold      setup     hold      setup     hold      setup     hold
+============================ ========= ========= ========= ========= ========= ========= ========= =========
+``in_valid``, ``in_first``,  49.1      56.2      4,605.3   56.2      243.0     10.6      4,799.2   10.6
+``in_data``
+``in_ready``                 -20.0     170.6     4,536.2   170.6     169.8     79.3      4,726.0   79.3
+``res_ready``                70.2      34.9      4,586.4   34.9      248.8     5.6       4,765.0   5.6
+``res_valid``, ``res_last``, 60.3      94.3      4,576.5   94.3      219.2     45.8      4,735.4   45.8
+``res_data``
+``core_rst_n``               46.3      71.4      4,639.5   71.4      226.7     17.3      4,819.9   17.3
+APB inputs                   4,023.1   47.1      4,023.1   47.1      4,503.8   15.4      4,503.8   15.4
+APB outputs                  4,726.0   127.7     4,726.0   127.7     4,858.7   56.5      4,858.7   56.5
+``scan_in[0:62]``            ..        ..        4,303.4   48.2      ..        ..        4,572.2   8.5
+``scan_out[0:62]``           ..        ..        4,240.8   155.1     ..        ..        4,565.4   68.2
+``scan_in[63]``              ..        ..        4,214.3   563.6     ..        ..        4,571.3   314.5
+``scan_out[63]``             ..        ..        4,177.0   646.3     ..        ..        4,566.3   338.3
+============================ ========= ========= ========= ========= ========= ========= ========= =========
+
+Slacks are in ps, and the scan ports are false paths in functional mode
+(``..``). Only ``in_ready`` misses. The whole run is otherwise as at
+701cfc4 (setup -20.0 ps and hold 24.3 ps at SS, 82.5 ps and 5.6 ps at
+FF), with no section missing and the tiles over the skew limit at SS in
+both modes.
+
+Not run
+-------
+
+The layout flow has not been run with the change, so no flat run on a
+layout with balanced tile pins exists, and the port slacks above are those
+of the early tiles. The TT view was not written with the change, and the
+tree stage's timing repair was not run after it. The tile's window branch,
+up to 122 ps behind the tile's mean on extracted wires while the tile's
+clock check reads a skew of 25.5 ps on estimates, is left as it is. The clock check's window for the tile pins'
+lead still follows the tile of 37f5a8c. Held to the current tile's 345.4
+ps and 212.4 ps within 40 ps, it would be 305 to 385 ps at SS and 172 to
+252 ps at FF.

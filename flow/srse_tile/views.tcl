@@ -25,3 +25,27 @@ write_timing_model -library_name $view $::env(BUILD_DIR)/$view.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/srse_tile.lef
 }
+
+# ----------------------------------------------------------------------------
+# Register latency
+# ----------------------------------------------------------------------------
+
+# The view's clock arcs hold only the earliest and the latest register, and
+# a gated branch can run far behind the rest, so the registers' mean latency
+# from the clock pin goes beside the view for the top's tree. Clock gates
+# and banks are left out.
+set sum 0.0
+set count 0
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+if {!$count} {
+    error "no register clock pin found"
+}
+set latency_file [open $::env(BUILD_DIR)/$view.latency w]
+puts $latency_file [format %.1f [expr {$sum / $count}]]
+close $latency_file

@@ -13,11 +13,59 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tiles' timing views give their clock pins the tiles' own insertion
-# delay, which the tree balances against the spine's registers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_sink_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+# The tree places each tile's clock pin by the latest register in the tile's
+# view. That register sits on a gated window branch over 100 ps behind the
+# tile's mean, so the tiles' registers clocked about 48 ps before the
+# spine's at SS in the flat analysis (runs/flat_timing.rst). Each pin gets
+# buffers ahead of it, one at a time, until the tile's mean register
+# latency, written beside the view, meets the spine registers' mean.
+proc balance_block_clocks {pins latency buffer_master scene} {
+    set mean [register_clock_mean $scene]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set gap [expr {$mean - $latency - [clock_arrival $name $scene]}]
+        set added 0
+        while {$gap > 0} {
+            set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name] \
+                -buffer_name clkblock_delay -net_name clkblock_delay]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            [[$buffer findITerm A] getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            set before $gap
+            set gap [expr {$mean - $latency - [clock_arrival $name $scene]}]
+            incr added
+            if {$gap >= $before} {
+                error "a buffer ahead of $name did not delay it"
+            }
+            # an overshoot beyond half a buffer's delay takes the buffer out
+            if {$gap < -($before - $gap) / 2.0} {
+                remove_buffers [list [$buffer getName]]
+                estimate_parasitics -placement
+                set gap [expr {$mean - $latency - [clock_arrival $name $scene]}]
+                incr added -1
+                break
+            }
+        }
+        puts [format "tile clock %s: %d buffers, its registers %+.1f ps from the registers' mean" \
+            $name $added [expr {-$gap}]]
+    }
+}
+
+set latency_file [open [file rootname $tile_ss_lib].latency]
+set tile_latency [string trim [read $latency_file]]
+close $latency_file
+balance_block_clocks [get_pins u_tile*/core_clk] $tile_latency BUFx12f_ASAP7_75t_L ss
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
