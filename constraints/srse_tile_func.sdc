@@ -73,3 +73,12 @@ if {[info exists ::scan_free]} {
 }
 set_output_delay {*}$core -max 407 $tile_outputs
 set_output_delay {*}$core -min   0 $tile_outputs
+
+# With scan_en held at 0 the scan flops still carry setup checks on SI, so
+# the scan input ports keep a timed path to the first flop of each chain,
+# which lies up to a tile height from its pin. No register takes SI in this
+# mode: the equivalence proofs with scan_en at 0 find no register that
+# depends on scan_in. Shift mode times these paths.
+if {![info exists ::scan_free]} {
+    set_false_path -from [get_ports scan_in*]
+}
