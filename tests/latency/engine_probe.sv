@@ -1,9 +1,8 @@
 // ============================================================================
-// engine_probe.sv : request to data register interval inside the RTL spine
+// engine_probe.sv : request to data register interval inside the spine
 // ============================================================================
 
-// The engines' request and data registers exist by name in the RTL only, so
-// this file joins the RTL's file list and is left out of a netlist's.
+// A bind of its own connects the probe to the RTL or to a flat netlist.
 module tap_engine_probe (
   input  logic                 clk,
   input  logic [1:0]           slot,
@@ -25,6 +24,7 @@ module tap_engine_probe (
     logic         peak;
     logic [3:0]   user;
     logic [5:0]   tap;
+    int           contention;
     int           request_offset;
     bit           returned;
     logic [255:0] word;
@@ -38,6 +38,8 @@ module tap_engine_probe (
   longint       at_tile [TILES][$];
   longint       next_id = 0;
   longint       cycle;
+  logic [1:0]   last_slot;
+  bit           slot_seen = 1'b0;
 
   function automatic bit same_read(input engine_read_t read, input int t);
     return read.tile == t && read.request_offset == 0 &&
@@ -49,6 +51,13 @@ module tap_engine_probe (
   always @(negedge clk) begin
     cycle = tb_tap_latency.cycle;
     if (tb_tap_latency.checking) begin
+
+      // free-running slot counter
+      if (slot_seen && slot !== last_slot + 2'd1) begin
+        tb_tap_latency.engine_fail($sformatf("slot %b follows slot %b", slot, last_slot));
+      end
+      last_slot = slot;
+      slot_seen = 1'b1;
 
       // A tile answers its reads in order, whatever its latency.
       for (int t = 0; t < TILES; t++) begin
@@ -107,20 +116,21 @@ module tap_engine_probe (
             break;
           end
           void'(issued[e].pop_front());
-          tb_tap_latency.engine_read_done(e, reads[id].request_offset, reads[id].held,
-                                          reads[id].hits, reads[id].offset, reads[id].user,
-                                          reads[id].tap);
+          tb_tap_latency.engine_read_done(e, reads[id].tile, reads[id].contention,
+                                          reads[id].request_offset, reads[id].held,
+                                          reads[id].hits, reads[id].offset, reads[id].peak,
+                                          reads[id].user, reads[id].tap);
           reads.delete(id);
         end
       end
 
-      // new requests
+      // new requests, with the number of engines requesting in the same cycle
       for (int e = 0; e < TILES; e++) begin
         if (read_req[e] === 1'b1) begin
           reads[next_id] = '{cycle: cycle, tile: (e + int'(slot)) % TILES,
                              peak: read_peak[e], user: read_user[e], tap: read_tap[e],
-                             request_offset: 0, returned: 1'b0, word: '0, hits: 0, offset: 0,
-                             held: 1'b0};
+                             contention: $countones(read_req), request_offset: 0,
+                             returned: 1'b0, word: '0, hits: 0, offset: 0, held: 1'b0};
           issued[e].push_back(next_id);
           next_id++;
         end
@@ -129,14 +139,3 @@ module tap_engine_probe (
   end
 
 endmodule
-
-bind srse_top tap_engine_probe u_engine_probe (
-  .clk       (core_clk),
-  .slot      (slot),
-  .read_req  (read_req),
-  .read_peak (read_peak),
-  .read_user (read_user),
-  .read_tap  (read_tap),
-  .data_word ({g_engine[3].u_engine.data_word, g_engine[2].u_engine.data_word,
-               g_engine[1].u_engine.data_word, g_engine[0].u_engine.data_word})
-);

@@ -22,8 +22,7 @@ kit_models=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilo
 # ----------------------------------------------------------------------------
 
 # NETLIST=1 takes the two netlists in place of the RTL, and REPLACE lists
-# files that stand in for the RTL files of the same name. The engine probe
-# needs the RTL's names, so a netlist's list leaves it out.
+# files that stand in for the RTL files of the same name.
 if [ -n "$NETLIST" ]; then
     name=netlist
     for netlist in "$TOP_NETLIST" "$TILE_NETLIST"; do
@@ -45,8 +44,7 @@ if [ -n "$NETLIST" ]; then
             design_files+=("$target")
         done
     done
-    design_files+=(sim/*.sv "$TOP_NETLIST" "$TILE_NETLIST")
-    run_args=()
+    design_files+=(sim/*.sv "$TOP_NETLIST" "$TILE_NETLIST" tests/latency/engine_probe.sv)
 else
     name=rtl
     design_files=(rtl/srse_pkg.sv)
@@ -59,8 +57,8 @@ else
         done
         design_files+=("$file")
     done
-    design_files+=(sim/*.sv "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/latency/engine_probe.sv)
-    run_args=(+engine_probe)
+    design_files+=(sim/*.sv "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+                   tests/latency/engine_probe.sv tests/latency/rtl_bind.sv)
 fi
 
 if [ -n "$NETLIST" ] || [ -n "$FOUR_STATE" ]; then
@@ -71,6 +69,20 @@ if [ -n "$REPLACE" ]; then
 fi
 dir=$LATENCY_BUILD/$name
 mkdir -p "$dir"
+
+# ----------------------------------------------------------------------------
+# Engine registers of a netlist
+# ----------------------------------------------------------------------------
+
+# The flat top keeps each register's RTL name on its flops, so the probe's
+# bind is written from the netlist, and a register bit that is missing
+# there fails the run.
+if [ -n "$NETLIST" ]; then
+    python3 tests/latency/engine_flops.py "$TOP_NETLIST" --out "$dir/engine_bind.sv" > "$dir/bind.log" 2>&1 \
+        || { cat "$dir/bind.log"; echo "FAIL  tap latency $name: engine registers not found"; exit 1; }
+    cat "$dir/bind.log"
+    design_files+=("$dir/engine_bind.sv")
+fi
 
 # ----------------------------------------------------------------------------
 # Expected contents
@@ -90,7 +102,7 @@ if [ -n "$NETLIST" ] || [ -n "$FOUR_STATE" ]; then
         realpath "$file"
     done > "$dir/files.f"
     start=$SECONDS
-    tools/fourstate.sh latency "$dir/files.f" "$dir/case" "$SEED" "${run_args[@]}" > "$dir/run.log" 2>&1
+    tools/fourstate.sh latency "$dir/files.f" "$dir/case" "$SEED" > "$dir/run.log" 2>&1
     status=$?
     grep -v '^- \|warning' "$dir/run.log"
     echo "run $((SECONDS - start)) s, log $dir/run.log"
@@ -118,7 +130,7 @@ build_seconds=$((SECONDS - start))
 
 # Registers start from random values, as a netlist's flops would.
 start=$SECONDS
-(cd "$dir/case" && "../obj/tb_tap_latency" +verilator+seed+"$SEED" +verilator+rand+reset+2 "${run_args[@]}") \
+(cd "$dir/case" && "../obj/tb_tap_latency" +verilator+seed+"$SEED" +verilator+rand+reset+2) \
     > "$dir/run.log" 2>&1
 status=$?
 run_seconds=$((SECONDS - start))

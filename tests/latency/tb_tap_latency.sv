@@ -298,24 +298,47 @@ module tb_tap_latency;
   // Engine side
   // ==========================================================================
 
-  // The RTL's file list adds a probe of the engines' request and data
-  // registers, which reports each read here. A netlist keeps neither name.
+  // The engine probe, bound to the RTL or to a flat netlist, reports each
+  // read here.
   int engine_reads    = 0;
   int engine_never    = 0;
   int engine_several  = 0;
   int engine_offsets [LATENCY_BINS];
-  bit engine_expected = 1'b0;
+  int bank_reads [TILES][USERS + 1];
+  int bank_held [TILES][USERS + 1];
+  int bank_offset_min [TILES][USERS + 1];
+  int bank_offset_max [TILES][USERS + 1];
+  int contention_reads [TILES + 1];
+  int contention_held [TILES + 1];
 
-  function automatic void engine_read_done(input int engine, input int request_offset, input bit held,
-                                           input int hits, input int offset, input logic [3:0] user,
+  function automatic void engine_fail(input string message);
+    fail(ENGINE_TIMING, message);
+  endfunction
+
+  // Peak reads go to the grid set, not to a tap bank, and are counted in
+  // the column after the twelve banks.
+  function automatic void engine_read_done(input int engine, input int tile, input int contention,
+                                           input int request_offset, input bit held, input int hits,
+                                           input int offset, input logic peak, input logic [3:0] user,
                                            input logic [5:0] tap);
+    int bank;
     engine_reads++;
+    bank = peak ? USERS : int'(user);
+    if (bank > USERS) begin
+      bank = USERS;
+    end
+    bank_reads[tile][bank]++;
+    bank_held[tile][bank] += int'(held && request_offset == SPINE_REQUEST);
+    contention_reads[contention]++;
+    contention_held[contention] += int'(held && request_offset == SPINE_REQUEST);
     if (hits == 0) begin
       engine_never++;
     end else if (hits > 1) begin
       engine_several++;
     end else begin
       engine_offsets[offset < LATENCY_BINS ? offset : LATENCY_BINS - 1]++;
+      bank_offset_min[tile][bank] = offset < bank_offset_min[tile][bank] ? offset : bank_offset_min[tile][bank];
+      bank_offset_max[tile][bank] = offset > bank_offset_max[tile][bank] ? offset : bank_offset_max[tile][bank];
     end
     if (request_offset != SPINE_REQUEST) begin
       fail(ENGINE_TIMING, $sformatf("engine %0d: read of user %0d tap %0d reached the tile pins after %0d cycles",
@@ -324,6 +347,32 @@ module tb_tap_latency;
     if (!held) begin
       fail(ENGINE_TIMING, $sformatf("engine %0d: read of user %0d tap %0d not in the data register %0d cycles later",
                                     engine, user, tap, READ_LATENCY));
+    end
+  endfunction
+
+  // One line for each tile and bank: reads, reads held at exactly 10 cycles,
+  // and the range of single-match offsets.
+  function automatic void engine_table();
+    string bank_name;
+    $display("engine reads by tile and bank (reads, held at %0d cycles, offsets)", READ_LATENCY);
+    for (int t = 0; t < TILES; t++) begin
+      for (int b = 0; b <= USERS; b++) begin
+        if (bank_reads[t][b] == 0) begin
+          continue;
+        end
+        bank_name = b == USERS ? "peak   " : $sformatf("bank %2d", b);
+        if (bank_offset_max[t][b] < 0) begin
+          $display("engine tile %0d %s %5d reads %5d held, no single match", t, bank_name,
+                   bank_reads[t][b], bank_held[t][b]);
+        end else begin
+          $display("engine tile %0d %s %5d reads %5d held, offsets %0d to %0d", t, bank_name,
+                   bank_reads[t][b], bank_held[t][b], bank_offset_min[t][b], bank_offset_max[t][b]);
+        end
+      end
+    end
+    for (int c = 1; c <= TILES; c++) begin
+      $display("engine reads with %0d engines requesting: %0d, %0d held at %0d cycles", c,
+               contention_reads[c], contention_held[c], READ_LATENCY);
     end
   endfunction
 
@@ -429,7 +478,16 @@ module tb_tap_latency;
   // are judged by the same checks, those of this bench.
   initial begin
     $assertoff;
-    engine_expected = $test$plusargs("engine_probe");
+    foreach (bank_reads[t, b]) begin
+      bank_reads[t][b]      = 0;
+      bank_held[t][b]       = 0;
+      bank_offset_min[t][b] = LATENCY_BINS;
+      bank_offset_max[t][b] = -1;
+    end
+    foreach (contention_reads[c]) begin
+      contention_reads[c] = 0;
+      contention_held[c]  = 0;
+    end
     foreach (latency_total[l]) begin
       latency_total[l] = 0;
       engine_offsets[l] = 0;
@@ -472,18 +530,15 @@ module tb_tap_latency;
         $display("tile pin latency %0d cycles: %0d reads", l, latency_total[l]);
       end
     end
-    if (engine_reads != 0) begin
-      $display("engine side: %0d reads, %0d never in the data register, %0d there at several offsets",
-               engine_reads, engine_never, engine_several);
-      foreach (engine_offsets[l]) begin
-        if (engine_offsets[l] != 0) begin
-          $display("request register to data register %0d cycles: %0d reads", l, engine_offsets[l]);
-        end
+    $display("engine side: %0d reads, %0d never in the data register, %0d there at several offsets",
+             engine_reads, engine_never, engine_several);
+    foreach (engine_offsets[l]) begin
+      if (engine_offsets[l] != 0) begin
+        $display("request register to data register %0d cycles: %0d reads", l, engine_offsets[l]);
       end
-    end else begin
-      $display("engine side: registers not visible, the spine's share shows only in the records");
     end
-    if (engine_expected && engine_reads == 0) begin
+    engine_table();
+    if (engine_reads == 0) begin
       fail(ENGINE_TIMING, "the engine probe saw no read");
     end
     $display("result beats %0d of %0d", result_beats, RECORD_BEATS);
