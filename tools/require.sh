@@ -4,7 +4,7 @@
 # ============================================================================
 set -euo pipefail
 
-for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad; do
+for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad yosys; do
     if ! command -v "$tool" >/dev/null; then
         echo "required tool $tool is not installed" >&2
         exit 1

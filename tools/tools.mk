@@ -82,6 +82,19 @@ define picture
 endef
 
 # ----------------------------------------------------------------------------
+# GDS scripts
+# ----------------------------------------------------------------------------
+
+# Python with KLayout's module
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# A script that reads GDS, with the arguments script, log and its arguments
+define gds_script
+	@mkdir -p $(@D)
+	$(GDS_PYTHON) $(1) $(3) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
