@@ -30,13 +30,16 @@ id   failing case                           fix                                 
 R1   A toggle commit seen after a core-only Four-phase level hand-shake. A core     ``test=commit_reset`` (a core reset in each
      reset captures a table nobody          reset clears the core's table and       cycle of a commit), ``test=reset_core``,
      committed, or a commit made during the acknowledge, and the APB side sends     ``test=reset_apb``, ``test=reset_both``
-     core reset is reported done but never  the last committed table again.
-     captured.
-R2   A clock gate closed at reset keeps its Every clock gate is forced open while   four-state run with no control output
-     unit's synchronous reset from acting.  the core reset is asserted. The reset   unknown after reset (``make fourstate``),
-                                            length covers synchronizer, tile        ``test=reset_both`` from a random start;
-                                            register and gate latch.                neither sees a gate left closed
-                                                                                    (runs/fourstate.rst)
+     core reset is reported done but never  the last committed table again.         ``test=reset_sweep`` (each reset alone in
+     captured.                                                                      each cycle of a commit and a status round),
+                                                                                    ``test=reset_order``
+R2   A clock gate closed at reset keeps its Every clock gate is forced open while   four-state run with no control output and
+     unit's synchronous reset from acting.  the core reset is asserted. The reset   no register with a reset value unknown
+                                            length covers synchronizer, tile        after reset (``make fourstate``), which
+                                            register and gate latch.                fails on a gate held closed;
+                                                                                    ``test=reset_both`` from a random start;
+                                                                                    neither sees a gate that is only not
+                                                                                    forced open (runs/fourstate.rst)
 R3   Grid set chosen as n mod 2 with no     A busy flag per grid set from           ``test=irregular`` (cut short, overlong),
      busy check lets a later symbol         ``in_first`` to the last record beat,   ``test=backpressure`` (result port held
      overwrite a set still in use.          and for the tap banks. ``in_ready``     low for two symbol periods)
@@ -219,5 +222,6 @@ Q10  minor     APB reset, then core reset: no   Stated: software commits again a
                table is left to send again.     every APB reset; a COMMIT write during
                                                 a re-send gets ``apb_pslverr``.
 Q11  minor     A core reset during a record     Stated: the record stops without       ``test=reset_core``
-               leaves it without ``res_last``.  ``res_last`` and the receiver drops it.
+               leaves it without ``res_last``.  ``res_last`` and the receiver drops
+                                                it.
 ==== ========= ================================ ====================================== ===========================================

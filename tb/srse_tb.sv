@@ -14,7 +14,7 @@ module srse_tb;
   localparam int      RECORD_BEATS     = 10;
   localparam realtime APB_PERIOD       = 10.0;
   localparam realtime DRIVE_DELAY      = 0.05;
-  localparam int      CORE_RESET_MIN   = 16;
+  localparam int      CORE_RESET_MIN   = 50;
   localparam int      APB_RESET_MIN    = 4;
   localparam int      RESET_FALL_EDGES = 2;
   localparam int      RESET_RISE_EDGES = 3;
@@ -1353,12 +1353,12 @@ module srse_tb;
     if (model_done != 3) report_error($sformatf("%0d symbols completed, expected 3", model_done));
   endtask
 
+  // scan_en stays at 0 here, since it may change only within both resets
   task automatic randomize_core_inputs();
     random_state = xorshift(random_state);
     in_valid   <= #(DRIVE_DELAY) random_state[0];
     in_first   <= #(DRIVE_DELAY) random_state[1];
     res_ready  <= #(DRIVE_DELAY) random_state[2];
-    scan_en    <= #(DRIVE_DELAY) random_state[3];
     core_rst_n <= #(DRIVE_DELAY) random_state[4];
     for (int i = 0; i < 4; i++) begin
       random_state = xorshift(random_state);
@@ -1381,25 +1381,19 @@ module srse_tb;
     apb_pwdata  <= #(DRIVE_DELAY) random_state;
   endtask
 
-  task automatic run_reset_both();
-    int random_cycles;
+  // Random inputs with reset pulses shorter than the minimum, then quiet
+  // inputs. The design's own assertions state invariants that hold only
+  // after a full reset, so they are off from here until the next one.
+  task automatic scramble_state(input int cycles);
     bit random_phase;
-    read_reset_case();
-    case_numbering = 1'b0;
-    set_watchdog(4);
-
-    // random start state
-    random_cycles = random_between(20, 300);
-    $display("random inputs for %0d core cycles", random_cycles);
-    // The design's own assertions state invariants that hold only after a
-    // full reset, so they are off while the random inputs, reset pulses
-    // shorter than the minimum among them, scramble the state.
+    $display("random inputs for %0d core cycles", cycles);
     $assertoff;
+    checks_armed = 1'b0;
     random_phase = 1'b1;
     random_inputs = 1'b1;
     fork
       begin
-        repeat (random_cycles) begin
+        repeat (cycles) begin
           @(posedge core_clk);
           randomize_core_inputs();
         end
@@ -1411,25 +1405,112 @@ module srse_tb;
       end
     join
 
-    // both resets together
-    apb_sync();
+    // quiet inputs
+    core_sync();
     in_valid    <= #(DRIVE_DELAY) 1'b0;
     in_first    <= #(DRIVE_DELAY) 1'b0;
-    scan_en     <= #(DRIVE_DELAY) 1'b0;
     scan_in     <= #(DRIVE_DELAY) '0;
     apb_psel    <= #(DRIVE_DELAY) 1'b0;
     apb_penable <= #(DRIVE_DELAY) 1'b0;
     apb_pwrite  <= #(DRIVE_DELAY) 1'b0;
     random_inputs = 1'b0;
-    checks_armed = 1'b1;
+  endtask
+
+  // Both pins fall in the same time step, off every apb_pclk edge, as the
+  // minimum low times assume.
+  task automatic assert_both_resets();
+    core_sync();
+    core_rst_n  <= #(DRIVE_DELAY) 1'b0;
+    apb_presetn <= #(DRIVE_DELAY) 1'b0;
+  endtask
+
+  typedef enum {APB_FIRST, CORE_FIRST, TOGETHER} release_order_t;
+
+  // Releases both resets from pins that fell together at the caller's core
+  // edge, or at power-on. The core pin rises after exactly its minimum. The
+  // APB pin rises after exactly its minimum for APB_FIRST, which falls short
+  // of the core's, and otherwise with the core pin or one or two apb_pclk
+  // edges after it.
+  task automatic release_resets(input release_order_t order);
+    bit core_released;
+    core_released = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_MIN) @(posedge core_clk);
+        core_rst_n <= #(DRIVE_DELAY) 1'b1;
+        if (order == TOGETHER) apb_presetn <= #(DRIVE_DELAY) 1'b1;
+        core_released = 1'b1;
+      end
+      begin
+        case (order)
+          APB_FIRST: begin
+            repeat (APB_RESET_MIN) @(posedge apb_pclk);
+            apb_presetn <= #(DRIVE_DELAY) 1'b1;
+          end
+          CORE_FIRST: begin
+            wait (core_released);
+            repeat (random_between(1, 2)) @(posedge apb_pclk);
+            apb_presetn <= #(DRIVE_DELAY) 1'b1;
+          end
+          default: ;
+        endcase
+      end
+    join
+    case (order)
+      APB_FIRST:  $display("resets released at %0.3f ns, APB first", $realtime);
+      CORE_FIRST: $display("resets released at %0.3f ns, core first", $realtime);
+      default:    $display("resets released at %0.3f ns, together", $realtime);
+    endcase
+  endtask
+
+  task automatic run_reset_both();
+    int shift_cycles;
+    read_reset_case();
+    case_numbering = 1'b0;
+    set_watchdog(4);
+
+    // random start state
+    scramble_state(random_between(20, 300));
+
+    // scan shift within both resets
+    assert_both_resets();
+    @(posedge core_clk);
+    shift_cycles = random_between(8, 64);
+    $display("scan_en at random for %0d core cycles within both resets", shift_cycles);
+    repeat (shift_cycles) begin
+      random_state = xorshift(random_state);
+      scan_en <= #(DRIVE_DELAY) random_state[0];
+      random_state = xorshift(random_state);
+      scan_in[31:0] <= #(DRIVE_DELAY) random_state;
+      random_state = xorshift(random_state);
+      scan_in[63:32] <= #(DRIVE_DELAY) random_state;
+      @(posedge core_clk);
+    end
+    scan_en <= #(DRIVE_DELAY) 1'b0;
+    scan_in <= #(DRIVE_DELAY) '0;
+
+    // Each reset stays asserted for its minimum after scan_en falls. The
+    // checks start three edges of each clock after the fall, when the reset
+    // synchronizers hold reset again whatever the shift left in them.
     clear_core_model();
     fork
       begin
-        core_rst_n <= #(DRIVE_DELAY) 1'b0;
         repeat (CORE_RESET_MIN) @(posedge core_clk);
         core_rst_n <= #(DRIVE_DELAY) 1'b1;
       end
-      apb_reset_pulse(APB_RESET_MIN);
+      begin
+        #(DRIVE_DELAY);
+        repeat (APB_RESET_MIN) @(posedge apb_pclk);
+        apb_presetn <= #(DRIVE_DELAY) 1'b1;
+      end
+      begin
+        #(DRIVE_DELAY);
+        fork
+          repeat (RESET_FALL_EDGES + 1) @(posedge core_clk);
+          repeat (RESET_FALL_EDGES + 1) @(posedge apb_pclk);
+        join
+        checks_armed = 1'b1;
+      end
     join
     $asserton;
     wait_out_of_reset();
@@ -1449,6 +1530,123 @@ module srse_tb;
     drain();
     check_counters(model_done, model_dropped, model_discarded, "after traffic");
     if (model_done != 3) report_error($sformatf("%0d symbols completed, expected 3", model_done));
+  endtask
+
+  // Both resets from power-on and then twice from a random state, released
+  // APB first, core first and together as release_resets describes, each
+  // followed by a commit and a symbol.
+  task automatic run_reset_order();
+    release_order_t order;
+    read_reset_case();
+    case_numbering = 1'b0;
+    set_watchdog(5);
+    checks_armed = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      order = release_order_t'(round);
+
+      // both resets
+      if (round > 0) begin
+        scramble_state(random_between(20, 300));
+        assert_both_resets();
+        #(DRIVE_DELAY);
+        checks_armed = 1'b1;
+        clear_core_model();
+      end
+      release_resets(order);
+      $asserton;
+      wait_out_of_reset();
+      shadow_comb = 2'd0;
+      comb_offset = 2'd0;
+
+      // no table until a commit
+      apb_check(REG_STATUS, 32'h0, "STATUS after both resets");
+      check_counters(0, 0, 0, "after both resets");
+      apb_check(REG_STATUS, 32'h0, "STATUS after both resets, one status round later");
+
+      // commit and symbol
+      apply_config(config_name);
+      send_case_symbol(round);
+      drain();
+      check_counters(model_done, model_dropped, model_discarded, "after the symbol");
+      if (model_done != 1) report_error($sformatf("%0d symbols completed, expected 1", model_done));
+    end
+  endtask
+
+  // Each reset alone is asserted at every cycle of its own clock from a
+  // COMMIT write on, over the commit hand-shake and more than one round of
+  // the status hand-shake that runs behind it.
+  task automatic run_reset_sweep();
+    localparam int STATUS_ROUND = 8;
+    int          apb_steps;
+    int          apb_positions;
+    int          core_positions;
+    bit          empty_table;
+    logic [31:0] data;
+    logic        error;
+    read_reset_case();
+    case_numbering = 1'b0;
+    apply_config(config_name);
+    measure_commit(apb_steps);
+    apb_positions = apb_steps + STATUS_ROUND;
+    core_positions = int'($ceil(apb_positions * APB_PERIOD / core_period));
+    $display("core reset at %0d core_clk positions, APB reset at %0d apb_pclk positions",
+             core_positions, apb_positions);
+    set_watchdog(2);
+    watchdog_cycles += 1000 * longint'(core_positions + 20 * apb_positions);
+
+    // core reset alone
+    for (int position = 0; position < core_positions; position++) begin
+      apb_write(REG_COMMIT, 32'h1);
+      core_wait(position);
+      core_reset_pulse(CORE_RESET_MIN);
+
+      // ingress and APB accesses from the first cycle after the release
+      fork
+        send_firsts(1);
+        begin
+          apb_read(REG_STATUS, data);
+          if (data[1] !== 1'b0)
+            report_error($sformatf("core reset %0d core_clk cycles after the COMMIT write: STATUS %08h just after the release, table valid",
+                                   position, data));
+        end
+      join
+      poll_commit_done($sformatf("table after the core reset at position %0d", position));
+    end
+
+    // committed table in the core
+    send_case_symbol(0);
+    drain();
+
+    // APB reset alone, the table in flight switched between an empty one
+    // and the case's, which the last position commits
+    for (int position = 0; position < apb_positions; position++) begin
+      empty_table = (apb_positions - 1 - position) % 2 == 1;
+      write_config(config_name);
+      if (empty_table)
+        for (int user = 0; user < 12; user++) apb_write(REG_USER0 + 12'(4 * user), 32'h0);
+      apb_write(REG_COMMIT, 32'h1);
+      apb_wait(position);
+      apb_reset_pulse(APB_RESET_MIN);
+      shadow_comb = 2'd0;
+
+      // access in the first cycle after the release
+      apb_transfer(1'b0, REG_STATUS, '0, data, error);
+      if (error !== 1'b0 || data !== 32'h0)
+        report_error($sformatf("APB reset %0d apb_pclk cycles after the COMMIT write: first STATUS read %08h, pslverr %b",
+                               position, data, error));
+
+      // The core took the table in flight before the reset reached the
+      // APB side, and keeps it.
+      apb_wait(COUNTER_LAG);
+      apb_check(REG_STATUS, 32'h2, $sformatf("STATUS after the APB reset at position %0d", position));
+      apb_check(REG_COMMIT, 32'h0, $sformatf("COMMIT after the APB reset at position %0d", position));
+    end
+
+    // table of the last commit in the core
+    send_case_symbol(1);
+    drain();
+    check_counters(model_done, model_dropped, model_discarded, "after the sweep");
+    if (model_done != 2) report_error($sformatf("%0d symbols completed, expected 2", model_done));
   endtask
 
   // Apb_pclk edges from the COMMIT write until apb_irq shows the commit done
@@ -1587,7 +1785,7 @@ module srse_tb;
       apb_clock();
     join_none
 
-    if (test_name != "reset_both") power_on_reset();
+    if (test_name != "reset_both" && test_name != "reset_order") power_on_reset();
     case (test_name)
       "workload":     run_workload();
       "configs":      run_plain_case("configs");
@@ -1599,6 +1797,8 @@ module srse_tb;
       "reset_apb":    run_reset_apb();
       "reset_both":   run_reset_both();
       "commit_reset": run_commit_reset();
+      "reset_order":  run_reset_order();
+      "reset_sweep":  run_reset_sweep();
       default:        report_fatal($sformatf("unknown test %s", test_name));
     endcase
 

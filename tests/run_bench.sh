@@ -37,11 +37,13 @@ runs=(
   "+test=reset_apb +seed=3"
   "+test=reset_both +seed=4"
   "+test=commit_reset +seed=5"
+  "+test=reset_order +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+  "+test=reset_sweep +seed=7"
 )
 
 failed=0
 total_seconds=0
-printf "%-34s %-6s %9s %12s\n" run result seconds core_cycles
+printf "%-58s %-6s %9s %12s\n" run result seconds core_cycles
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log=$build/logs/$name.log
@@ -57,12 +59,12 @@ for run in "${runs[@]}"; do
   else
     failed=$((failed + 1))
   fi
-  printf "%-34s %-6s %9.2f %12s\n" "$name" "$result" "$seconds" "${cycles:--}"
+  printf "%-58s %-6s %9.2f %12s\n" "$name" "$result" "$seconds" "${cycles:--}"
   if [ $result = FAIL ]; then
     grep 'ERROR\|MISMATCH\|BENCH FAIL\|%Error' "$log" | head -8 | sed 's/^/    /'
   fi
 done
-printf "%-34s %-6s %9.2f\n" total "" "$total_seconds"
+printf "%-58s %-6s %9.2f\n" total "" "$total_seconds"
 grep -h '^FIGURE' "$build"/logs/*.log
 
 exit $((failed > 0))

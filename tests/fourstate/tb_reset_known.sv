@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_reset_known.sv : control outputs known after minimum resets from X
+// tb_reset_known.sv : outputs and reset registers known after reset from X
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -8,8 +8,10 @@ module tb_reset_known;
 
   localparam realtime CORE_PERIOD    = 0.8138;
   localparam realtime APB_PERIOD     = 10.0;
-  localparam int      CORE_RESET_MIN = 16;
+  localparam int      CORE_RESET_MIN = 50;
   localparam int      APB_RESET_MIN  = 4;
+  localparam int      CORE_EXTRA_MAX = 12;
+  localparam int      APB_EXTRA_MAX  = 2;
   localparam int      LOW_FROM       = 2;
   localparam int      LOW_UNTIL      = 3;
   localparam int      IDLE_CYCLES    = 1000;
@@ -168,27 +170,28 @@ module tb_reset_known;
   // Resets
   // ==========================================================================
 
-  // Each pin falls at a falling clock edge and stays low for the minimum
-  // number of rising edges. Outputs are read at falling edges, after the
-  // rising edge that the specification counts.
-  int      core_delay;
-  int      apb_delay;
-  realtime core_low [2];
-  realtime apb_low [2];
+  // Both pins fall together at a falling core_clk edge, at a random phase of
+  // apb_pclk, and each stays low for its minimum number of rising edges plus
+  // a random extra, so that either may rise first. Outputs are read at
+  // falling edges, after the rising edge that the specification counts.
+  int      fall_delay;
+  int      core_extra;
+  int      apb_extra;
+  realtime fall_time;
+  realtime core_rise;
+  realtime apb_rise;
 
   task automatic core_reset();
-    repeat (core_delay) @(negedge core_clk);
-    core_rst_n  = 1'b0;
-    core_low[0] = $realtime;
-    for (int edge_count = 1; edge_count <= CORE_RESET_MIN; edge_count++) begin
+    for (int edge_count = 1; edge_count <= CORE_RESET_MIN + core_extra; edge_count++) begin
+      @(posedge core_clk);
       @(negedge core_clk);
       if (edge_count >= LOW_FROM) begin
         expect_level("in_ready", in_ready, 1'b0, "in core reset");
         expect_level("res_valid", res_valid, 1'b0, "in core reset");
       end
     end
-    core_rst_n  = 1'b1;
-    core_low[1] = $realtime;
+    core_rst_n = 1'b1;
+    core_rise  = $realtime;
     for (int edge_count = 1; edge_count < LOW_UNTIL; edge_count++) begin
       @(negedge core_clk);
       expect_level("in_ready", in_ready, 1'b0, "just after core reset");
@@ -197,24 +200,44 @@ module tb_reset_known;
     @(negedge core_clk);
   endtask
 
+  // The pin falls at any phase of apb_pclk, so each count waits for a
+  // rising edge before the falling edge that reads the outputs.
   task automatic apb_reset();
-    repeat (apb_delay) @(negedge apb_pclk);
-    apb_presetn = 1'b0;
-    apb_low[0]  = $realtime;
-    for (int edge_count = 1; edge_count <= APB_RESET_MIN; edge_count++) begin
+    for (int edge_count = 1; edge_count <= APB_RESET_MIN + apb_extra; edge_count++) begin
+      @(posedge apb_pclk);
       @(negedge apb_pclk);
       if (edge_count >= LOW_FROM) begin
         expect_level("apb_pready", apb_pready, 1'b0, "in APB reset");
       end
     end
     apb_presetn = 1'b1;
-    apb_low[1]  = $realtime;
+    apb_rise    = $realtime;
     for (int edge_count = 1; edge_count < LOW_UNTIL; edge_count++) begin
       @(negedge apb_pclk);
       expect_level("apb_pready", apb_pready, 1'b0, "just after APB reset");
     end
     @(negedge apb_pclk);
   endtask
+
+  // ==========================================================================
+  // Registers with a reset value
+  // ==========================================================================
+
+  // The list is written from the elaborated RTL before the build.
+  int register_checks = 0;
+  int register_errors = 0;
+
+  function automatic void check_register(input string name, input bit unknown, input string when);
+    register_checks++;
+    if (unknown) begin
+      register_errors++;
+      fail($sformatf("register %s unknown %s", name, when));
+    end
+  endfunction
+
+  function automatic void check_registers(input string when);
+`include "reset_registers.svh"
+  endfunction
 
   // ==========================================================================
   // Idle after both resets
@@ -255,17 +278,23 @@ module tb_reset_known;
     // The design's own assertions hold only after a full reset, and they
     // watch the idle cycles that follow it.
     $assertoff;
-    core_delay = $urandom_range(0, 150);
-    apb_delay  = $urandom_range(0, 6);
-    $display("core reset after %0d core cycles, APB reset after %0d APB cycles, APB phase %0.3f ns",
-             core_delay, apb_delay, apb_phase);
+    fall_delay = $urandom_range(0, 150);
+    core_extra = $urandom_range(0, CORE_EXTRA_MAX);
+    apb_extra  = $urandom_range(0, APB_EXTRA_MAX);
+    $display("resets fall after %0d core cycles, held %0d core and %0d APB edges past the minimum, APB phase %0.3f ns",
+             fall_delay, core_extra, apb_extra, apb_phase);
 
+    repeat (fall_delay) @(negedge core_clk);
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    fall_time   = $realtime;
     fork
       core_reset();
       apb_reset();
     join
-    $display("core_rst_n low from %0.3f to %0.3f ns, apb_presetn low from %0.3f to %0.3f ns",
-             core_low[0], core_low[1], apb_low[0], apb_low[1]);
+    $display("resets low from %0.3f ns, core_rst_n to %0.3f ns, apb_presetn to %0.3f ns",
+             fall_time, core_rise, apb_rise);
+    check_registers("after both resets");
     $asserton;
 
     fork
@@ -279,12 +308,16 @@ module tb_reset_known;
         apb_idle();
       end
     join
+    check_registers("after the idle cycles");
 
-    $display("%0d checks of the control outputs, %0d failed", checks, errors);
+    $display("%0d checks of the control outputs, %0d of registers, %0d failed",
+             checks, register_checks, errors);
+    if (register_checks == 0) fail("no register with a reset value checked");
     if (errors == 0) begin
       $display("FOURSTATE PASS");
     end else begin
-      $error("control outputs unknown or wrong after reset");
+      if (register_errors > 0) $display("%0d register checks failed", register_errors);
+      $error("outputs or registers unknown or wrong after reset");
     end
     $finish;
   end
