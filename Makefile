@@ -13,7 +13,7 @@ include tools/tools.mk
 help:
 	@echo "targets: model cases bench units flow route synth-tile place-tile route-tile synth-top place-top route-top"
 	@echo "         check-tile check-top check-final-tile check-final-top check-clocks-tile check-clocks-top"
-	@echo "         flat-timing scan-shift fourstate tap-latency early-tile early-top"
+	@echo "         flat-timing scan-shift fourstate tap-latency early-tile early-top handoff check-handoff"
 	@echo "         signoff-function signoff-mutants signoff ci"
 
 flow: place-tile place-top
@@ -347,6 +347,125 @@ equiv-tile: $(TILE)/synth/srse_tile.v $(TILE)/8_final.odb
 equiv-top: $(TOP)/synth/srse_top.v $(TOP)/8_final.odb
 	$(call equivalence,srse_top,$(TOP)/synth/srse_top.v)
 	$(call equivalence,srse_top,$(TOP)/final/srse_top.v)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views are copied or written from the final stage of each level, into
+# a folder of their own. HANDOFF_TILE and HANDOFF_TOP take them from the
+# level folders of another run.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_TILE    ?= $(TILE)
+HANDOFF_TOP     ?= $(TOP)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+
+handoff_files = $(addprefix $(HANDOFF)/$(1),$(foreach corner,$(HANDOFF_CORNERS),_$(corner).$(2)))
+
+HANDOFF_TILE_FILES := $(HANDOFF)/srse_tile.lef $(call handoff_files,srse_tile,lib) \
+                      $(HANDOFF)/srse_tile.gds $(HANDOFF)/srse_tile.v $(call handoff_files,srse_tile,spef) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/srse_tile_$(mode).sdc)
+HANDOFF_TOP_FILES  := $(HANDOFF)/srse_top.gds $(HANDOFF)/srse_top.v $(call handoff_files,srse_top,spef) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/srse_top_$(mode).sdc)
+HANDOFF_FILES      := $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+
+HANDOFF_CHECKS := $(foreach level,srse_tile srse_top,$(foreach mode,$(HANDOFF_MODES),\
+                    $(HANDOFF)/logs/timing_$(level)_$(mode).pass)) \
+                  $(HANDOFF)/logs/gds_srse_tile.pass $(HANDOFF)/logs/gds_srse_top.pass
+
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF)/manifest.txt check-handoff
+check-handoff: $(HANDOFF_CHECKS)
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+$(HANDOFF)/srse_tile.lef $(call handoff_files,srse_tile,lib): $(HANDOFF)/%: $(HANDOFF_TILE)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/srse_tile.gds $(HANDOFF)/srse_tile.v: $(HANDOFF)/%: $(HANDOFF_TILE)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TILE)/final/$* $@
+
+# The top's final stage has merged the tiles' GDS into its own.
+$(HANDOFF)/srse_top.gds $(HANDOFF)/srse_top.v: $(HANDOFF)/%: $(HANDOFF_TOP)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final/$* $@
+
+# The kit has one set of extraction rules, so every corner gets the same
+# extraction under its own name.
+$(call handoff_files,srse_tile,spef): $(HANDOFF_TILE)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TILE)/final/srse_tile.spef $@
+
+$(call handoff_files,srse_top,spef): $(HANDOFF_TOP)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TOP)/final/srse_top.spef $@
+
+# Each mode's constraints resolved on the final database, without the
+# layout flow's settings
+HANDOFF_SDC_ENV = HANDOFF_DIR=$(HANDOFF) MODE=$* SDC_OUT=$@
+
+$(HANDOFF)/srse_tile_%.sdc: $(HANDOFF_TILE)/8_final.odb constraints/srse_tile_%.sdc flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/logs
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/logs/sdc_srse_tile_$*.log,$(HANDOFF_SDC_ENV) LEVEL=srse_tile LEVEL_DIR=$(HANDOFF_TILE))
+
+$(HANDOFF)/srse_top_%.sdc: $(HANDOFF_TOP)/8_final.odb constraints/srse_top_%.sdc flow/handoff.tcl \
+                           $(HANDOFF)/srse_tile_ss.lib $(HANDOFF)/srse_tile_ff.lib
+	@mkdir -p $(HANDOFF)/logs
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/logs/sdc_srse_top_$*.log,$(HANDOFF_SDC_ENV) LEVEL=srse_top LEVEL_DIR=$(HANDOFF_TOP))
+
+# Name, size, checksum and contents of every view
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
+	@{ printf '%-22s %11s  %-64s  %s\n' file bytes sha256 contents; \
+	  for path in $^; do \
+	    file=$$(basename $$path); stem=$${file%.*}; corner=$${stem##*_}; corner=$${corner^^}; \
+	    case $$file in \
+	      *.lef)       text="tile abstract, signal pins on the east edge, supply pins on M6" ;; \
+	      *.lib)       text="tile timing model at $$corner" ;; \
+	      *_func.sdc)  text="functional mode constraints" ;; \
+	      *_shift.sdc) text="scan shift mode constraints" ;; \
+	      *.spef)      text="parasitics for $$corner, the kit's single extraction" ;; \
+	      *.v)         text="final netlist" ;; \
+	      srse_tile.gds) text="tile layout, SRAMs as empty cells" ;; \
+	      srse_top.gds)  text="top layout with the four tiles merged" ;; \
+	    esac; \
+	    printf '%-22s %11d  %s  %s\n' $$file $$(stat -c %s $$path) $$(sha256sum $$path | cut -d' ' -f1) "$$text"; \
+	  done; } > $@.new && mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------------
+
+# A fresh session a mode: kit, SRAM and tile views, the netlist linked, the
+# corner parasitics and the mode's constraints, timed at every corner.
+$(HANDOFF)/logs/timing_srse_tile_%.pass: $(HANDOFF)/srse_tile.v $(call handoff_files,srse_tile,spef) \
+                                          $(HANDOFF)/srse_tile_%.sdc flow/handoff.tcl
+	$(call layout,flow/handoff.tcl,$(basename $@).log,LEVEL=srse_tile HANDOFF_DIR=$(HANDOFF) MODE=$*)
+	@touch $@
+
+$(HANDOFF)/logs/timing_srse_top_%.pass: $(HANDOFF)/srse_tile.lef $(call handoff_files,srse_tile,lib) \
+                                         $(HANDOFF)/srse_top.v $(call handoff_files,srse_top,spef) \
+                                         $(HANDOFF)/srse_top_%.sdc flow/handoff.tcl
+	$(call layout,flow/handoff.tcl,$(basename $@).log,LEVEL=srse_top HANDOFF_DIR=$(HANDOFF) MODE=$*)
+	@touch $@
+
+# A tile holds 16 fakeram_256x128 and 12 fakeram7_64x256, the top four tiles.
+GDS_TILE_COUNTS := --macro fakeram_256x128=16 --macro fakeram7_64x256=12
+GDS_TOP_COUNTS  := --block srse_tile=4 --macro fakeram_256x128=64 --macro fakeram7_64x256=48
+KIT_GDS         := $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+
+$(HANDOFF)/logs/gds_srse_tile.pass: $(HANDOFF)/srse_tile.gds flow/check_gds.py
+	$(call gds_script,flow/check_gds.py,$(basename $@).log,$< srse_tile $(GDS_TILE_COUNTS) --kit-gds $(KIT_GDS))
+	@touch $@
+
+# The merged tile must match the tile's own GDS.
+$(HANDOFF)/logs/gds_srse_top.pass: $(HANDOFF)/srse_top.gds $(HANDOFF)/srse_tile.gds flow/check_gds.py
+	$(call gds_script,flow/check_gds.py,$(basename $@).log,$< srse_top $(GDS_TOP_COUNTS) --block-gds $(HANDOFF)/srse_tile.gds --kit-gds $(KIT_GDS))
+	@touch $@
 
 # ============================================================================
 # Sign-off
