@@ -29,6 +29,78 @@ estimate_parasitics -placement
 build_bank_branch $banks 70 BUFx12f_ASAP7_75t_L ss
 balance_gated_branches BUFx4_ASAP7_75t_L ss
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock cells off the row ends
+# ----------------------------------------------------------------------------
+
+# Between a row's end and its first M5 strap the rails are fed from one side
+# only, over up to a strap pitch. The tile's worst static drop stood at bank
+# clock buffers on the first sites of such rows (0.685% at 275.1, 46.2 um,
+# beside a tap bank), so every clock cell there moves just past the strap.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            if {[$wire getDY] > [$wire getDX]} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+
+set segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_cell 1
+        }
+    }
+    if {!$clock_cell} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach segment [dict get $segments [$box yMin]] {
+        lassign $segment row_x0 row_x1
+        if {$x0 < $row_x0 || $x1 > $row_x1} continue
+        set inside {}
+        foreach strap $straps {
+            if {[lindex $strap 0] >= $row_x0 && [lindex $strap 1] <= $row_x1} {
+                lappend inside $strap
+            }
+        }
+        if {[llength $inside] < 2} break
+        set first_strap [lindex $inside 0 0]
+        set last_strap  [lindex $inside end 1]
+        set target {}
+        if {$x0 < $first_strap} {
+            set target [expr {$row_x0 + (($first_strap - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+        } elseif {$x1 > $last_strap} {
+            set target [expr {$row_x0 + (($last_strap - ($x1 - $x0) - $row_x0) / $site_width) * $site_width}]
+        }
+        if {$target ne ""} {
+            $inst setLocation $target [$box yMin]
+            incr moved
+        }
+        break
+    }
+}
+puts "clock cells moved off row ends: $moved"
+detailed_placement
 estimate_parasitics -placement
 report_bank_clocks ss
 report_bank_clocks ff
