@@ -147,3 +147,45 @@ buffer stands at the west end of a row beside ``u_grid_s0_a5``), fed from
 one side by a rail whose first M5 strap stands up to a pitch away. Both
 grid changes tried so far cost more routing than the tile has
 (``tile_route``, run H).
+
+Fourth run: one lane, commit bb280ce
+====================================
+
+Layout c of ``tile_route`` run I, the first one-lane tile.
+``signoff run signoff/srse_tile.toml -j 8`` ended after 52 minutes with
+``SIGNOFF FAIL``: 25 checks passed.
+
+::
+
+    FAIL  slack   setup/func/SS: -0.13044 ns (at least 0), scan_in[11] to
+                  u_despread.theta_re[141]$_DFF_P_/SI; 1 of 38990
+                  endpoints miss
+    OPEN  ir      drop/VDD: 0.685 % (at most 0.5), 4.79 mV at
+                  clkbuf_leaf_19_clkbank (275.076, 46.17)
+                  drop/VSS: 0.688 % (at most 0.5), 4.82 mV at
+                  clkbuf_leaf_19_clkbank (275.076, 45.9)
+    FAIL  record  the figures of the two-lane tile (new layout, not yet
+                  recorded)
+
+Every other check passed: DRC (174 of 870 windows), LVS, gate runs (20 of
+20), mutants, equivalence, crossings, clocks and the electrical limits.
+
+Slack. With ``scan_en`` held at 0 the scan flops keep setup checks on
+``SI``, and the functional constraints timed the scan inputs at the
+functional budget of 407 ps. The flow times them under ``scan_free`` with
+no delay as most, so repair left the wire from ``scan_in[11]`` in the
+south band of the east edge to the first flop of the northmost chain on a
+string of small inverters. A first fix that gave the flow the functional
+budget for the scan inputs changed the placement and left the routed
+tile at -78 ps (bank to lane), so it was taken back. No register takes
+``SI`` in functional mode, as the equivalence proofs with ``scan_en`` at 0
+show, so the functional constraints now take the scan inputs out of
+timing (commit 3bbcef6); shift mode times them.
+
+Drop. All of the worst points stand on the first site of rows in the east
+strip, west end, beside the halo of the third tap column: bank clock
+leaves (``clkbuf_leaf_19_clkbank``, ``clkbuf_leaf_26_clkbank``,
+``clkbuf_4_8__f_clkbank``), which stand next to the tap banks' clock
+pins. The first M5 strap of those rows lies 2.9 um east of them, and the
+one at 273.66 um falls in the halo, where no rail reaches it. The fix
+keeps clock cells off such row ends (``tile_route``, run J).

@@ -271,3 +271,33 @@ final extraction                       +4.2 ps setup, +7.0 ps hold, 0
 The tile's register mean clock latency from its pin, on the final
 extraction, is 354.7 ps at SS and 218.1 ps at FF (the views' latency
 files).
+
+Run J: clock cells off the row ends
+===================================
+
+The third attempt at the tile's drop, after denser straps and strap pairs
+beside the halos (run H), works on where clock cells may stand rather than
+on the grid. After the tree, every clock cell (a cell whose output drives
+a clock net) that stands between a row end and the first or the last M5
+strap of its row moves just past that strap, and detailed placement
+legalizes it: 74 cells moved. The rest of the flow is that of layout c.
+
+================================ ================= =================
+figure                           layout c          run J
+================================ ================= =================
+global routing, WNS (repaired)   -52.5 ps          -152.0 ps
+global routing overflow          854 tracks        890 tracks
+detailed routing and repair      +5.7 ps           -7.5 ps (round 1)
+after the ECO stage              +5.7 ps           +9.0 ps
+final extraction, setup / hold   +4.2 / +7.0 ps    +8.8 / +6.6 ps
+router violations                0                 0
+sign-off drop, VDD               0.685%            0.514%
+sign-off drop, VSS               0.688%            within 0.5%
+================================ ================= =================
+
+The drop was read by ``signoff run --only ir`` on the run's final layout.
+The worst VDD point is now a core clock buffer of the main tree
+(``clkbuf_7_0__f_core_clk``, 100.386, 79.65 um) in the pocket under
+column 3, which stands on an M5 strap already, so its 3.6 mV come from the
+current that the tree's buffers in the pocket draw together, not from a
+rail end. Run J is the tile's layout from commit 205cfa9 on.
