@@ -253,12 +253,23 @@ module srse_engine #(
 
   assign profile_event = event_valid && event_tag.kind == KIND_PROFILE;
 
+  // The table comes from the sequencer's queue across the spine, and its
+  // threshold fed the threshold product in the same cycle (-63 to -105 ps
+  // on the routed top). A local copy takes that wire out of the product's
+  // cycle. The table holds from one symbol's head to the next, so the
+  // copy's lag of one cycle never reaches a report.
+  logic [7:0] threshold_q;
+
+  always_ff @(posedge clk) begin
+    threshold_q <= tbl.threshold;
+  end
+
   srse_first_path u_first_path (
     .clk           (engine_clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .report        (run_report),
-    .threshold     (tbl.threshold),
+    .threshold     (threshold_q),
     .event_valid   (profile_event),
     .event_tap     (event_tag.tap),
     .event_power   (group_sum),

@@ -98,3 +98,44 @@ final extraction                       +3.2 ps setup, +7.6 ps hold, 0
                                        router violations, 130,304 cells,
                                        22.5% SLVT
 ====================================== ===================================
+
+Run G: the one-lane tile
+========================
+
+The tile of ``tile_route`` run J (292.464 x 282.96 um) makes the top
+655.128 x 570.24 um with the spine kept at 70.2 um. The top's tree now
+places each tile's clock pin by the tile's mean register latency, which
+the views write beside them (runs/flat_timing.rst), instead of by the
+view's latest register; the tiles' registers then stand within 3 ps of
+the spine's mean at SS after the tree, with no delay buffer needed.
+
+Three runs came first. With the tile of layout c and the first RTL of the
+reset crossing, the routed top read -27.4 ps; after the status capture
+change the same floorplan read -104.6 ps at global routing and -82.0 ps
+at the end, its worst paths from ``u_sequencer.queue_info`` to the
+engines' ``u_first_path.threshold_power`` (a 37 x 8 bit product in one
+cycle, 720 ps of logic) and inside ``u_lambda_mac``. The clock paths were
+read at the tree stage: the capture register's early arrival against the
+launch's late one is the 5% derate over about 340 ps of unshared tree,
+not a gated branch clocked early (every gated branch of the spine lies
+within 15 ps of the registers' mean). A spine of 79.974 um, the widest the
+plan allows, placed at +3.5 ps but ended at -56.7 ps and was not kept.
+With the tile of run J and the spine at 70.2 um:
+
+====================================== ===================================
+step                                   result
+====================================== ===================================
+placement                              -34.1 ps (ideal clocks)
+tree, hold repair                      49 and 6,327 hold buffers
+global routing and repair              -49.5 ps, 3,068 hold buffers
+detailed routing and repair            -28.2 ps after round 1, 4,057 hold
+                                       buffers, 0 violations
+ECO                                    +1.5 ps setup, +5.5 ps hold
+final extraction                       +1.3 ps setup, +5.4 ps hold, 0
+                                       router violations, 133,670 cells,
+                                       24.0% SLVT
+====================================== ===================================
+
+The margin is thin: the same flow on the two earlier tiles gave -27.4 and
+-82.0 ps, so the top's closure rests on the placement that a given tile
+abstract produces rather than on a margin in the floorplan.

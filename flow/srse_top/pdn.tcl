@@ -97,7 +97,10 @@ set_io_pin_constraint -pin_names [port_names {in_* apb_* core_clk core_rst_n}] \
     -region bottom:[expr {$spine_west + $margin}]-[expr {$spine_east - $margin}]
 set_io_pin_constraint -pin_names [port_names {res_* scan_*}] \
     -region top:[expr {$spine_west + $margin}]-[expr {$spine_east - $margin}]
-set exclusions [strap_exclusions {M5 M7} 0.2]
+# The spans keep the pins' centre lines off, so they are widened by half
+# the widest pin (0.032 um on M7) beyond the 0.2 um clearance: with 0.2
+# alone, scan_en stood 0.192 um from an M7 strap.
+set exclusions [strap_exclusions {M5 M7} 0.216]
 puts "pin exclusions: [expr {[llength $exclusions] / 4}] strap spans on each edge"
 place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* {*}$exclusions
 
