@@ -557,7 +557,9 @@ tile at one transform lane. The freeze follows the whole sign-off runs of
 the first full pass and the changes they asked for: one lane (section
 Sizing), and the commit hand-shake that takes the other side's levels only
 while it sees that side out of reset (section Clocks, resets and modes;
-gate-level runs of the routed top from random start states). An earlier
+gate-level runs of the routed top from random start states), and a copy
+of the table's threshold in each engine (routed top paths of -63 to -105
+ps from the sequencer's queue through the threshold product). An earlier
 freeze at two lanes had added the window cut's register between each
 antenna's banks, a copy of the processed set per antenna, and the tile's
 configuration and correction ports narrowed to the bits the tile reads.
