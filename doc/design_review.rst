@@ -195,8 +195,8 @@ Q3   minor     Channel figures left from two    Corrected in the floorplan.     
                lanes (registers per channel,
                fill, the square root's width).
 Q4   minor     The outline assumes 7% cell      None: the outline is fixed at freeze   ``tile_route`` run I, sign-off utilization
-               growth; the routed tile grew 15% from the scan netlist at 66%, as the
-               and stands at 67.58%.            requirements set it. The routed
+               growth; the routed tile grew 14% from the scan netlist at 66%, as the
+               and stands at 67.44%.            requirements set it. The routed
                                                 figure is reported beside it.
 Q5   serious   A core reset alone during a      The core takes no snapshot while in    ``test=reset_sweep`` (core reset in every
                status transfer: the snapshot    reset, so the APB side loads the last  cycle of the status hand-shake)

@@ -52,8 +52,8 @@ channels that need 18 um each (section Channels). The height is therefore lowere
 square root in steps of 2.16 um, a whole number of rows and of M4 tracks,
 until the width holds the columns and channels. It still holds three
 stacked grid banks (256.3 um) over a strip of tapped rows. The routed tile
-measured 67.58%, with 14,476 um2 of cells after the clock tree, 6,459 hold
-buffers and repair (run ``tile_route``, one lane).
+measured 67.44%, with 14,362 um2 of cells after the clock tree, 6,477 hold
+buffers and repair (run ``tile_route``, run J).
 
 Macros
 ------

@@ -581,10 +581,10 @@ core area at 66%                82,747 um2    (41,144.9 + 1.07 x 12,587.2) / 0.6
 outline                         292.464 x     height 131 rows of 2.16 um, width on the
                                 282.96 um     0.054 um site
 die area                        82,755.6 um2
-cell area, routed               14,476.4 um2  with the clock tree, 6,459 hold buffers and
+cell area, routed               14,361.8 um2  with the clock tree, 6,477 hold buffers and
                                               repair, fillers and taps aside
 taps                            301.7 um2     10,346 tap and end cells
-utilization, routed             67.58%        (41,144.9 + 14,476.4 + 301.7) / 82,755.6
+utilization, routed             67.44%        (41,144.9 + 14,361.8 + 301.7) / 82,755.6
 =============================== ============= ===============================================
 
 The outline of 292.464 x 282.96 um (82,755.6 um2) is the one to join the

@@ -532,3 +532,56 @@ clock check reads a skew of 25.5 ps on estimates, is left as it is. The clock ch
 lead still follows the tile of 37f5a8c. Held to the current tile's 345.4
 ps and 212.4 ps within 40 ps, it would be 305 to 385 ps at SS and 172 to
 252 ps at FF.
+
+One-lane layouts, commit e1840e2
+================================
+
+``make flat-timing`` on the final layouts of the one-lane tile (run J of
+``tile_route``) and the top of run G with the engines' threshold copy
+(commit e1840e2). Both levels linked, every clock driver annotated, both
+modes at SS and FF. The script's verdict: no check with negative slack,
+no register group off the spine's clock, no section missing, at both
+corners.
+
+The register clock latency per level in functional mode is listed below
+(late arrival, rising edge, the means in ps, the offset against the
+spine's mean).
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    582.3     0.0       352.1     0.0
+u_tile0  605.6     +23.3     383.9     +31.8
+u_tile1  591.6     +9.3      362.8     +10.7
+u_tile2  604.4     +22.1     383.2     +31.1
+u_tile3  592.8     +10.5     365.0     +12.9
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode is listed below
+(ps).
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 62.0         85.1        232.1        38.4
+in_ready                    97.6         68.2        243.0        22.6
+res_ready                   22.7         79.3        165.4        48.7
+res_valid, res_last,        87.4         78.2        223.7        12.7
+res_data
+core_rst_n                  51.3         108.7       209.6        51.0
+APB inputs                  4,050.6      43.3        4,513.8      12.3
+APB outputs                 4,751.3      137.2       4,870.4      57.1
+=========================== ============ =========== ============ ===========
+
+All paths: setup +1.3 ps and hold +23.8 ps at SS, setup +88.8 ps and hold
++6.6 ps at FF in functional mode; shift mode +4,050.6 ps and +23.8 ps at
+SS, +4,513.8 ps and +6.6 ps at FF. The tiles' registers now lie 9 to 23 ps
+after the spine's at SS, against 46 to 48 ps before them at f992c0e, and
+``in_ready`` meets with 97.6 ps, against -20.0 ps.
+
+An earlier top of the same day, with the tile of layout c and before the
+threshold copy, read -6.7 ps at ``res_ready`` and the south tiles 43 ps
+after the spine: its tile pins had been placed within 3 ps on the tree
+stage's estimates, and routing moved the north pins 26 ps earlier and the
+south ones 13 ps later. That spread is not controlled by the flow, only
+measured here.

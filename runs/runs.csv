@@ -40,3 +40,8 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23T03:50,37f5a8c,srse_top,final,0.9,0.0,7.2,0,12,21042.5
 2026-12-23T08:20,a8f357f,srse_tile,final ECO stage and shift-mode hold,7.0,0.0,7.1,398,0,18477.0
 2026-12-23T09:00,82aa689,srse_top,final pins off straps tree kept ECO stage,3.2,0.0,7.6,1,0,21186.5
+2026-12-23T15:40,bb280ce,srse_tile,final one lane layout c,4.2,0.0,7.0,854,0,14476.4
+2026-12-23T16:40,205cfa9,srse_tile,final run J clock cells off row ends,8.8,0.0,6.6,890,0,14361.8
+2026-12-23T16:00,d174134,srse_top,final one-lane tile of layout c,-82.0,-15369.6,1.1,n/a,0,n/a
+2026-12-23T18:15,205cfa9,srse_top,final tile of run J pins widened by half a pin,-63.1,n/a,2.4,n/a,0,n/a
+2026-12-23T18:30,e1840e2,srse_top,final run G threshold copy in the engines,1.3,0.0,8.0,n/a,0,21802.9

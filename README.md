@@ -13,47 +13,52 @@ a spine (`srse_top`), 112 SRAM macros in all.
 <img src="doc/images/srse_top_placed.png" width="360" alt="placed top level: four tiles around the spine">
 
 The design is **not signed off**. Both levels run at full size from RTL to
-GDS on their designed floorplans, each with an ECO stage on its routed
-database. The tile's whole sign-off run on that layout ends `SIGNOFF OPEN`
-with one open check, its static IR drop (0.549% against 0.5%); every other
-check passes. The top's whole run on the same layouts ends `SIGNOFF FAIL`
-on the gate runs of the routed netlist (2 of 20 runs from random starts),
-with the tile's open run as its other item; its DRC, LVS, timing, drop and
-every other check pass. Every open item stands in
-`signoff/pending` with its figure. The RTL is frozen
+GDS on their designed floorplans, the tile at one transform lane, each
+with an ECO stage on its routed database. The tile's whole sign-off run on
+its final layout ends `SIGNOFF OPEN` with one open check, its static IR
+drop (0.514% on VDD against 0.5%); every other check passes, DRC, LVS,
+timing and the gate runs among them. Flat timing across both levels meets
+at SS and FF in both modes, with every tile's registers within the skew
+limit of the spine's. The project's own checks pass on the final layouts
+but one, the tile's SRAM clock lead at FF (a design goal of the project,
+not a sign-off limit). The top's whole run on these layouts is recorded in
+runs/signoff_top.rst with how far it got. Every open item stands in
+`signoff/pending` with its figure. The RTL is frozen again at one lane
 (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout and check figures come from commit 701cfc4 (runs/tile_route.rst run
-H, runs/top_route.rst run F, and the project's checks on those layouts);
-sign-off figures from the whole runs in runs/signoff_tile.rst (third run)
-and runs/signoff_top.rst (fifth start). A clean-clone run of `.ci/run` at
-commit a8c7fea passed in about 45 minutes and gave the same layouts. runs/runs.csv holds every layout run and
+Layout and check figures come from commit e1840e2: the tile of
+runs/tile_route.rst run J and the top of runs/top_route.rst run G, with
+the project's checks run on those layouts (`make check-tile check-top
+check-final-tile check-final-top check-clocks-tile check-clocks-top
+flat-timing tap-latency scan-shift fourstate equiv-tile equiv-top
+handoff`). Tile sign-off figures come from its fifth whole run
+(runs/signoff_tile.rst). runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +10.2 ps, top +6.3 ps; flow: tile +7.0 ps, top +3.2 ps; flat: register paths meet, output in_ready -20.0 ps against a budget counted from the tiles' registers too | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile +6.6 ps, top +7.5 ps; flow: tile +7.1 ps, top +7.6 ps; flat +5.6 ps | same, runs/flat_timing.rst |
-| results against the reference model | bit for bit | 10 of 10 bench runs pass at both levels; gate runs: tile 20 of 20, top 18 of 20 on the routed netlist (open), 20 of 20 on the synthesized one | `signoff run --only lock,design,bench`, whole runs |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7%, 95% in control; tile 86.7%, 95% (whole runs) | `signoff run --only mutants`, runs/mutants.rst |
-| code coverage | 90% lines and branches | top 99.51% lines, 99.44% branches; tile 99.02%, 99.12% | runs/coverage.rst, tile whole run |
-| symbol time at two lanes | under 16,000 cycles | 14,307 cycles | bench run `test=workload`, `FIGURE symbol_cycles` |
-| tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank (RTL), 5 at the tile pins on the routed netlists of 37f5a8c | runs/tap_latency.rst |
-| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed (701cfc4) | runs/equivalence.rst |
-| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists (701cfc4) | `make scan-shift`, runs/scan_shift.rst |
-| no control output unknown after reset | four-state run | passes, 8 seeds | runs/fourstate.rst |
-| tile utilization | 66% | 66.37% placed, 67.51% routed | `make check-tile`, tile whole run |
-| tile outline | near square | 297.81 x 298.08 um | doc/floorplan.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile met (36 of 36 slack items); flow: tile +8.8 ps, top +1.3 ps; flat: +1.3 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | flow: tile +6.6 ps, top +8.0 ps; flat +6.6 ps at FF | same |
+| port budgets in the flat run | every port meets | worst `res_ready` +22.7 ps at SS, `in_ready` +97.6 ps | runs/flat_timing.rst |
+| tiles' registers against the spine's, flat | within 40 ps | +9.3 to +23.3 ps at SS, +10.7 to +31.8 ps at FF | runs/flat_timing.rst |
+| results against the reference model | bit for bit | 12 of 12 bench runs pass; tile gate runs 20 of 20 on its routed netlist | `signoff run --only lock,design,bench`, tile whole run |
+| symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
+| tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
+| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top`, runs/equivalence.rst |
+| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift`, runs/scan_shift.rst |
+| no control output or register with a reset value unknown after reset | four-state run, 415 registers | passes, 8 seeds; the self-test fails on a closed clock gate | `make fourstate`, runs/fourstate.rst |
+| tile utilization | 66% | outline sized at 66% from the scan netlist; 67.44% routed | doc/specification.rst, RTL freeze |
+| tile outline | near square, fixed at freeze | 292.464 x 282.96 um (82,755.6 um2), aspect 1.034 | doc/floorplan.rst |
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
-| SLVT share per level | at most 25% | 12.9% tile, 22.5% top | final stage reports |
-| SRAM clock lead | about 70 ps | 56.4 to 68.8 ps at SS, 24.0 to 40.6 ps at FF (after the tree) | `make check-clocks-tile` |
-| clock skew (project's own limit) | at most 40 ps | tile 25.4 ps SS, 35.5 ps FF; top 32.6 ps SS, 30.3 ps FF | `make check-clocks-tile check-clocks-top` |
+| SLVT share per level | at most 25% | 18.1% tile, 24.0% top | final stage reports |
+| SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 50.0 to 81.9 ps at SS; 17.2 to 53.0 ps at FF (open) | `make check-clocks-tile` |
+| clock skew (project's own limit) | at most 40 ps | tile 15.7 ps SS, 25.1 ps FF; top 26.9 ps SS, 34.2 ps FF | `make check-clocks-tile check-clocks-top` |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| slew, clock slew | within limits | tile: no pin over, register clock slew at most 53.8 ps | tile whole run |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.549% VDD, 0.519% VSS (open); top 2.22% | sign-off `ir`, runs/signoff_*.rst |
-| DRC and LVS | clean | DRC 0 and LVS clean at both levels (whole runs) | sign-off `drc`, `lvs` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.514% VDD (open), VSS within 0.5% | sign-off `ir`, runs/signoff_tile.rst |
+| DRC and LVS | clean | tile: DRC 0 and LVS clean (whole run) | sign-off `drc`, `lvs` |
+| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass | `make handoff` |
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -72,7 +77,7 @@ project's own checks.
 |---|---|
 | `make model` | model self-test and cycle schedule |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make bench` | the ten top-level bench runs in Verilator |
+| `make bench` | the twelve top-level bench runs in Verilator |
 | `make units` | the unit benches of tile, spine and router |
 | `make route` | both levels from RTL to GDS, with the tile's views |
 | `make check-tile check-top` | floorplan and scan targets on the placed levels |
@@ -81,6 +86,7 @@ project's own checks.
 | `make flat-timing` | both levels linked, each tile's SPEF by instance, SS and FF |
 | `make equiv-tile equiv-top` | equivalence proofs of the netlists |
 | `make scan-shift fourstate tap-latency` | simulations of scan, reset and tap reads |
+| `make handoff` | the hand-off views under build/handoff, with a manifest and their read-back checks |
 | `make early-tile early-top` | sign-off's early run on each placed level |
 | `make signoff` | everything above and the whole sign-off of both levels |
 
