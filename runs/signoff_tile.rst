@@ -189,3 +189,36 @@ leaves (``clkbuf_leaf_19_clkbank``, ``clkbuf_leaf_26_clkbank``,
 pins. The first M5 strap of those rows lies 2.9 um east of them, and the
 one at 273.66 um falls in the halo, where no rail reaches it. The fix
 keeps clock cells off such row ends (``tile_route``, run J).
+
+Fifth run: commit 205cfa9
+=========================
+
+Layout J of ``tile_route`` (clock cells off the row ends) with the
+functional constraints of 3bbcef6, which take the scan inputs out of
+functional timing. ``signoff run signoff/srse_tile.toml -j 6 --record``
+ran for 67 minutes and ended ``SIGNOFF OPEN``: 26 checks passed and only
+``ir`` stayed open. Its figures are in runs/signoff.csv.
+
+::
+
+    PASS  lock, size, placement, structure, design (14 of 14), grid,
+          crossings, equiv, lvs, coverage, bench (13 of 13), electrical
+          (13 of 13), parasitics, slack (36 of 36), corners, macros, rtl,
+          exceptions, constrained, clocks, sdc, routing, power,
+          gatesim (20 of 20), drc, mutants
+    OPEN  ir     drop/VDD: 0.51414 % (at most 0.5), 3.6 mV at
+                 clkbuf_7_0__f_core_clk (100.386, 79.65); drop/VSS passes
+    SIGNOFF OPEN srse_tile (not signed off): 26 passed; open: ir
+
+Figures: setup +9.0 ps at SS, hold +5.6 ps, 78,450 synthesized cells,
+14,362 um2 of cells on a die of 82,756 um2, 243.05 mW for the workload,
+DRC clean on 174 of the 870 windows, mutants 27 of 30 caught (19 of 20 in
+the control draw), the bench's twelve runs in 59 s.
+
+The slack miss of the fourth run is gone. The drop fell from 0.685% to
+0.514% on VDD and below 0.5% on VSS. Its worst point is no longer a rail
+end: the core clock buffer stands on an M5 strap in the pocket under
+column 3, among the tree's buffers for the lane, so a further step would
+have to spread those buffers or feed the pocket from M6 more densely. It
+stays open with this figure after three attempts (``tile_route`` runs H
+and J).
