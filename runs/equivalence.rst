@@ -133,3 +133,11 @@ Routed netlists of commit 701cfc4
 (``tile_route``, ``top_route``), with the ECO stages: all four proofs
 ended equivalent, the tile's synthesized and final netlists in 26 s each
 (2.7 and 2.9 GB), the top's in 40 and 49 s (3.2 and 3.1 GB).
+
+One-lane netlists, commit e1840e2
+=================================
+
+``make equiv-tile equiv-top``: the tile's synthesized netlist (21 s) and
+its routed netlist of run J (22 s), and the top's synthesized netlist (52 s)
+and its routed netlist of run G (48 s), each proved equivalent to the RTL
+of commit e1840e2, the routed ones with ``scan_en`` at 0.

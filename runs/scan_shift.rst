@@ -112,3 +112,11 @@ The routed netlists of commit 701cfc4 (tile run H, top run F), each after
 its ECO stage, passed ``make scan-shift``: the tile's 21,269 scan flops on
 12 chains of 1,772 and 1,773 stages, none off a chain or on two, and the
 top's 64 chains, in 7 s of shift.
+
+Routed netlists of commit e1840e2
+=================================
+
+``make scan-shift`` on the one-lane routed tile (run J) and the top of run
+G: the 12 tile chains (1,401 and 1,402 flops) and the 64 top chains (48
+through the tiles, 15 spine chains of 1,857 and 1,858, one apb_pclk chain
+of 278) each shift their pattern through, ``SCAN PASS`` at both levels.

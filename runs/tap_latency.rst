@@ -237,3 +237,22 @@ A two-state build of both synthesized netlists in Verilator was stopped
 after 22 minutes at 9.8 GB without finishing. The netlists therefore run in
 the four-state simulator only, called from ``tools/fourstate.sh``, with the
 kit's cell models unchanged.
+
+One-lane routed netlists, commit e1840e2
+=========================================
+
+``make tap-latency NETLIST=final`` on the routed top of run G (netlist
+``3fa04d87810b``) with the routed tile of run J (``04481e0e535e``) linked
+into all four instances, in the four-state simulator, passed in 33 s:
+16,944 reads, every bank of every tile 305 reads and the peak 576, all at
+exactly 10 cycles from the engine's request register to its data
+register, and 5 at the tile pins.
+
+::
+
+    engine tile 3 bank 11   305 reads   305 held, offsets 10 to 10
+    engine tile 3 peak      576 reads   576 held, offsets 10 to 10
+    engine reads with 4 engines requesting: 16760, 16760 held at 10 cycles
+    result beats 120 of 120
+    failed checks: tile timing 0, tile data 0, engine timing 0, records 0, other 0
+    LATENCY PASS
