@@ -46,3 +46,28 @@ Growth after full repair
 Once repair could swap thresholds, it needed less area: the cells grew by
 5.7% over the scan netlist and the tile ended at 65.78%. The allowance is
 now 7%, and the last run ended at 66.21%.
+
+One lane
+========
+
+At one lane the scan netlist holds 12,587.2 um2 of cells. The floorplan
+script sizes the core at 66% with 7% of growth, (41,144.9 + 1.07 x
+12,587.2) / 0.66 = 82,747 um2, and lowers the height from the square root
+(287.7 um) in steps of 2.16 um until the width holds the nine macro
+columns (200.06 um), four channels of 18 um and the 20 um east strip.
+
+======================== ==========================
+figure                   value
+======================== ==========================
+macro area               41,144.9 um2
+cell area, scan netlist  12,587.2 um2
+outline                  292.464 x 282.96 um
+die area                 82,755.6 um2
+aspect ratio             1.034
+placed                   66.45%
+routed (run J)           67.44%, 14,361.8 um2 of cells
+======================== ==========================
+
+This outline is the one frozen with the RTL at one lane
+(*BUCKSAW-SRSE block specification*, RTL freeze); sign-off records it as
+die_area_um2 = 82,756.
