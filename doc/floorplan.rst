@@ -327,7 +327,7 @@ Chains
 level       chains           domain    flops        length
 =========== ================ ========= ============ ===================
 srse_tile   0 to 11          core_clk  16,813       1,401 and 1,402
-srse_top    48 to 62         core_clk  27,828       1,855 and 1,856
+srse_top    48 to 62         core_clk  27,860       1,857 and 1,858
 srse_top    63               apb_pclk  278          278
 srse_top    0 to 47          tiles     4 x 16,813   through the tiles
 =========== ================ ========= ============ ===================

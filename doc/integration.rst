@@ -1,0 +1,361 @@
+..
+   ===========================================================================
+   integration.rst : integration notes of srse_tile and srse_top
+   ===========================================================================
+
+===============================
+BUCKSAW-SRSE integration notes
+===============================
+
+.. sectnum::
+
+BUCKSAW-SRSE is delivered as the top level ``srse_top``, which places the
+hardened tile ``srse_tile`` four times around the spine (``u_tile0`` to
+``u_tile3``), together with the tile's views. The layouts described
+here are those of commit e1840e2, the tile of run J (*Tile: tree to GDS*)
+and the top of run G (*Top: tree to GDS*). Flat figures come from ``make
+flat-timing`` on these layouts (*Flat timing of the top*, section One-lane
+layouts, commit e1840e2) and its reports ``timing_SS.log`` and
+``timing_FF.log``. The design is not signed off. The tile's fifth whole
+sign-off run ends ``SIGNOFF OPEN`` on its static drop alone, and no whole
+sign-off run of the top on these layouts is recorded.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels in ``build/handoff``
+from the final stage of each level, writes ``manifest.txt`` with the name,
+size, SHA-256 and contents of every view, and reads the views back. The
+views are listed below. Corner files exist for SS, TT and FF, and mode
+files for ``func`` and ``shift``.
+
+=========================== ===== =============================================== ============================
+file                        level contents                                        source
+=========================== ===== =============================================== ============================
+``srse_tile.lef``           tile  abstract, 507 signal pins on M4 at the east     tile view stage, SS session
+                                  edge, VDD and VSS on M6 straps
+``srse_tile_<corner>.lib``  tile  timing model                                    tile view stage, each corner
+``srse_tile.gds``           tile  layout, SRAMs as empty cells                    tile final stage
+``srse_top.gds``            top   layout with the four tiles merged               top final stage
+``<level>.v``               both  final netlist, with fill and tap cells          final stage of each level
+``<level>_<corner>.spef``   both  parasitics of the single extraction             final stage of each level
+``<level>_<mode>.sdc``      both  constraints of one mode, resolved               read on the final database
+=========================== ===== =============================================== ============================
+
+The abstract and the timing models are the views that the top is built
+with, written from the tile's final database with its parasitics,
+functional constraints and propagated clocks. The models carry no input
+drivers, because a driver on ``core_clk`` would be counted into every arc,
+and keep the scan ports timed so that the top can time its shift paths.
+The top's final stage merges the tile GDS into its own. The kit provides
+``fakeram_256x128`` and ``fakeram7_64x256`` as LEF, Liberty and Verilog
+only, so both GDS files hold the SRAMs as empty cells, and the receiver
+must supply their layout. ASAP7 has one set of extraction rules, so each
+level is extracted once, and its three corner files are copies of that
+extraction with equal checksums in the manifest.
+
+The constraints compute their reference arrival with procedures that
+sign-off provides. Each mode is therefore read on the final database with
+its parasitics and the clock tree marked as built, and written out
+resolved, with one register clock pin as reference pin and propagated
+clocks. Both modes are read as sign-off reads them, without the layout
+flow's setting that leaves ``scan_en`` free.
+
+Each check writes a log and a pass file under ``build/handoff/logs`` and
+stops the build on a failure. The timing read-back links each level for
+each mode with the kit, SRAM and tile views, the netlist, the parasitics
+of all three corners and the mode's constraints. It fails on any warning
+of the link, the parasitics or the constraints, on a cell without timing,
+on a loaded driver without parasitics, on a corner without a setup or hold
+path, and at the top on tile pins that differ between LEF and Liberty,
+leave the east edge or lack the M6 straps. The GDS read-back fails on a
+wrong top cell, on SRAM counts other than 16 and 12 a tile, on a merged
+tile that differs from the tile GDS, and on an empty cell other than the
+SRAMs. Each check was seen to fail on a bad copy of a view.
+
+On the layouts of e1840e2 every check passed. The tile GDS holds 28 SRAM
+instances and the top 112. The read-back extents are 292.464 x 283.067 um
+for the tile and 655.128 x 570.347 um for the top, 0.107 um taller than
+the outlines of *BUCKSAW-SRSE floorplan*, a difference whose cause has not
+been examined. The worst slack of the timing read-back is given below in
+ps. It is reported but not judged, since sign-off judges it.
+
+====== ====== ======== ======= ======== ======= ======== =======
+level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
+====== ====== ======== ======= ======== ======= ======== =======
+tile   func   8.8      23.8    62.7     12.8    88.4     6.6
+tile   shift  4,437.7  23.8    4,614.4  12.8    4,715.7  6.6
+top    func   1.3      25.7    133.4    13.5    181.3    8.0
+top    shift  4,050.6  25.7    4,353.3  13.5    4,513.8  8.0
+====== ====== ======== ======= ======== ======= ======== =======
+
+Not checked are the GDS pin shapes against the abstract, and the resolved
+constraints against the project's constraints line by line. The abstract
+also carries rail ends at the outline on M1 and M2 (VDD and VSS) and on M5
+(VSS), which the check lists without failing.
+
+Clocks
+======
+
+The clocks are asynchronous to each other. Both modes time them with 25 ps
+of setup and 10 ps of hold uncertainty and derate cells and nets by 5%
+either way. Their periods and pins are listed below.
+
+========= ========= ====== =====================================================
+clock     func      shift  pins
+========= ========= ====== =====================================================
+core_clk  813.8 ps  10 ns  south edge of the spine, middle of the tile's east edge
+apb_pclk  10 ns     10 ns  south edge of the spine, top level only
+========= ========= ====== =====================================================
+
+Latency
+-------
+
+The register clock latency at each level is listed below, as the late
+arrival of the rising edge in functional mode, clock gates and banks left
+out. The tile's figure is its mean from its clock pin, which the view
+stage writes beside the views as
+``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (267.0 ps at TT). The
+other figures are the flat run's means, with each tile's offset against the
+spine's (*Flat timing of the top*, section One-lane layouts, commit
+e1840e2). All offsets are within the project's skew limit of 40 ps.
+
+====================================== ================ ================
+figure                                 SS (ps)          FF (ps)
+====================================== ================ ================
+tile registers from the tile's pin     354.5            218.0
+spine registers, flat                  582.3            352.1
+``u_tile0`` registers, flat            605.6 (+23.3)    383.9 (+31.8)
+``u_tile1`` registers, flat            591.6 (+9.3)     362.8 (+10.7)
+``u_tile2`` registers, flat            604.4 (+22.1)    383.2 (+31.1)
+``u_tile3`` registers, flat            592.8 (+10.5)    365.0 (+12.9)
+====================================== ================ ================
+
+Every port budget counts from the mean clock arrival at the registers of
+the level that the constraints describe (``at_mean_arrival``), so that the
+level's own clock tree does not eat into the budget. In the tile's
+constraints this is the tile's mean. In the top's constraints, read on the
+top alone, it is the spine's mean. In a flat netlist the mean takes in the tiles'
+registers as well, so the top's budgets hold only while the tiles clock
+close to the spine. The resolved hand-off constraints take
+``g_lane[0].u_lane.operand[270]$_DFFE_PP_/CLK`` as reference pin in the
+tile, and ``u_result.header_fields[5]$_DFF_P_/CLK`` (core_clk) and
+``u_apb_regs.apb_prdata[23]$_DFFE_PP_/CLK`` (apb_pclk) at the top.
+
+The tile's timing model holds only its earliest and latest register in the
+clock arcs, and the latest sits on a gated branch well behind the mean. The
+top's tree stage therefore puts buffers ahead of each tile's clock pin
+until the pin's arrival plus the tile's latency file meets the spine
+registers' mean at SS, within half a buffer. On run G the tiles stood
+within 3 ps of the spine after the tree with no buffer added (*Top: tree to
+GDS*, section Run G), and routing moved them to the offsets above. A top
+level built around the tile must place its clock pins in the same way.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each is sampled by
+a two-stage synchronizer in its own domain, for assertion as well as
+release, so the clock of a domain must run while its reset is asserted. The
+minimum low times are listed below. A shorter reset has no defined effect.
+
+============ ========= ============================== =================================
+reset        domain    minimum low time               reaches
+============ ========= ============================== =================================
+core_rst_n   core_clk  50 core_clk cycles (40.7 ns)   the spine's core domain, and each
+                                                      tile through a spine register
+apb_presetn  apb_pclk  4 apb_pclk cycles (40 ns)      the APB registers
+============ ========= ============================== =================================
+
+At power-on both resets must be asserted with both clocks running, and the
+minimum low times count from then. The resets can be released in either
+order. The derivation of the minimum times and the effect of each reset are
+given in *BUCKSAW-SRSE block specification*, section Clocks, resets and
+modes. At the tile, ``core_rst_n`` is a synchronous reset captured next to
+its pin and timed as any other tile input.
+
+``scan_en`` is 0 in functional operation and has no pin register. It may
+change only while both resets are asserted, and each reset must then stay
+asserted for at least its minimum low time after ``scan_en`` falls, because
+shifting bypasses the synchronous resets (*BUCKSAW-SRSE interface*, section
+Resets and scan).
+
+Scan
+====
+
+``srse_top`` has 64 scan chains on ``scan_in`` and ``scan_out``. Tile ``t``
+takes chains ``12t`` to ``12t+11`` on its 12-bit ports, so that
+``scan_in[12t+i]`` feeds its ``scan_in[i]`` and its ``scan_out[i]`` drives
+``scan_out[12t+i]``. The chains are listed below, with the lengths that the
+scan shift run traced in the netlists of e1840e2.
+
+=========== ========= ========= ============ ================
+chains      level     clock     flops        length
+=========== ========= ========= ============ ================
+0 to 47     tiles     core_clk  4 x 16,813   1,401 and 1,402
+48 to 62    spine     core_clk  27,860       1,857 and 1,858
+63          spine     apb_pclk  278          278
+=========== ========= ========= ============ ================
+
+Shift mode runs both clocks at 10 ns with ``scan_en`` at 1, and gives the
+scan inputs and outputs a budget of 5,000 ps. Each chain stays in one clock
+domain and needs no lockup latch. The scan flops have ``QN`` only, so a
+chain of odd length delivers its pattern inverted at ``scan_out``, and
+pattern generation must allow for it. The reset synchronizer flops are on
+no chain, so shifting cannot reset the design (*BUCKSAW-SRSE floorplan*,
+section Scan chains). The scan shift run shifted all 12 tile chains and all
+64 top chains on the routed netlists. In the flat run's shift mode the scan
+ports have at least 4,167.5 ps of setup slack at SS and 27.3 ps of hold
+slack at FF.
+
+Power
+=====
+
+The static drop limit of 3% a rail is shared between the levels, since
+their drops add. The supplies are listed below, with the shares of
+*BUCKSAW-SRSE block specification*, section Power.
+
+===== ======================================= ===== =================================
+level supply pins                             share measured
+===== ======================================= ===== =================================
+tile  VDD and VSS on M6 straps across the     0.5%  0.514% on VDD (open), VSS within
+      tile, 0.288 um at a pitch of 4.32 um          0.5%
+top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  not run on these layouts
+      21.6 um, reaching the tiles through M7
+===== ======================================= ===== =================================
+
+The SRAMs are modelled by assumed powers of 4.5 mW for each grid bank
+(``fakeram_256x128``) and 3 mW for each tap bank (``fakeram7_64x256``),
+about 108 mW a tile in macros alone. The tile's drop was read by
+sign-off's drop check on the layout of run J (*Tile: tree to GDS*, section
+Run J). Its worst point, 3.6 mV, is the main tree's clock buffer
+``clkbuf_7_0__f_core_clk`` (100.386, 79.65 um) in the pocket under grid
+column 3, and the item stands open in ``signoff/pending``. The top's last
+measured drop, 2.22%, was taken on the layouts of commit 701cfc4, before
+the one-lane tile (*Top: whole sign-off run*, section Fifth start).
+
+Per-tile budgets
+================
+
+Budgets
+-------
+
+Every tile input except ``core_clk`` and ``scan_en`` is captured by a flop
+next to its pin, and every output is driven by one. The budgets of each
+port group are listed below, in ps from the mean clock arrival at the
+tile's registers. The band is the share of the east edge's height that
+holds the pins, counted from the south.
+
+================================================ === ========= ======== ======== ========= =========
+ports                                            dir edge band func max func min shift max shift min
+================================================ === ========= ======== ======== ========= =========
+``gw_*``, ``cfg_*``                              in  64 to 97% 407      20       5,000     0
+``ctl_start``, ``ctl_set``                       in  64 to 97% 407      20       5,000     0
+``ctl_done``, ``ctl_idle``                       out 64 to 97% 407      0        5,000     0
+``core_rst_n``                                   in  64 to 97% 407      20       5,000     0
+``tr_req``, ``tr_peak``, ``tr_user``, ``tr_tap`` in  36 to 62% 407      20       5,000     0
+``tr_valid``, ``tr_data``                        out 36 to 62% 407      0        5,000     0
+``cor_*``                                        in  3 to 34%  407      20       5,000     0
+``scan_in``                                      in  3 to 34%  untimed  untimed  5,000     0
+``scan_out``                                     out 3 to 34%  407      0        5,000     0
+================================================ === ========= ======== ======== ========= =========
+
+The inputs are driven by a ``BUFx4`` and the outputs load 4 fF, one
+register input and up to 20 um of wire. A path across the edge holds the
+spine edge register's clock-to-output, a wire on each side, the skew and a
+setup time, and each side gets half the period. The tile keeps its 407 ps
+less 25 ps of uncertainty for its wire and setup time. The 20 ps input
+minimum is the spine register's least clock-to-output at FF less the skew,
+and the output minimum takes its hold time as zero (*BUCKSAW-SRSE
+floorplan*, section Budgets). The scan inputs carry no data in functional
+mode and are out of timing there, while ``scan_out`` keeps the functional
+output budget in the constraints.
+
+Slack in the flat run
+---------------------
+
+The worst slack through the inputs and the outputs of each tile instance in
+the flat run, functional mode, is listed below in ps. All paths across the
+tile edges meet, the least setup slack being 79.6 ps at SS and the least
+hold slack 24.5 ps at FF, both into ``u_tile2``.
+
+========= ====== ======== ======= ======== =======
+instance  side   SS setup SS hold FF setup FF hold
+========= ====== ======== ======= ======== =======
+u_tile0   into   99.0     129.4   438.4    26.5
+u_tile0   out of 82.1     107.4   367.9    65.7
+u_tile1   into   104.4    151.7   447.7    48.5
+u_tile1   out of 144.8    76.2    434.7    36.4
+u_tile2   into   79.6     123.1   438.4    24.5
+u_tile2   out of 83.1     143.2   363.6    83.8
+u_tile3   into   115.3    150.8   474.0    48.8
+u_tile3   out of 171.2    86.5    430.6    41.4
+========= ====== ======== ======= ======== =======
+
+Spine to bank
+=============
+
+A tap or peak read leaves the spine edge register ``u_xbar.tile_tr_*``, is
+captured by the tile's input register, sets the address and enable
+registers of the tap or grid banks and reaches the bank. Its data returns
+through the bank multiplexer register ``u_port.mux_data``, the output
+register ``u_port.tr_data`` and the spine edge register
+``u_xbar.return_data`` (*BUCKSAW-SRSE block specification*, section Tap
+read path). The worst slack of each stage in each tile, in functional mode
+in the flat run, is listed below in ps.
+
+====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
+corner stage                            u_tile0 u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile3
+                                        setup   hold    setup   hold    setup   hold    setup   hold
+====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
+SS     spine edge to input register     99.0    308.5   292.5   172.9   79.6    306.6   256.5   186.4
+SS     input to tap bank register       93.9    137.8   93.9    137.8   93.9    137.8   93.9    137.8
+SS     tap bank register to tap bank    283.6   113.2   285.1   114.4   283.8   113.3   285.1   114.5
+SS     input to grid bank register      28.6    179.0   28.6    179.0   28.6    179.0   28.6    179.0
+SS     grid bank register to grid bank  281.1   100.5   282.6   101.8   281.3   100.6   282.6   101.8
+SS     tap bank to multiplexer          29.9    149.1   31.2    150.6   30.1    149.2   31.2    150.6
+SS     grid bank to multiplexer         84.3    179.4   85.6    180.9   84.4    179.6   85.6    180.9
+SS     multiplexer to output register   181.8   53.4    181.8   53.4    181.8   53.4    181.8   53.4
+SS     output register to spine edge    84.6    107.4   144.8   76.2    91.3    143.2   171.2   86.5
+FF     spine edge to input register     478.9   149.8   571.7   57.5    446.1   148.8   552.9   61.4
+FF     input to tap bank register       417.7   57.9    417.7   57.9    417.7   57.9    417.7   57.9
+FF     tap bank register to tap bank    510.9   26.2    511.8   27.1    510.9   26.2    511.8   27.1
+FF     input to grid bank register      346.5   96.8    346.5   96.8    346.5   96.8    346.5   96.8
+FF     grid bank register to grid bank  522.9   22.3    523.8   23.1    522.9   22.3    523.9   23.2
+FF     tap bank to multiplexer          88.8    165.1   89.6    166.0   88.8    165.1   89.7    166.0
+FF     grid bank to multiplexer         203.1   188.6   203.9   189.5   203.1   188.6   204.0   189.6
+FF     multiplexer to output register   481.4   16.4    481.4   16.4    481.4   16.4    481.4   16.4
+FF     output register to spine edge    394.4   65.7    434.7   36.4    386.8   83.8    430.6   41.4
+====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
+
+The stages inside the tile agree between the instances within 1.5 ps,
+while the two stages across the pins differ by instance. The least setup
+slack on the path is the input register to the grid banks' write enable,
+28.6 ps at SS in every tile, and the least hold slack is the multiplexer to
+the output register, 16.4 ps at FF. The four stages that start or end at a
+bank are estimates (section Estimates).
+
+Estimates
+=========
+
+The figures listed below rest on views or models that are not of sign-off
+grade, and are estimates.
+
+================== ===================================================================
+basis              figures
+================== ===================================================================
+SRAM timing views  every stage of section Spine to bank that starts or ends at a
+                   bank, and every other tile path from or to an SRAM pin, the
+                   tile's worst setup path at FF among them
+SRAM power         the static drop of both levels
+tile abstract      the top's timing in its flow (+1.3 ps at SS), in the hand-off
+                   read-back and in its sign-off run
+tile latency file  the placement of the tiles' clock pins by the top's tree
+one extraction     the SS, TT and FF figures of both levels
+================== ===================================================================
+
+The SRAM timing views are typical only, so their arcs are derated by 0.90
+and 1.10 and their checks by 1.10 at every corner, in the tile's
+constraints and in the flat run. The SRAM powers are the assumed figures
+of section Power. The flat figures of sections Per-tile budgets and Spine
+to bank link the tile's netlist and parasitics, not the abstract.
