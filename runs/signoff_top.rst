@@ -122,3 +122,45 @@ APB side's handshake registers (``commit_req`` and ``status_req``, reset
 through a two-stage synchronizer at 10 ns a cycle) may still hold their
 start values, so the core can take a commit and a table from them. The
 item is listed in signoff/pending.
+
+Sixth start: one lane, commit e1840e2
+=====================================
+
+The one-lane tile of ``tile_route`` run J and the top of ``top_route`` run
+G, with the reset crossing, the scan rule and the engines' threshold copy.
+``signoff run signoff/srse_top.toml -j 12 --record`` started at 19:03.
+The lines below are those it had written when this record was made;
+the checks after them (gate runs, mutants and DRC, which ran last in the
+fifth start too) had not ended.
+
+::
+
+    PASS  lock, size, placement, structure, design (14 of 14),
+          bench (16 of 16), grid, crossings (9 of 9), coverage, equiv,
+          macros, electrical (13 of 13), parasitics, corners, exceptions,
+          constrained, clocks (16 of 16), sdc, lvs, power, rtl
+    FAIL  slack  setup/func/SS: -0.009007 ns (at least 0),
+                 u_result.phase_count[1]$_DFFE_PP_/QN to
+                 u_result.g_entry[12].u_entry_gate.u_cell/ENA; 3 of 57314
+                 endpoints miss, by 0.01559 ns in all
+    FAIL  ir     drop/VDD: 2.7779 % (at most 2.5), 19.4 mV at u_tile2
+                 (404.419, 420.004)
+
+The crossings check passes with the two new synchronized reset copies of
+the commit crossing, and LVS is clean.
+
+Slack. The three misses are clock gating checks of the result formatter's
+entry gates: the enable arrives through a BUFx3 on 20 fF with 108 ps of
+slew, which sets the gate's setup time at 96 ps. The flow's final
+extraction reads the same path at +1.3 ps, and its repair on extracted
+wires does not take gating checks as endpoints (an ECO stage that raised
+the repair margin to 15 ps left this path at +1.3 ps). A trial stage that
+buffers every gate enable within 15 ps found no enable, since the flow's
+timer gave the enable pins no slack of their own; it was not kept. The
+item stays in signoff/pending.
+
+Drop. The one-lane die is 655.128 x 570.24 um against 664.092 x 600.48 um
+before, and sign-off fed it over 30 VDD and 31 VSS pin shapes on M9. The
+worst point lies inside ``u_tile2``. The drop rose from 2.22% (fifth start)
+to 2.78%; its cause was not analysed further, and the item stays in
+signoff/pending.

@@ -21,8 +21,12 @@ timing and the gate runs among them. Flat timing across both levels meets
 at SS and FF in both modes, with every tile's registers within the skew
 limit of the spine's. The project's own checks pass on the final layouts
 but one, the tile's SRAM clock lead at FF (a design goal of the project,
-not a sign-off limit). The top's whole run on these layouts is recorded in
-runs/signoff_top.rst with how far it got. Every open item stands in
+not a sign-off limit). The top's whole run on these layouts fails two
+checks, setup at three clock gate enables (-9.0 ps, where the flow reads
++1.3 ps) and its static drop (2.78% against 2.5%); its LVS, crossings,
+clocks and 19 other checks pass, and its gate runs, mutants and DRC had
+not ended when these results were recorded (runs/signoff_top.rst, sixth
+start). Every open item stands in
 `signoff/pending` with its figure. The RTL is frozen again at one lane
 (doc/specification.rst, RTL freeze).
 
@@ -33,17 +37,17 @@ runs/tile_route.rst run J and the top of runs/top_route.rst run G, with
 the project's checks run on those layouts (`make check-tile check-top
 check-final-tile check-final-top check-clocks-tile check-clocks-top
 flat-timing tap-latency scan-shift fourstate equiv-tile equiv-top
-handoff`). Tile sign-off figures come from its fifth whole run
-(runs/signoff_tile.rst). runs/runs.csv holds every layout run and
+handoff`). Sign-off figures come from the tile's fifth whole run
+(runs/signoff_tile.rst) and the top's sixth start (runs/signoff_top.rst). runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile met (36 of 36 slack items); flow: tile +8.8 ps, top +1.3 ps; flat: +1.3 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile met (36 of 36 slack items), top -9.0 ps at three clock gate enables (open); flow: tile +8.8 ps, top +1.3 ps; flat: +1.3 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
 | hold, every corner and mode | no negative slack | flow: tile +6.6 ps, top +8.0 ps; flat +6.6 ps at FF | same |
 | port budgets in the flat run | every port meets | worst `res_ready` +22.7 ps at SS, `in_ready` +97.6 ps | runs/flat_timing.rst |
 | tiles' registers against the spine's, flat | within 40 ps | +9.3 to +23.3 ps at SS, +10.7 to +31.8 ps at FF | runs/flat_timing.rst |
-| results against the reference model | bit for bit | 12 of 12 bench runs pass; tile gate runs 20 of 20 on its routed netlist | `signoff run --only lock,design,bench`, tile whole run |
+| results against the reference model | bit for bit | 12 of 12 bench runs pass (top bench check 16 of 16); tile gate runs 20 of 20 on its routed netlist; top gate runs not ended when recorded | `signoff run --only lock,design,bench`, tile whole run |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
 | equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top`, runs/equivalence.rst |
@@ -56,8 +60,8 @@ runs/*.rst the runs that decided something.
 | SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 50.0 to 81.9 ps at SS; 17.2 to 53.0 ps at FF (open) | `make check-clocks-tile` |
 | clock skew (project's own limit) | at most 40 ps | tile 15.7 ps SS, 25.1 ps FF; top 26.9 ps SS, 34.2 ps FF | `make check-clocks-tile check-clocks-top` |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.514% VDD (open), VSS within 0.5% | sign-off `ir`, runs/signoff_tile.rst |
-| DRC and LVS | clean | tile: DRC 0 and LVS clean (whole run) | sign-off `drc`, `lvs` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.514% VDD (open), VSS within 0.5%; top 2.78% VDD (open) | sign-off `ir`, runs/signoff_*.rst |
+| DRC and LVS | clean | tile: DRC 0 and LVS clean (whole run); top: LVS clean, DRC not ended when recorded | sign-off `drc`, `lvs` |
 | hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass | `make handoff` |
 
 Every open item stands in `signoff/pending` with its figure.
