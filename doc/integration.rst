@@ -17,8 +17,10 @@ and the top of run G (*Top: tree to GDS*). Flat figures come from ``make
 flat-timing`` on these layouts (*Flat timing of the top*, section One-lane
 layouts, commit e1840e2) and its reports ``timing_SS.log`` and
 ``timing_FF.log``. The design is not signed off. The tile's fifth whole
-sign-off run ends ``SIGNOFF OPEN`` on its static drop alone, and no whole
-sign-off run of the top on these layouts is recorded.
+sign-off run ends ``SIGNOFF OPEN`` on its static drop alone. The top's
+whole run on these layouts fails setup at three clock gate enables of the
+result formatter (-9.0 ps) and its static drop (2.78%) (*Top: whole
+sign-off run*, section Sixth start).
 
 Hand-off views
 ==============
@@ -230,9 +232,10 @@ about 108 mW a tile in macros alone. The tile's drop was read by
 sign-off's drop check on the layout of run J (*Tile: tree to GDS*, section
 Run J). Its worst point, 3.6 mV, is the main tree's clock buffer
 ``clkbuf_7_0__f_core_clk`` (100.386, 79.65 um) in the pocket under grid
-column 3, and the item stands open in ``signoff/pending``. The top's last
-measured drop, 2.22%, was taken on the layouts of commit 701cfc4, before
-the one-lane tile (*Top: whole sign-off run*, section Fifth start).
+column 3, and the item stands open in ``signoff/pending``. The top's drop
+on these layouts is 2.78% on VDD, at a point inside ``u_tile2``, against
+its 2.5% share, and also stands open (*Top: whole sign-off run*, section
+Sixth start).
 
 Per-tile budgets
 ================
