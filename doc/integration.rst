@@ -222,7 +222,7 @@ level supply pins                             share measured
 ===== ======================================= ===== =================================
 tile  VDD and VSS on M6 straps across the     0.5%  0.514% on VDD (open), VSS within
       tile, 0.288 um at a pitch of 4.32 um          0.5%
-top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  not run on these layouts
+top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  2.78% on VDD (open)
       21.6 um, reaching the tiles through M7
 ===== ======================================= ===== =================================
 
