@@ -129,16 +129,16 @@ Sixth start: one lane, commit e1840e2
 The one-lane tile of ``tile_route`` run J and the top of ``top_route`` run
 G, with the reset crossing, the scan rule and the engines' threshold copy.
 ``signoff run signoff/srse_top.toml -j 12 --record`` started at 19:03.
-The lines below are those it had written when this record was made;
-the checks after them (gate runs, mutants and DRC, which ran last in the
-fifth start too) had not ended.
+The lines below are those it had written when this record was made; DRC,
+which ran last in the fifth start too, had not ended.
 
 ::
 
     PASS  lock, size, placement, structure, design (14 of 14),
           bench (16 of 16), grid, crossings (9 of 9), coverage, equiv,
           macros, electrical (13 of 13), parasitics, corners, exceptions,
-          constrained, clocks (16 of 16), sdc, lvs, power, rtl
+          constrained, clocks (16 of 16), sdc, lvs, power, rtl, routing,
+          gatesim (24 of 24), mutants
     FAIL  slack  setup/func/SS: -0.009007 ns (at least 0),
                  u_result.phase_count[1]$_DFFE_PP_/QN to
                  u_result.g_entry[12].u_entry_gate.u_cell/ENA; 3 of 57314
@@ -147,7 +147,10 @@ fifth start too) had not ended.
                  (404.419, 420.004)
 
 The crossings check passes with the two new synchronized reset copies of
-the commit crossing, and LVS is clean.
+the commit crossing, and LVS is clean. The gate runs of the routed top
+netlist now pass from every start state, ``irregular`` and ``reset_both``
+among them (2 of 20 failed in the fifth start), and so do the new
+``reset_order`` and ``reset_sweep``.
 
 Slack. The three misses are clock gating checks of the result formatter's
 entry gates: the enable arrives through a BUFx3 on 20 fF with 108 ps of

@@ -23,10 +23,10 @@ limit of the spine's. The project's own checks pass on the final layouts
 but one, the tile's SRAM clock lead at FF (a design goal of the project,
 not a sign-off limit). The top's whole run on these layouts fails two
 checks, setup at three clock gate enables (-9.0 ps, where the flow reads
-+1.3 ps) and its static drop (2.78% against 2.5%); its LVS, crossings,
-clocks and 19 other checks pass, and its gate runs, mutants and DRC had
-not ended when these results were recorded (runs/signoff_top.rst, sixth
-start). Every open item stands in
++1.3 ps) and its static drop (2.78% against 2.5%); its gate runs of the
+routed netlist (24 of 24 from random starts), mutants, LVS, crossings,
+clocks and the other checks pass, and its DRC had not ended when these
+results were recorded (runs/signoff_top.rst, sixth start). Every open item stands in
 `signoff/pending` with its figure. The RTL is frozen again at one lane
 (doc/specification.rst, RTL freeze).
 
@@ -47,7 +47,7 @@ runs/*.rst the runs that decided something.
 | hold, every corner and mode | no negative slack | flow: tile +6.6 ps, top +8.0 ps; flat +6.6 ps at FF | same |
 | port budgets in the flat run | every port meets | worst `res_ready` +22.7 ps at SS, `in_ready` +97.6 ps | runs/flat_timing.rst |
 | tiles' registers against the spine's, flat | within 40 ps | +9.3 to +23.3 ps at SS, +10.7 to +31.8 ps at FF | runs/flat_timing.rst |
-| results against the reference model | bit for bit | 12 of 12 bench runs pass (top bench check 16 of 16); tile gate runs 20 of 20 on its routed netlist; top gate runs not ended when recorded | `signoff run --only lock,design,bench`, tile whole run |
+| results against the reference model | bit for bit | 12 of 12 bench runs pass (top bench check 16 of 16); tile gate runs 20 of 20 on its routed netlist; top gate runs 24 of 24 on its routed netlist | `signoff run --only lock,design,bench`, tile whole run |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
 | equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top`, runs/equivalence.rst |
