@@ -115,10 +115,12 @@ proc report_stage {name} {
 # Threshold recovery
 # ----------------------------------------------------------------------------
 
-# Least setup slack at an instance's outputs
-proc output_slack {inst} {
+# Least setup slack at any pin of an instance. The inputs count too, since
+# the setup checks of a register or a clock gate sit on them: a clock gate's
+# output is a clock, whose slack says nothing of its enable.
+proc cell_slack {inst} {
     set slack 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
         set pin_slack [get_property $pin slack_max]
         if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
             set slack $pin_slack
@@ -127,11 +129,26 @@ proc output_slack {inst} {
     return $slack
 }
 
+# Whether an instance belongs to the clock tree: a clock gate, or a cell
+# that drives a clock net. Its threshold sets the tree's latency, which the
+# tree step balanced.
+proc in_clock_tree {inst} {
+    if {[[$inst getMaster] isBlock]} { return 0 }
+    if {[get_property [get_cells [$inst getName]] is_clock_gate]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 # Swaps SLVT cells for their LVT twins, which have the same footprint and
 # pins, so that the routing stands, until the share is at most limit_pct.
-# Cells go in the order of their setup slack, most first, one at a time
-# with timing brought up to date, and a swap that leaves less than margin_ps
-# at the cell's outputs is taken back.
+# Cells of the clock tree keep their threshold. The others go in the order
+# of their setup slack, most first, one at a time with timing brought up to
+# date, and a swap that leaves less than margin_ps at any of the cell's pins
+# is taken back.
 proc recover_slvt {limit_pct margin_ps} {
     set db [ord::get_db]
     set summary [dict get [cell_summary] cells]
@@ -141,7 +158,8 @@ proc recover_slvt {limit_pct margin_ps} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match "*_ASAP7_75t_SL" $name]} continue
-        set slack [output_slack $inst]
+        if {[in_clock_tree $inst]} continue
+        set slack [cell_slack $inst]
         if {$slack >= $margin_ps} {
             lappend candidates [list $inst $slack $name]
         }
@@ -153,7 +171,7 @@ proc recover_slvt {limit_pct margin_ps} {
         lassign $entry inst slack name
         set twin [$db findMaster [string range $name 0 end-2]L]
         if {$twin eq "NULL" || ![$inst swapMaster $twin]} continue
-        if {[output_slack $inst] < $margin_ps} {
+        if {[cell_slack $inst] < $margin_ps} {
             $inst swapMaster [$db findMaster $name]
             incr kept
             continue
