@@ -38,27 +38,51 @@ detailed_placement
 # only, over up to a strap pitch. The tile's worst static drop stood at bank
 # clock buffers on the first sites of such rows (0.685% at 275.1, 46.2 um,
 # beside a tap bank), so every clock cell there moves just past the strap.
+# Each rail counts its own straps: a VSS strap at a row's end, whose VDD
+# twin lies beyond the row, left a main tree buffer 3.5 um past the last VDD
+# via stack (0.514% at 100.4, 79.65 um), so a cell stays within the first
+# and last strap of both nets.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-set straps {}
+set straps [dict create]
 foreach net_name {VDD VSS} {
+    set spans {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
             if {[$wire getDY] > [$wire getDX]} {
-                lappend straps [list [$wire xMin] [$wire xMax]]
+                lappend spans [list [$wire xMin] [$wire xMax]]
             }
         }
     }
+    dict set straps $net_name [lsort -unique -integer -index 0 $spans]
 }
-set straps [lsort -unique -integer -index 0 $straps]
 
 set segments [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# The span of a row segment fed from both sides on both rails, or nothing
+# where a rail has fewer than two straps over the segment.
+proc fed_span {straps row_x0 row_x1} {
+    set low $row_x0
+    set high $row_x1
+    foreach net_name {VDD VSS} {
+        set inside {}
+        foreach strap [dict get $straps $net_name] {
+            if {[lindex $strap 0] >= $row_x0 && [lindex $strap 1] <= $row_x1} {
+                lappend inside $strap
+            }
+        }
+        if {[llength $inside] < 2} { return {} }
+        set low  [expr {max($low, [lindex $inside 0 0])}]
+        set high [expr {min($high, [lindex $inside end 1])}]
+    }
+    return [list $low $high]
 }
 
 set moved 0
@@ -77,15 +101,9 @@ foreach inst [$block getInsts] {
     foreach segment [dict get $segments [$box yMin]] {
         lassign $segment row_x0 row_x1
         if {$x0 < $row_x0 || $x1 > $row_x1} continue
-        set inside {}
-        foreach strap $straps {
-            if {[lindex $strap 0] >= $row_x0 && [lindex $strap 1] <= $row_x1} {
-                lappend inside $strap
-            }
-        }
-        if {[llength $inside] < 2} break
-        set first_strap [lindex $inside 0 0]
-        set last_strap  [lindex $inside end 1]
+        set span [fed_span $straps $row_x0 $row_x1]
+        if {![llength $span]} break
+        lassign $span first_strap last_strap
         set target {}
         if {$x0 < $first_strap} {
             set target [expr {$row_x0 + (($first_strap - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
