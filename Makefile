@@ -502,11 +502,43 @@ check-final-top: $(TOP)/8_final.odb
 # Both levels from a clean checkout to GDS, the whole sign-off of each, the
 # tile first, and the project's own checks. Sign-off's verdict is its own;
 # the target goes on to the next step whatever it is.
+# Every own check runs, and the target fails if one fails.
 signoff: route check-final-tile check-final-top equiv-tile equiv-top
 	-$(SIGNOFF) run signoff/srse_tile.toml -j 4
 	-$(SIGNOFF) run signoff/srse_top.toml -j 4
-	$(MAKE) check-tile check-top check-clocks-tile check-clocks-top flat-timing scan-shift fourstate
-	$(MAKE) tap-latency NETLIST=final
+	@status=0; \
+	$(MAKE) -k check-tile check-top check-clocks-tile check-clocks-top flat-timing scan-shift fourstate \
+	  ir-top ir-top-selftest || status=1; \
+	$(MAKE) tap-latency NETLIST=final || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Drop at the top with each tile's current on its straps
+# ----------------------------------------------------------------------------
+
+# Stands in for sign-off's drop check at the top, which places each tile's
+# current at the centres of its strap pins (signoff/pending, srse_top:ir).
+# It reads the instance powers of the top's last whole sign-off run, and its
+# self-test must fail at five times those powers.
+TOP_POWER ?= $(BUILD)/signoff/srse_top/power/instances.tsv
+IR_TOP_ENV = DEF=$(TOP)/final/srse_top.def TILE_LEF=$(TILE)/views/srse_tile.lef \
+             POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5
+
+.PHONY: ir-top ir-top-selftest
+ir-top: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef
+	@$(IR_TOP_ENV) OUT=$(BUILD)/ir_top $(LAYOUT_EXE) -threads 4 -no_splash -exit flow/ir_top.tcl \
+	  > $(BUILD)/ir_top.log 2>&1; status=$$?; \
+	grep '^resistance\|^powers\|^pass\|^FAIL\|failed$$\|rror' $(BUILD)/ir_top.log; exit $$status
+
+ir-top-selftest: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef
+	@if $(IR_TOP_ENV) SCALE=5 OUT=$(BUILD)/ir_top_selftest $(LAYOUT_EXE) -threads 4 -no_splash -exit \
+	    flow/ir_top.tcl > $(BUILD)/ir_top_selftest.log 2>&1; then \
+	  echo "FAIL  the drop check passed at five times the powers"; exit 1; \
+	elif grep -q '^FAIL  VDD drop' $(BUILD)/ir_top_selftest.log; then \
+	  grep '^FAIL\|^pass' $(BUILD)/ir_top_selftest.log; echo "pass  the drop check fails at five times the powers"; \
+	else \
+	  tail -5 $(BUILD)/ir_top_selftest.log; echo "FAIL  the drop check stopped without a verdict"; exit 1; \
+	fi
 
 # ============================================================================
 # Continuous integration
