@@ -45,3 +45,6 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23T16:00,d174134,srse_top,final one-lane tile of layout c,-82.0,-15369.6,1.1,n/a,0,n/a
 2026-12-23T18:15,205cfa9,srse_top,final tile of run J pins widened by half a pin,-63.1,n/a,2.4,n/a,0,n/a
 2026-12-23T18:30,e1840e2,srse_top,final run G threshold copy in the engines,1.3,0.0,8.0,n/a,0,21802.9
+2026-12-23T22:00,80f597d,srse_top,final run H clock tree cells keep their threshold (tile run J),3.5,0.0,8.0,n/a,0,21802.9
+2026-12-23T22:58,8a51220,srse_tile,final run K each rail's own straps at row ends,4.4,0.0,5.5,858,0,14572.0
+2026-12-23T23:05,8a51220,srse_top,final run H on the tile of run K,3.5,0.0,9.2,n/a,0,21289.1

@@ -139,3 +139,43 @@ final extraction                       +1.3 ps setup, +5.4 ps hold, 0
 The margin is thin: the same flow on the two earlier tiles gave -27.4 and
 -82.0 ps, so the top's closure rests on the placement that a given tile
 abstract produces rather than on a margin in the floorplan.
+
+Run H: clock gates keep their threshold
+=======================================
+
+The top's sixth whole sign-off run failed setup by -9.0 ps at three clock
+gate enables of the result formatter (``u_result.g_entry[12]``, ``[9]`` and
+``[3]``), where the flow's final stage read +1.3 ps. The same enables read
++21.8, +26.4 and +25.0 ps in the routed database before that stage. The
+final stage's threshold recovery (``recover_slvt`` in flow/lib/stage.tcl)
+swaps SLVT cells to LVT in the order of the slack at their outputs until
+24% of the cells are SLVT. A clock gate's output is a clock with no setup
+slack of its own, so all 95 SLVT clock gates of the spine counted as the
+cells with the most slack and were swapped first: their enable setup time
+rose by about 20 ps, and their gated branches' latency changed after the
+tree had balanced them.
+
+The recovery now leaves clock gates and every cell that drives a clock net
+at the threshold the tree gave them, and takes the least slack over all of
+a cell's pins, inputs included, so that a register's or a gate's own check
+counts. Only ``final.tcl`` changes its result; the tile swaps nothing (18.1%
+SLVT) and its layout is the same bit for bit.
+
+====================================== =================== ===================
+figure (flow, final stage)             run G               run H
+====================================== =================== ===================
+clock gates at SLVT after the stage    22 of 192           117 of 192
+cells swapped to LVT                   10,127              10,127
+worst enable slack (g_entry[12])       +1.3 ps             +21.8 ps
+worst setup slack                      +1.3 ps             +3.5 ps
+worst hold slack                       +8.0 ps             +8.0 ps
+SLVT share                             24.0%               24.0%
+====================================== =================== ===================
+
+The tile then changed (``tile_route`` run K), and the top was built again
+on its views with the same flow: +3.5 ps setup and +9.2 ps hold in the
+final stage, 0 router violations, 129,547 cells, 24.0% SLVT (3,099 cells
+swapped), no clock gate enable within 30 ps of its limit. Sign-off's slack
+check on that layout (``signoff run --only slack,electrical``) passes 36
+of 36 items: setup +6.6 ps at SS, hold +8.8 ps. This is the top's layout
+from commit 8a51220 on.
