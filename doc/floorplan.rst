@@ -197,7 +197,10 @@ The static drop peaks where a row ends at a bank's halo: such a rail is fed
 from one side only, and the nearest M5 strap can stand up to a pitch from
 its end. Straps at 2.16 um, and a strap pair beside each halo, both took
 M4 and M5 tracks where the banks' pins are reached and were not kept
-(runs/tile_route.rst, run H).
+(runs/tile_route.rst, run H). Instead, after the tree, every clock cell
+(the largest static loads of a row) stands between the first and the last
+M5 strap of each rail within its row segment, so that both of its rails
+are fed from both sides (runs/tile_route.rst, runs J and K).
 
 Budgets
 -------

@@ -12,15 +12,13 @@ BUCKSAW-SRSE integration notes
 BUCKSAW-SRSE is delivered as the top level ``srse_top``, which places the
 hardened tile ``srse_tile`` four times around the spine (``u_tile0`` to
 ``u_tile3``), together with the tile's views. The layouts described
-here are those of commit e1840e2, the tile of run J (*Tile: tree to GDS*)
-and the top of run G (*Top: tree to GDS*). Flat figures come from ``make
-flat-timing`` on these layouts (*Flat timing of the top*, section One-lane
-layouts, commit e1840e2) and its reports ``timing_SS.log`` and
-``timing_FF.log``. The design is not signed off. The tile's fifth whole
-sign-off run ends ``SIGNOFF OPEN`` on its static drop alone. The top's
-whole run on these layouts fails setup at three clock gate enables of the
-result formatter (-9.0 ps) and its static drop (2.78%) (*Top: whole
-sign-off run*, section Sixth start).
+here are those of commit 8a51220, the tile of run K (*Tile: tree to GDS*)
+and the top of run H (*Top: tree to GDS*). Flat figures come from ``make
+flat-timing`` on these layouts (*Flat timing of the top*, section Layouts
+of runs K and H) and its reports ``timing_SS.log`` and ``timing_FF.log``.
+The tile's whole sign-off run on its layout ends ``SIGNOFF PASS`` (*Tile:
+whole sign-off run*, section Seventh and eighth runs). The top's results
+are given in *Top: whole sign-off run*, section Seventh run.
 
 Hand-off views
 ==============
@@ -75,7 +73,7 @@ wrong top cell, on SRAM counts other than 16 and 12 a tile, on a merged
 tile that differs from the tile GDS, and on an empty cell other than the
 SRAMs. Each check was seen to fail on a bad copy of a view.
 
-On the layouts of e1840e2 every check passed. The tile GDS holds 28 SRAM
+On the layouts of 8a51220 every check passed. The tile GDS holds 28 SRAM
 instances and the top 112. The read-back extents are 292.464 x 283.067 um
 for the tile and 655.128 x 570.347 um for the top, 0.107 um taller than
 the outlines of *BUCKSAW-SRSE floorplan*, a difference whose cause has not
@@ -85,10 +83,10 @@ ps. It is reported but not judged, since sign-off judges it.
 ====== ====== ======== ======= ======== ======= ======== =======
 level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
 ====== ====== ======== ======= ======== ======= ======== =======
-tile   func   8.8      23.8    62.7     12.8    88.4     6.6
-tile   shift  4,437.7  23.8    4,614.4  12.8    4,715.7  6.6
-top    func   1.3      25.7    133.4    13.5    181.3    8.0
-top    shift  4,050.6  25.7    4,353.3  13.5    4,513.8  8.0
+tile   func   4.4      23.9    51.7     12.7    70.1     5.5
+tile   shift  4,440.4  23.9    4,615.9  12.7    4,717.1  5.5
+top    func   3.5      27.5    126.2    16.3    191.0    9.2
+top    shift  4,197.3  27.5    4,437.8  16.3    4,558.8  9.2
 ====== ====== ======== ======= ======== ======= ======== =======
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
@@ -117,20 +115,20 @@ The register clock latency at each level is listed below, as the late
 arrival of the rising edge in functional mode, clock gates and banks left
 out. The tile's figure is its mean from its clock pin, which the view
 stage writes beside the views as
-``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (267.0 ps at TT). The
+``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (266.0 ps at TT). The
 other figures are the flat run's means, with each tile's offset against the
-spine's (*Flat timing of the top*, section One-lane layouts, commit
-e1840e2). All offsets are within the project's skew limit of 40 ps.
+spine's (*Flat timing of the top*, section Layouts of runs K and H). All
+offsets are within the project's skew limit of 40 ps.
 
 ====================================== ================ ================
 figure                                 SS (ps)          FF (ps)
 ====================================== ================ ================
-tile registers from the tile's pin     354.5            218.0
-spine registers, flat                  582.3            352.1
-``u_tile0`` registers, flat            605.6 (+23.3)    383.9 (+31.8)
-``u_tile1`` registers, flat            591.6 (+9.3)     362.8 (+10.7)
-``u_tile2`` registers, flat            604.4 (+22.1)    383.2 (+31.1)
-``u_tile3`` registers, flat            592.8 (+10.5)    365.0 (+12.9)
+tile registers from the tile's pin     353.2            217.1
+spine registers, flat                  577.7            358.7
+``u_tile0`` registers, flat            586.5 (+8.8)     370.3 (+11.6)
+``u_tile1`` registers, flat            587.2 (+9.4)     365.2 (+6.5)
+``u_tile2`` registers, flat            586.3 (+8.6)     370.2 (+11.4)
+``u_tile3`` registers, flat            593.3 (+15.6)    369.5 (+10.8)
 ====================================== ================ ================
 
 Every port budget counts from the mean clock arrival at the registers of
@@ -148,9 +146,10 @@ The tile's timing model holds only its earliest and latest register in the
 clock arcs, and the latest sits on a gated branch well behind the mean. The
 top's tree stage therefore puts buffers ahead of each tile's clock pin
 until the pin's arrival plus the tile's latency file meets the spine
-registers' mean at SS, within half a buffer. On run G the tiles stood
-within 3 ps of the spine after the tree with no buffer added (*Top: tree to
-GDS*, section Run G), and routing moved them to the offsets above. A top
+registers' mean at SS, within half a buffer. On run H the tree stage put
+one buffer ahead of ``u_tile1`` and of ``u_tile3``, and left the tiles
+within -1.3 to +8.0 ps of the spine's mean (*Top: tree to GDS*, section
+Run H), and routing moved them to the offsets above. A top
 level built around the tile must place its clock pins in the same way.
 
 Resets
@@ -189,7 +188,7 @@ Scan
 takes chains ``12t`` to ``12t+11`` on its 12-bit ports, so that
 ``scan_in[12t+i]`` feeds its ``scan_in[i]`` and its ``scan_out[i]`` drives
 ``scan_out[12t+i]``. The chains are listed below, with the lengths that the
-scan shift run traced in the netlists of e1840e2.
+scan shift run traced in the netlists of 8a51220.
 
 =========== ========= ========= ============ ================
 chains      level     clock     flops        length
@@ -207,7 +206,7 @@ pattern generation must allow for it. The reset synchronizer flops are on
 no chain, so shifting cannot reset the design (*BUCKSAW-SRSE floorplan*,
 section Scan chains). The scan shift run shifted all 12 tile chains and all
 64 top chains on the routed netlists. In the flat run's shift mode the scan
-ports have at least 4,167.5 ps of setup slack at SS and 27.3 ps of hold
+ports have at least 4,215.7 ps of setup slack at SS and 11.3 ps of hold
 slack at FF.
 
 Power
@@ -220,22 +219,30 @@ their drops add. The supplies are listed below, with the shares of
 ===== ======================================= ===== =================================
 level supply pins                             share measured
 ===== ======================================= ===== =================================
-tile  VDD and VSS on M6 straps across the     0.5%  0.514% on VDD (open), VSS within
-      tile, 0.288 um at a pitch of 4.32 um          0.5%
-top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  2.78% on VDD (open)
+tile  VDD and VSS on M6 straps across the     0.5%  0.35% on VDD, 0.39% on VSS
+      tile, 0.288 um at a pitch of 4.32 um
+top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  see below
       21.6 um, reaching the tiles through M7
 ===== ======================================= ===== =================================
 
 The SRAMs are modelled by assumed powers of 4.5 mW for each grid bank
 (``fakeram_256x128``) and 3 mW for each tap bank (``fakeram7_64x256``),
-about 108 mW a tile in macros alone. The tile's drop was read by
-sign-off's drop check on the layout of run J (*Tile: tree to GDS*, section
-Run J). Its worst point, 3.6 mV, is the main tree's clock buffer
-``clkbuf_7_0__f_core_clk`` (100.386, 79.65 um) in the pocket under grid
-column 3, and the item stands open in ``signoff/pending``. The top's drop
-on these layouts is 2.78% on VDD, at a point inside ``u_tile2``, against
-its 2.5% share, and also stands open (*Top: whole sign-off run*, section
-Sixth start).
+about 108 mW a tile in macros alone, and 243.4 mW a tile in all. The
+tile's drop was read by sign-off's drop check on the layout of run K
+(*Tile: tree to GDS*, section Run K), which keeps every clock cell between
+the first and last M5 strap of each rail in its row.
+
+At the top, sign-off's drop check places a hardened block's current at the
+centre of each of its supply pin shapes, and the tile's straps are one
+shape each across the tile, so each tile's current enters the top's grid
+on three lines and the check reads about 2.8% at a point inside a tile.
+With the same metal cut at the tile's own strap pitch, the same analysis
+reads 0.30% for the tiles' current. The top's drop is therefore taken from
+``make ir-top``, which gives the top's layout and the sign-off run's
+instance powers to the layout tool's solver, whose figure does not depend
+on how the straps are cut (*Top: whole sign-off run*, section Seventh run).
+An integrator's own drop analysis of the top should spread each tile's
+current over its M6 straps, or use the tile's instance powers.
 
 Per-tile budgets
 ================
@@ -279,20 +286,20 @@ Slack in the flat run
 
 The worst slack through the inputs and the outputs of each tile instance in
 the flat run, functional mode, is listed below in ps. All paths across the
-tile edges meet, the least setup slack being 79.6 ps at SS and the least
-hold slack 24.5 ps at FF, both into ``u_tile2``.
+tile edges meet, the least setup slack being 59.1 ps at SS out of
+``u_tile2`` and the least hold slack 21.5 ps at FF out of ``u_tile3``.
 
 ========= ====== ======== ======= ======== =======
 instance  side   SS setup SS hold FF setup FF hold
 ========= ====== ======== ======= ======== =======
-u_tile0   into   99.0     129.4   438.4    26.5
-u_tile0   out of 82.1     107.4   367.9    65.7
-u_tile1   into   104.4    151.7   447.7    48.5
-u_tile1   out of 144.8    76.2    434.7    36.4
-u_tile2   into   79.6     123.1   438.4    24.5
-u_tile2   out of 83.1     143.2   363.6    83.8
-u_tile3   into   115.3    150.8   474.0    48.8
-u_tile3   out of 171.2    86.5    430.6    41.4
+u_tile0   into   108.7    151.4   421.7    43.3
+u_tile0   out of 60.9     135.1   385.8    71.4
+u_tile1   into   67.1     157.1   447.8    57.6
+u_tile1   out of 204.0    54.3    464.5    25.5
+u_tile2   into   83.1     136.7   379.9    43.6
+u_tile2   out of 59.1     131.1   362.3    73.8
+u_tile3   into   73.4     152.9   440.9    54.1
+u_tile3   out of 185.8    57.5    476.2    21.5
 ========= ====== ======== ======= ======== =======
 
 Spine to bank
@@ -311,31 +318,31 @@ in the flat run, is listed below in ps.
 corner stage                            u_tile0 u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile3
                                         setup   hold    setup   hold    setup   hold    setup   hold
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
-SS     spine edge to input register     99.0    308.5   292.5   172.9   79.6    306.6   256.5   186.4
-SS     input to tap bank register       93.9    137.8   93.9    137.8   93.9    137.8   93.9    137.8
-SS     tap bank register to tap bank    283.6   113.2   285.1   114.4   283.8   113.3   285.1   114.5
-SS     input to grid bank register      28.6    179.0   28.6    179.0   28.6    179.0   28.6    179.0
-SS     grid bank register to grid bank  281.1   100.5   282.6   101.8   281.3   100.6   282.6   101.8
-SS     tap bank to multiplexer          29.9    149.1   31.2    150.6   30.1    149.2   31.2    150.6
-SS     grid bank to multiplexer         84.3    179.4   85.6    180.9   84.4    179.6   85.6    180.9
-SS     multiplexer to output register   181.8   53.4    181.8   53.4    181.8   53.4    181.8   53.4
-SS     output register to spine edge    84.6    107.4   144.8   76.2    91.3    143.2   171.2   86.5
-FF     spine edge to input register     478.9   149.8   571.7   57.5    446.1   148.8   552.9   61.4
-FF     input to tap bank register       417.7   57.9    417.7   57.9    417.7   57.9    417.7   57.9
-FF     tap bank register to tap bank    510.9   26.2    511.8   27.1    510.9   26.2    511.8   27.1
-FF     input to grid bank register      346.5   96.8    346.5   96.8    346.5   96.8    346.5   96.8
-FF     grid bank register to grid bank  522.9   22.3    523.8   23.1    522.9   22.3    523.9   23.2
-FF     tap bank to multiplexer          88.8    165.1   89.6    166.0   88.8    165.1   89.7    166.0
-FF     grid bank to multiplexer         203.1   188.6   203.9   189.5   203.1   188.6   204.0   189.6
-FF     multiplexer to output register   481.4   16.4    481.4   16.4    481.4   16.4    481.4   16.4
-FF     output register to spine edge    394.4   65.7    434.7   36.4    386.8   83.8    430.6   41.4
+SS     spine edge to input register     192.6   159.2   67.1    350.7   255.4   199.0   109.7   304.5
+SS     input to tap bank register       137.0   137.8   137.0   137.8   137.0   137.8   137.0   137.8
+SS     tap bank register to tap bank    295.2   107.9   296.3   108.8   295.2   107.9   296.4   108.8
+SS     input to grid bank register      72.0    176.7   72.0    176.7   72.0    176.7   72.0    176.7
+SS     grid bank register to grid bank  283.5   101.4   284.6   102.3   283.5   101.4   284.6   102.3
+SS     tap bank to multiplexer          12.9    142.5   13.7    143.6   12.9    142.6   13.8    143.7
+SS     grid bank to multiplexer         58.0    172.1   58.9    173.2   58.0    172.1   58.9    173.2
+SS     multiplexer to output register   147.6   52.0    147.6   52.0    147.6   52.0    147.6   52.0
+SS     output register to spine edge    60.9    135.1   275.5   54.3    59.1    131.1   275.2   57.5
+FF     spine edge to input register     522.1   43.3    454.9   145.2   545.2   66.5    469.0   129.7
+FF     input to tap bank register       435.6   56.7    435.6   56.7    435.6   56.7    435.6   56.7
+FF     tap bank register to tap bank    487.4   25.8    488.2   26.6    487.4   25.9    488.3   26.6
+FF     input to grid bank register      381.2   93.1    381.2   93.1    381.2   93.1    381.2   93.1
+FF     grid bank register to grid bank  524.1   6.4     524.9   7.1     524.1   6.4     524.9   7.1
+FF     tap bank to multiplexer          70.5    158.2   71.3    159.0   70.5    158.2   71.3    159.1
+FF     grid bank to multiplexer         176.2   182.3   176.9   183.1   176.2   182.3   177.0   183.1
+FF     multiplexer to output register   480.0   15.2    480.0   15.2    480.0   15.2    480.0   15.2
+FF     output register to spine edge    385.8   71.4    495.6   25.5    362.3   73.8    503.5   21.5
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
 
-The stages inside the tile agree between the instances within 1.5 ps,
+The stages inside the tile agree between the instances within 1.1 ps,
 while the two stages across the pins differ by instance. The least setup
-slack on the path is the input register to the grid banks' write enable,
-28.6 ps at SS in every tile, and the least hold slack is the multiplexer to
-the output register, 16.4 ps at FF. The four stages that start or end at a
+slack on the path is the tap bank's read data into the multiplexer
+register, 12.9 ps at SS, and the least hold slack is the grid bank register
+to the grid bank, 6.4 ps at FF. The four stages that start or end at a
 bank are estimates (section Estimates).
 
 Estimates
@@ -351,7 +358,7 @@ SRAM timing views  every stage of section Spine to bank that starts or ends at a
                    bank, and every other tile path from or to an SRAM pin, the
                    tile's worst setup path at FF among them
 SRAM power         the static drop of both levels
-tile abstract      the top's timing in its flow (+1.3 ps at SS), in the hand-off
+tile abstract      the top's timing in its flow (+3.5 ps at SS), in the hand-off
                    read-back and in its sign-off run
 tile latency file  the placement of the tiles' clock pins by the top's tree
 one extraction     the SS, TT and FF figures of both levels

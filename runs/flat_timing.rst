@@ -585,3 +585,53 @@ after the spine: its tile pins had been placed within 3 ps on the tree
 stage's estimates, and routing moved the north pins 26 ps earlier and the
 south ones 13 ps later. That spread is not controlled by the flow, only
 measured here.
+
+Layouts of runs K and H, commit 8a51220
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run K and the top of
+``top_route`` run H. Both levels linked, every clock driver annotated,
+both modes at SS and FF. The script's verdict: no check with negative
+slack, no register group off the spine's clock, no section missing, at
+both corners.
+
+The register clock latency per level in functional mode is listed below
+(late arrival, rising edge, the means in ps, the offset against the
+spine's mean).
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    577.7     0.0       358.7     0.0
+u_tile0  586.5     +8.8      370.3     +11.6
+u_tile1  587.2     +9.4      365.2     +6.5
+u_tile2  586.3     +8.6      370.2     +11.4
+u_tile3  593.3     +15.6     369.5     +10.8
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode is listed below
+(ps).
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 77.3         79.0        245.5        32.2
+in_ready                    95.9         59.5        234.1        21.1
+res_ready                   73.1         51.9        233.4        27.0
+res_valid, res_last,        6.3          54.5        189.4        7.7
+res_data
+core_rst_n                  76.4         77.3        227.6        30.5
+APB inputs                  4,197.3      41.1        4,589.0      13.3
+APB outputs                 4,751.6      124.2       4,871.7      54.8
+=========================== ============ =========== ============ ===========
+
+All paths: setup +3.5 ps and hold +23.9 ps at SS, setup +70.5 ps and hold
++6.0 ps at FF in functional mode; shift mode +4,197.3 ps and +23.9 ps at
+SS. Every port meets its budget. The thinnest is ``res_valid`` (+6.3 ps at
+SS), whose path starts at the core reset synchronizer in the south of the
+spine, runs through three repeaters and a NOR gate to the north edge, and
+passes a hold buffer ahead of the output buffer. The port is gated by the
+synchronized reset after its register, a choice that now costs most of
+its budget; it was 87.4 ps on the layouts of e1840e2. The reference pin
+that the flat constraints take for the mean (``u_tile0/u_window.select_word[3]``)
+is a tile register, with an early arrival of 506.8 ps at SS.

@@ -222,3 +222,43 @@ column 3, among the tree's buffers for the lane, so a further step would
 have to spread those buffers or feed the pocket from M6 more densely. It
 stays open with this figure after three attempts (``tile_route`` runs H
 and J).
+
+Sixth run: commit 80f597d
+=========================
+
+Layout J again, rebuilt from an empty build folder, which gave the same
+figures bit for bit (+8.8 / +6.6 ps in the flow). ``signoff run
+signoff/srse_tile.toml -j 8 --record`` ended ``SIGNOFF OPEN`` with 26
+checks passed and the same drop (0.51414% on VDD at
+``clkbuf_7_0__f_core_clk``). Its current map placed the buffer 3.5 um past
+its row's last VDD via stack, which led to run K (runs/tile_route.rst).
+
+Seventh and eighth runs: commit a9c1818, layout K
+=================================================
+
+The seventh run (``-j 8 --record``) was stopped once its drop check had
+passed on both rails, since the drop row of signoff/pending then failed as
+stale. The eighth run, with that row removed, ran for 42 minutes at
+``-j 10`` beside other work and ended ``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, size, placement, design (14 of 14), structure, grid (7 of 7),
+          crossings, equiv (6 of 6), coverage, macros (11 of 11), lvs (7 of 7),
+          bench (13 of 13), electrical (13 of 13), parasitics, slack (36 of 36),
+          corners, exceptions, constrained (19 of 19), clocks, sdc (20 of 20),
+          rtl, power, routing, drc, ir, gatesim (20 of 20), mutants
+    SIGNOFF PASS srse_tile: 27 passed; not applicable: frozen, antenna,
+          rebuilt, levels, goals, faults, record
+
+Figures (runs/signoff.csv): setup +14.9 ps at SS, hold +3.2 ps, 78,450
+synthesized cells, 14,572 um2 of cells on a die of 82,756 um2, 243.44 mW
+for the workload, static drop 0.35% on VDD and 0.39% on VSS against 0.5%,
+DRC clean on 174 of the die's 870 windows, the bench's runs in 50 s.
+
+Four mutants of the tile's draw survive while the check passes: three in
+the window unit's cut walk and products (``srse_window.sv`` lines 190, 197
+and 407) and one in the positive saturation constant of the transform lane
+(``srse_fft_lane.sv`` line 79). Each needs a better test (runs/mutants.rst).
+DRC ran on a fifth of the windows, which sign-off draws; the others were
+not checked in this run.

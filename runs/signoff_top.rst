@@ -165,5 +165,4 @@ item stays in signoff/pending.
 Drop. The one-lane die is 655.128 x 570.24 um against 664.092 x 600.48 um
 before, and sign-off fed it over 30 VDD and 31 VSS pin shapes on M9. The
 worst point lies inside ``u_tile2``. The drop rose from 2.22% (fifth start)
-to 2.78%; its cause was not analysed further, and the item stays in
-signoff/pending.
+to 2.78%; its cause is analysed under the seventh run below.

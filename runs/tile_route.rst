@@ -301,3 +301,40 @@ The worst VDD point is now a core clock buffer of the main tree
 column 3, which stands on an M5 strap already, so its 3.6 mV come from the
 current that the tree's buffers in the pocket draw together, not from a
 rail end. Run J is the tile's layout from commit 205cfa9 on.
+
+Run K: each rail's own straps at the row ends
+=============================================
+
+Run J's worst drop point did not stand on a VDD strap. The signoff run's
+current map shows the buffer's row (y = 79.65 um) fed over M2 from the VDD
+via stack at x = 96.73 um, 3.5 um to the west; the row ends at 100.98 um
+beside the column 3 bank, and the next VDD strap, at 101.05 um, lies beyond
+it. The VSS strap of that pair, at about 100.86 um, lies inside the row. Run
+J's rule merged the straps of both rails, so it took the VSS strap as the
+row's last one and the buffer as fed from both sides. The rule now finds
+the first and last strap of each rail within the row segment and keeps a
+clock cell between the later of the two first straps and the earlier of
+the two last ones. 92 clock cells moved (74 in run J); nothing else in the
+flow changed.
+
+================================ ================= =================
+figure                           run J             run K
+================================ ================= =================
+global routing, WNS (repaired)   -152.0 ps         -63.4 ps
+global routing overflow          890 tracks        858 tracks
+detailed routing, round 1        -7.5 ps           +6.2 ps
+after the ECO stage              +9.0 ps           +6.2 ps
+final extraction, setup / hold   +8.8 / +6.6 ps    +4.4 / +5.5 ps
+router violations                0                 0
+cells, SLVT share                99,671, 18.1%     100,056, 22.2%
+sign-off drop, VDD               0.514%            0.35%
+sign-off drop, VSS               within 0.5%       0.39%
+================================ ================= =================
+
+The drops come from the tile's whole sign-off runs on each layout
+(runs/signoff_tile.rst). The worst VDD point is now a logic cell
+(``_135228_`` at 128.7, 98.0 um) and the worst VSS point a bank clock
+buffer (``clkbuf_leaf_19_clkbank`` at 278.6, 45.9 um). The SRAM clock lead
+of ``make check-clocks-tile`` reads 49.9 to 81.9 ps at SS and 17.1 to 53.0
+ps at FF, against the project's own 50 and 20 ps. Run K is the tile's
+layout from commit 8a51220 on.
