@@ -141,7 +141,7 @@ TOP_SDC   := constraints/srse_top_func.sdc constraints/srse_top_shift.sdc
 .PHONY: synth-top place-top route-top check-top
 synth-top: $(TOP)/1_synth.v $(TOP)/synth/srse_top.v
 place-top: $(TOP)/synth/srse_top.v $(TOP)/4_place.odb doc/images/srse_top_placed.png
-route-top: place-top $(TOP)/8_final.odb
+route-top: place-top $(TOP)/8_final.odb doc/images/srse_top_routed.png
 
 $(TOP)/synth.stamp: STAMP_FILES = $(TOP_RTL) $(wildcard $(addsuffix /*.sv,$(TOP_LIBS))) \
                                   $(TOP_SDC) tools/synth.tcl
@@ -203,6 +203,10 @@ TOP_LATE    := $(addprefix $(TOP)/,5_cts.odb 6_groute.odb 7_route.odb 7_eco.odb 
                  final/srse_top.def final/srse_top.gds)
 $(TILE_STAGES) $(TOP_EARLY): override LAYOUT_THREADS := 8
 $(TOP_LATE): override LAYOUT_THREADS := 6
+
+doc/images/srse_top_routed.png: $(TOP)/8_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call picture,flow/picture.tcl,$(TOP)/picture_routed.log,LEVEL=srse_top DEF=$(TOP)/final/srse_top.def IMAGE=$@ RESOLUTION=0.5 TILE_VIEWS='$(TILE_VIEWS)')
 
 doc/images/srse_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -520,9 +524,12 @@ signoff: route check-final-tile check-final-top equiv-tile equiv-top
 # current at the centres of its strap pins (signoff/pending, srse_top:ir).
 # It reads the instance powers of the top's last whole sign-off run, and its
 # self-test must fail at five times those powers.
+# Each tile adds the power of the tile's own sign-off run, as sign-off does.
 TOP_POWER ?= $(BUILD)/signoff/srse_top/power/instances.tsv
+TILE_REPORT ?= $(BUILD)/signoff/srse_tile/report.json
 IR_TOP_ENV = DEF=$(TOP)/final/srse_top.def TILE_LEF=$(TILE)/views/srse_tile.lef \
-             POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5
+             POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5 \
+             MACRO_MW="srse_tile $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(TILE_REPORT))"
 
 .PHONY: ir-top ir-top-selftest
 ir-top: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef

@@ -15,8 +15,10 @@
 #
 # Settings: DEF (the top's final layout), TILE_LEF, POWER (the top's
 # instance powers, a tab-separated report with a header line naming the
-# columns instance and total_mw, or total_w), LIMIT_PCT, VOLTS, OUT (folder
-# for the voltage files) and SCALE (multiplies every power; 1 but for the
+# columns instance and total_mw, or total_w), MACRO_MW (pairs of a master
+# and the power in mW that each of its instances adds, as sign-off adds a
+# hardened block's own run's power), LIMIT_PCT, VOLTS, OUT (folder for the
+# voltage files) and SCALE (multiplies every power; 1 but for the
 # self-test).
 
 source flow/lib/stage.tcl
@@ -95,6 +97,10 @@ set by_name {}
 foreach inst [$block getInsts] {
     dict set by_name [string map {\\ {}} [$inst getName]] [$inst getName]
 }
+set macro_mw [expr {[info exists ::env(MACRO_MW)] ? $::env(MACRO_MW) : {}}]
+dict for {master mw} $macro_mw {
+    if {![string is double -strict $mw]} { error "no power for $master: $mw" }
+}
 set total 0.0
 set count 0
 set tiles 0.0
@@ -109,6 +115,10 @@ foreach line [lrange $lines 1 end] {
     }
     if {![string is double -strict $watts]} { error "unread power line: $line" }
     if {![dict exists $by_name $name]} { error "the power report names $name, which the layout lacks" }
+    set master [[$block findInst [dict get $by_name $name]] getMaster]
+    if {[dict exists $macro_mw [$master getName]]} {
+        set watts [expr {$watts + 1e-3 * [dict get $macro_mw [$master getName]]}]
+    }
     set watts [expr {$scale * $watts}]
     set_pdnsim_inst_power -inst [dict get $by_name $name] -power $watts
     set total [expr {$total + $watts}]

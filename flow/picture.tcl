@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a placed or routed level
 # ============================================================================
 
 source flow/lib/stage.tcl
@@ -19,4 +19,5 @@ foreach option {Nets/Power Nets/Ground} {
 foreach option {{Shape Types/Pins} {Shape Types/Pin Names} {Misc/Scale bar}} {
     lappend shown -display_option [list $option true]
 }
-save_image -resolution 0.25 {*}$shown $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$shown $::env(IMAGE)
