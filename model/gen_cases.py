@@ -256,8 +256,10 @@ def users(root):
     case = CaseWriter("users", root, 300)
 
     # One user at full scale, no iteration. The input clips, and a whole delay keeps
-    # the passes coherent so that the twiddle multiply saturates too.
-    config = table(0, 17, 8, 0x40, 0, {6: 2})
+    # the passes coherent so that the twiddle multiply saturates too. Under root 4 the
+    # real part of the first pass saturates high on antennas 2, 3, 4 and 6, and
+    # a wrong limit value there still reaches the peak power and the noise floor.
+    config = table(0, 4, 8, 0x40, 0, {6: 2})
     case.config("single", config)
     case.symbol("s0", [Path(6, 3.0, FULL_SCALE)], saturating=SATURATING)
 
@@ -284,8 +286,11 @@ def users(root):
     case.symbol("s2", paths, first_paths={9: 32})
 
     # Twelve users, with user 4's path at window tap 3 and user 9's at tap 60, so that
-    # the LS pass corrects a peak tap while its captured vector stays fixed.
-    config = table(3, 77, 8, 0x40, 3, {user: (user + 5) % 12 for user in range(12)})
+    # the LS pass corrects a peak tap while its captured vector stays fixed. Under
+    # root 184 the first correction of user 10's tap 0 on antenna 4 has a real product
+    # one unit above a rounding step, and the next iteration's lambda carries any
+    # error there into the phases of user 10's first path.
+    config = table(3, 184, 8, 0x40, 3, {user: (user + 5) % 12 for user in range(12)})
     case.config("edge", config)
     paths = spread_paths(case.rng, config)
     paths[4].tau = -5.0
@@ -341,10 +346,17 @@ def irregular(root):
 
 def reset(root):
     case = CaseWriter("reset", root, 500)
-    config = table(0, 33, 8, 0x40, 0, {2: 4, 8: 10})
-    case.config("pair", config)
+
+    # Without iteration the report pass is the first read of the tap banks after
+    # the window cut. User 11's path lies on window tap 63, the last word the cut
+    # writes, so a cut that reports done before that word is written changes the
+    # record.
+    config = table(0, 33, 8, 0x40, 0, {2: 4, 8: 10, 11: 7})
+    case.config("trio", config)
     for index in range(3):
-        case.symbol(f"s{index}", spread_paths(case.rng, config))
+        paths = spread_paths(case.rng, config)
+        paths[2].tau = 55.0
+        case.symbol(f"s{index}", paths, first_paths={11: 63})
     case.drain()
     return case
 
