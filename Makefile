@@ -14,6 +14,7 @@ help:
 	@echo "targets: model cases bench units flow route synth-tile place-tile route-tile synth-top place-top route-top"
 	@echo "         check-tile check-top check-final-tile check-final-top check-clocks-tile check-clocks-top"
 	@echo "         flat-timing scan-shift fourstate tap-latency early-tile early-top handoff check-handoff"
+	@echo "         ir-top ir-top-selftest formal-window"
 	@echo "         signoff-function signoff-mutants signoff ci"
 
 flow: place-tile place-top
@@ -530,6 +531,12 @@ TILE_REPORT ?= $(BUILD)/signoff/srse_tile/report.json
 IR_TOP_ENV = DEF=$(TOP)/final/srse_top.def TILE_LEF=$(TILE)/views/srse_tile.lef \
              POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5 \
              MACRO_MW="srse_tile $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(TILE_REPORT))"
+
+# Proof that the window's cut order leaves every cut word in place, for a
+# mutant that only reorders the cut (runs/mutants.rst, Tile draw).
+.PHONY: formal-window
+formal-window:
+	FORMAL_BUILD=$(BUILD)/formal tests/formal/run.sh
 
 .PHONY: ir-top ir-top-selftest
 ir-top: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef

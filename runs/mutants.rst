@@ -74,3 +74,73 @@ whenever the condition is read. Mutant 107 holds the router's clock gate
 open, and every register under that gate either reloads its value or is
 read only with its valid flag. Both rest on reading the code, not on a
 proof.
+
+Top draw on the one-lane layouts
+================================
+
+The top's seventh whole sign-off run (runs/signoff_top.rst) caught 29 of 30
+mutants and 18 of 20 control mutants. Besides mutants 0 and 107 above,
+mutant 98 of this draw survives: it inverts ``!word_leaves[s]`` in the
+de-spread unit's ``set_words`` (``srse_despread.sv`` line 170), in tile 0.
+It also survives the bench's cases from before the tile draw's new inputs
+below, so the new inputs did not cause it. Whether it is the mutant that
+the cut-short symbol caught before was not checked, and it still needs a
+better test.
+
+Tile draw
+=========
+
+The tile's draw (``signoff run signoff/srse_tile.toml --only mutants``)
+first caught 27 of 30 mutants and 19 of 20 control mutants. Four survived,
+in the window unit (lines 190, 197 and 407) and in the transform lane (line
+79). Three were then caught by new inputs in existing cases, with the
+design unchanged and no symbol added.
+
+Mutant 2 holds bit 1 of the low partial product of k2 at 1 on the even
+antenna of each pair. This lowers the real correction by one step only
+when (ac - bd + 8192) mod 2^14 is 0 or 1, which random symbols rarely reach
+at a tap that shows in a record. Under root 184, the twelve-user edge
+symbol of the users case has its first-iteration correction of user 10's
+tap 0, from user 9's peak on antenna 4, at a real product of 221,185, one
+above a rounding step, so the next lambda carries the error into the
+phases of user 10's first path on antennas 11, 16 and 20. Mutant 4 sets the
+high limit of the twiddle product's real part to 0x7FFE. Under root 4, the
+full-scale symbol's limit reaches user 6's peak power and noise floor
+(expected ``000144fd26021b74``, mutant ``0001439025ed046d``).
+
+Mutant 13 ends the cut when the walk stops, four cycles before the last
+tap word is written. The window's clock gate then closes with that word
+still in the pipeline, until a correction word or the next transform wakes
+the unit. With one or more iterations, the capture words wake it before the
+LS pass reads the banks, so no record changed. The reset case now has a
+third user, user 11, with its path on window tap 63 under a table without
+iteration. The report then reads the previous symbol's word on antennas 0
+to 7, and the first path moves from tap 63 to 62 in ``reset_core``,
+``reset_apb`` and ``reset_both``.
+
+Mutant 102 inverts bit 5 of the ``cut_tap`` register's output. Since the
+increment and the tap-63 compare read the inverted value, each user's taps
+are cut in the order 32, 1, 34, 3, ..., 31, 0, 33, ..., 30, 63: tap t XOR 32
+for even t and t itself for odd t, a permutation of 0 to 63 that keeps tap
+63 last. Walking, cutting, ``cut_valid`` and ``cut_done`` follow the same
+cycles, and every tap word is still read from its own delay and written to
+its own address, only in another order. Nothing reads the tap banks during
+a cut: the unit asserts this, and corrections wait for the end of the cut.
+``tests/formal/run.sh`` (``make formal-window``) proves the control
+relation by k-induction at depth 16, checks for 100 cycles that every cut
+word holds the grid words of its own delay, and covers a complete cut at
+step 78; with the tap mapping replaced by the identity the control proof
+fails. The proof assumes no correction traffic and a grid that does not
+change during the cut; that nothing else writes the grid set under cut
+rests on reading the RTL.
+
+=========== ======== =====
+item        caught   bar
+=========== ======== =====
+all         30 of 30 85%
+control     19 of 20 70%
+=========== ======== =====
+
+The check then ran in 436 s. Run times of the touched bench runs stayed
+within the noise of a loaded machine (``users`` 7.8 to 8.1 s,
+``commit_reset`` 26.2 to 25.4 s).
