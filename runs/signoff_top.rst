@@ -166,3 +166,66 @@ Drop. The one-lane die is 655.128 x 570.24 um against 664.092 x 600.48 um
 before, and sign-off fed it over 30 VDD and 31 VSS pin shapes on M9. The
 worst point lies inside ``u_tile2``. The drop rose from 2.22% (fifth start)
 to 2.78%; its cause is analysed under the seventh run below.
+
+Seventh run: commit a9c1818
+===========================
+
+The tile of ``tile_route`` run K and the top of ``top_route`` run H, in
+which clock gates keep the threshold the tree gave them. The tile's eighth
+run had ended ``SIGNOFF PASS`` just before. ``signoff run
+signoff/srse_top.toml -j 10 --record`` started at 00:15 and ended after 103 minutes, beside other work, with ``SIGNOFF OPEN``.
+
+::
+
+    PASS  lock, size, placement, structure, design (14 of 14), bench
+          (16 of 16), coverage, grid, crossings (9 of 9), macros, equiv,
+          electrical (13 of 13), parasitics, slack (36 of 36), corners,
+          lvs (7 of 7), exceptions, constrained (19 of 19), clocks (16 of
+          16), sdc (21 of 21), power, rtl, gatesim (24 of 24), routing,
+          mutants, drc, levels, goals
+    OPEN  ir     drop/VDD: 2.782 % (at most 2.5), 19.5 mV at u_tile2
+                 (404.419, 420.004); drop/VSS 2.34% passes
+    SIGNOFF OPEN srse_top (not signed off): 28 passed; open: ir
+
+Figures (runs/signoff.csv): setup +6.6 ps at SS, hold +8.8 ps, 104,520
+synthesized cells, 21,289 um2 of cells on a die of 373,580 um2, 1,006.0 mW
+for the workload, mutants 29 of 30 and 18 of 20 in control (survivors 0,
+98 and 107, runs/mutants.rst), the bench's runs in 70 s, DRC clean on 766 of the die's 3,828 windows
+(the others were not checked in this run). The slack miss at
+the clock gate enables of the sixth start is gone (``top_route`` run H),
+and the tile's pass clears the levels row.
+
+The drop. Sign-off's drop check gives a hardened block's power to its
+instance and places that current at the centre of each of the block's
+supply pin shapes. The tile's supply pins are its M6 straps, each written
+in the abstract as one shape across the whole tile (with a short piece at
+each edge), so each tile's current enters the top's grid on three vertical
+lines: the tile's centre line and its two edges. The current map of the
+sixth start's drop check (``ir/VDD.current.csv``) shows it on the top strap
+of ``u_tile2`` (y = 569.96 um): 3.8 mA leaves the centre point (x =
+508.90 um) eastward to the M7 strap at 510.69 um, and the current falls to
+microamperes a few straps away from the three lines. In silicon the
+current enters each strap along its whole length, from the tile's own M5
+straps at a pitch of 4.32 um.
+
+The effect was measured with the same solver that sign-off uses, on the
+top's final layout, with sign-off's per-layer resistances, the M9 pin
+shapes as sources, and 243 mW on each tile and nothing else:
+
+============================================= ============ ========
+tile abstract                                 worst drop   share
+============================================= ============ ========
+straps as written (one shape each)            19.4 mV      2.78%
+the same straps cut into 4.32 um pieces       2.1 mV       0.30%
+============================================= ============ ========
+
+Cut into pieces, the same metal moves the tile's current to where its own
+straps feed it, and the drop falls ninefold, so the 2.78% comes from where
+the check places a block's current, not from the top's grid. The layout
+tool's own solver reads 4.39 mV (0.63%) for both abstracts. The top's grid
+was not changed to suit the three lines, and the abstract keeps the straps
+as written. ``srse_top:ir`` stands in signoff/pending as a tool row, and
+``make ir-top`` (flow/ir_top.tcl) stands in: it gives the top's final
+layout, the M9 sources, the kit's resistances and this run's instance
+powers to the layout tool's solver and holds each rail to 2.5%; its
+self-test at five times the powers fails.

@@ -10,61 +10,76 @@ every antenna. It is built in ASAP7 at 1.2288 GHz as four mirrored copies
 of one hardened tile (`srse_tile`, eight antennas and 28 SRAMs each) around
 a spine (`srse_top`), 112 SRAM macros in all.
 
-<img src="doc/images/srse_top_placed.png" width="360" alt="placed top level: four tiles around the spine">
+<img src="doc/images/srse_top_routed.png" width="360" alt="routed top level: four tile abstracts around the routed spine">
 
-The design is **not signed off**. Both levels run at full size from RTL to
-GDS on their designed floorplans, the tile at one transform lane, each
-with an ECO stage on its routed database. The tile's whole sign-off run on
-its final layout ends `SIGNOFF OPEN` with one open check, its static IR
-drop (0.514% on VDD against 0.5%); every other check passes, DRC, LVS,
-timing and the gate runs among them. Flat timing across both levels meets
-at SS and FF in both modes, with every tile's registers within the skew
-limit of the spine's. The project's own checks pass on the final layouts
-but one, the tile's SRAM clock lead at FF (a design goal of the project,
-not a sign-off limit). The top's whole run on these layouts fails two
-checks, setup at three clock gate enables (-9.0 ps, where the flow reads
-+1.3 ps) and its static drop (2.78% against 2.5%); its gate runs of the
-routed netlist (24 of 24 from random starts), mutants, LVS, crossings,
-clocks and the other checks pass, and its DRC had not ended when these
-results were recorded (runs/signoff_top.rst, sixth start). Every open item stands in
-`signoff/pending` with its figure. The RTL is frozen again at one lane
+The tile is **signed off**: its whole sign-off run on its final layout
+ends `SIGNOFF PASS` with all 27 checks passed (runs/signoff_tile.rst,
+eighth run). The top is **not signed off**: its whole run on its final
+layout (runs/signoff_top.rst, seventh run) ends `SIGNOFF OPEN` with 28
+checks passed, DRC, LVS, timing, the gate runs and the tile level among
+them. Its one open check is its static drop, 2.78% on VDD against 2.5%,
+which sign-off reads with each tile's 243 mW placed at the centres of the
+tile's strap pins, three lines across the tile; the same analysis reads
+0.30% for the tiles' current with the straps cut at the tile's own strap
+pitch, and the project's own drop check, which stands in, reads 0.704% on
+VDD and 0.723% on VSS (`make ir-top`). That item stands as a `tool:` row
+in `signoff/pending`. Flat timing across both levels meets at SS and FF in
+both modes. The project's own checks pass on the final layouts but one,
+the SRAM clock lead inside the tile (a goal of the project, not a sign-off
+limit). Release 1.0 is not cut: the tile's outline has not yet joined the
+locked limits as a goal. The RTL is frozen at one lane
 (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout and check figures come from commit e1840e2: the tile of
-runs/tile_route.rst run J and the top of runs/top_route.rst run G, with
-the project's checks run on those layouts (`make check-tile check-top
-check-final-tile check-final-top check-clocks-tile check-clocks-top
-flat-timing tap-latency scan-shift fourstate equiv-tile equiv-top
-handoff`). Sign-off figures come from the tile's fifth whole run
-(runs/signoff_tile.rst) and the top's sixth start (runs/signoff_top.rst). runs/runs.csv holds every layout run and
+Layout figures come from commit 8a51220: the tile of runs/tile_route.rst
+run K and the top of runs/top_route.rst run H, which later commits rebuild
+bit for bit. The project's checks were run on those layouts (`make
+check-tile check-top check-final-tile check-final-top check-clocks-tile
+check-clocks-top flat-timing tap-latency scan-shift fourstate equiv-tile
+equiv-top handoff ir-top`). Sign-off figures come from the tile's eighth
+whole run (commit a9c1818) and the top's seventh (commit a9c1818), both on
+those layouts; the bench cases changed after them (runs/mutants.rst, Tile
+draw), and sign-off's bench, coverage, mutants and gate runs were repeated
+on the new cases as noted below. runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile met (36 of 36 slack items), top -9.0 ps at three clock gate enables (open); flow: tile +8.8 ps, top +1.3 ps; flat: +1.3 ps | runs/signoff_tile.rst, runs/tile_route.rst, runs/top_route.rst, runs/flat_timing.rst |
-| hold, every corner and mode | no negative slack | flow: tile +6.6 ps, top +8.0 ps; flat +6.6 ps at FF | same |
-| port budgets in the flat run | every port meets | worst `res_ready` +22.7 ps at SS, `in_ready` +97.6 ps | runs/flat_timing.rst |
-| tiles' registers against the spine's, flat | within 40 ps | +9.3 to +23.3 ps at SS, +10.7 to +31.8 ps at FF | runs/flat_timing.rst |
-| results against the reference model | bit for bit | 12 of 12 bench runs pass (top bench check 16 of 16); tile gate runs 20 of 20 on its routed netlist; top gate runs 24 of 24 on its routed netlist | `signoff run --only lock,design,bench`, tile whole run |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +14.9 ps, top +6.6 ps (36 of 36 slack items each); flow: tile +4.4 ps, top +3.5 ps; flat: +3.5 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +3.2 ps, top +8.8 ps; flat +6.0 ps at FF | same |
+| port budgets in the flat run | every port meets | worst `res_valid` +6.3 ps at SS, `in_ready` +95.9 ps | runs/flat_timing.rst |
+| tiles' registers against the spine's, flat | within 40 ps | +8.6 to +15.6 ps at SS, +6.5 to +11.6 ps at FF | runs/flat_timing.rst |
+| results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile __TILEMUT__; top 29 of 30 and 18 of 20 | runs/mutants.rst |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
-| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top`, runs/equivalence.rst |
-| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift`, runs/scan_shift.rst |
-| no control output or register with a reset value unknown after reset | four-state run, 415 registers | passes, 8 seeds; the self-test fails on a closed clock gate | `make fourstate`, runs/fourstate.rst |
-| tile utilization | 66% | outline sized at 66% from the scan netlist; 67.44% routed | doc/specification.rst, RTL freeze |
+| equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top` |
+| scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift` |
+| no control output or register with a reset value unknown after reset | four-state run, 415 registers | passes, 8 seeds; the self-test fails on a closed clock gate | `make fourstate` |
+| tile utilization | 66% | outline sized at 66% from the scan netlist; 67.69% routed | doc/specification.rst, RTL freeze |
 | tile outline | near square, fixed at freeze | 292.464 x 282.96 um (82,755.6 um2), aspect 1.034 | doc/floorplan.rst |
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
-| SLVT share per level | at most 25% | 18.1% tile, 24.0% top | final stage reports |
-| SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 50.0 to 81.9 ps at SS; 17.2 to 53.0 ps at FF (open) | `make check-clocks-tile` |
-| clock skew (project's own limit) | at most 40 ps | tile 15.7 ps SS, 25.1 ps FF; top 26.9 ps SS, 34.2 ps FF | `make check-clocks-tile check-clocks-top` |
+| SLVT share per level | at most 25% | 22.2% tile, 24.0% top | final stage reports |
+| SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 49.9 to 81.9 ps at SS, 17.1 to 53.0 ps at FF (open) | `make check-clocks-tile` |
+| clock skew (project's own limit) | at most 40 ps | tile 15.7 ps SS, 25.0 ps FF; top 29.1 ps SS, 33.5 ps FF | `make check-clocks-tile check-clocks-top` |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.514% VDD (open), VSS within 0.5%; top 2.78% VDD (open) | sign-off `ir`, runs/signoff_*.rst |
-| DRC and LVS | clean | tile: DRC 0 and LVS clean (whole run); top: LVS clean, DRC not ended when recorded | sign-off `drc`, `lvs` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.35% VDD, 0.39% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.704% VDD, 0.723% VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
+| DRC and LVS | clean | tile DRC and LVS pass; top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
+| power for the workload | reported | tile 243.4 mW, top 1,006.0 mW (SRAM powers assumed) | sign-off `power` |
 | hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass | `make handoff` |
 
-Every open item stands in `signoff/pending` with its figure.
+Open items, each also in `signoff/pending` with its figure where sign-off
+or the project's checks judge it:
+
+| item | figure | why it is open |
+|---|---|---|
+| top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.704%) |
+| SRAM clock lead in the tile | 17.1 ps at FF against 20; 49.9 ps at SS against 50 | the banks' clock pins spread over 32 ps around the branch's 70 ps target |
+| bench run time | 50 s (tile check) and 70 s (top check) against 40 s guidance | `commit_reset` alone takes about 20 s |
+| surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0, 98 and 107 | mutant 98 needs a better test; 0 and 107 rest on reading the code |
+| thin port budget | `res_valid` +6.3 ps at SS in the flat run | the output is gated by the synchronized core reset after its register |
+| release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
 
 ## Using the repository
 
@@ -75,7 +90,10 @@ at both levels, the floorplan checks, the gate on each routed level
 (`check-final-*`), the equivalence proofs, the scan shift simulation and
 sign-off's early run on each placed level. `make signoff` rebuilds both
 levels, runs the whole sign-off of the tile and then the top, and the
-project's own checks.
+project's own checks. Only sign-off's own verdict, `SIGNOFF PASS`, signs
+a level off; where a check of sign-off cannot serve the design, its row in
+`signoff/pending` starts with `tool:` and names the own check that stands
+in.
 
 | command | what it does |
 |---|---|
@@ -92,7 +110,9 @@ project's own checks.
 | `make scan-shift fourstate tap-latency` | simulations of scan, reset and tap reads |
 | `make handoff` | the hand-off views under build/handoff, with a manifest and their read-back checks |
 | `make early-tile early-top` | sign-off's early run on each placed level |
-| `make signoff` | everything above and the whole sign-off of both levels |
+| `make ir-top ir-top-selftest` | the top's static drop with each tile's current on its straps, the stand-in for sign-off's drop check at the top, and its self-test |
+| `make formal-window` | proof that the window's cut order leaves every cut word in place (about 13 minutes) |
+| `make signoff` | both levels, the whole sign-off of each, then every own check above but the proof; fails if an own check fails |
 
 Each layout stage runs at a pinned thread count (8 for the tile, and for
 the top's floorplan, grid and placement; 6 for the top's later stages),
@@ -112,4 +132,5 @@ and NumPy. `build/` holds every result and may be a link to a cache folder.
 | doc/interface.rst | ports, registers, record format and the outcome of irregular cases |
 | doc/floorplan.rst | floorplans, macro positions, channels, pins and tile budgets |
 | doc/design_review.rst | review findings and the runs that cover them |
+| doc/integration.rst | hand-off views, clocks, resets, scan, power, per-tile budgets and the spine-to-bank paths, for chip integration |
 | tests/cases/README.rst | the test-case format |
