@@ -17,7 +17,7 @@ and the top of run H (*Top: tree to GDS*). Flat figures come from ``make
 flat-timing`` on these layouts (*Flat timing of the top*, section Layouts
 of runs K and H) and its reports ``timing_SS.log`` and ``timing_FF.log``.
 The tile's whole sign-off run on its layout ends ``SIGNOFF PASS`` (*Tile:
-whole sign-off run*, section Seventh and eighth runs). The top's results
+whole sign-off runs*, section Seventh and eighth runs). The top's results
 are given in *Top: whole sign-off run*, section Seventh run.
 
 Hand-off views

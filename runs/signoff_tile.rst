@@ -262,3 +262,15 @@ and 407) and one in the positive saturation constant of the transform lane
 (``srse_fft_lane.sv`` line 79). Each needs a better test (runs/mutants.rst).
 DRC ran on a fifth of the windows, which sign-off draws; the others were
 not checked in this run.
+
+Function checks on the new bench cases: commit 8c746a5
+======================================================
+
+The users and reset cases then gained inputs for the tile draw's
+survivors (runs/mutants.rst, Tile draw). ``signoff run
+signoff/srse_tile.toml --only bench,coverage,mutants,gatesim`` on the same
+layout passed all four: bench 13 of 13 in 46 s, coverage, gate runs 20 of
+20 on the routed netlist, and mutants 30 of 30 and 19 of 20 in control,
+the survivor being mutant 102, which only reorders the window's cut. The
+other checks of the eighth run do not read the bench and were not run
+again.

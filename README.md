@@ -41,7 +41,8 @@ equiv-top handoff ir-top`). Sign-off figures come from the tile's eighth
 whole run (commit a9c1818) and the top's seventh (commit a9c1818), both on
 those layouts; the bench cases changed after them (runs/mutants.rst, Tile
 draw), and sign-off's bench, coverage, mutants and gate runs were repeated
-on the new cases as noted below. runs/runs.csv holds every layout run and
+on the new cases at commit 8c746a5 (runs/signoff_tile.rst and
+runs/signoff_top.rst, sections on the new bench cases). runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
@@ -52,7 +53,7 @@ runs/*.rst the runs that decided something.
 | tiles' registers against the spine's, flat | within 40 ps | +8.6 to +15.6 ps at SS, +6.5 to +11.6 ps at FF | runs/flat_timing.rst |
 | results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile __TILEMUT__; top 29 of 30 and 18 of 20 | runs/mutants.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20 (new cases), top 29 of 30 and 18 of 20 | runs/mutants.rst |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
 | equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top` |
 | scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift` |
