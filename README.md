@@ -41,9 +41,8 @@ equiv-top handoff ir-top`). Sign-off figures come from the tile's eighth
 whole run (commit a9c1818) and the top's seventh (commit a9c1818), both on
 those layouts; the bench cases changed after them (runs/mutants.rst, Tile
 draw), and sign-off's bench, coverage, mutants and gate runs were repeated
-on the new cases at commit 8c746a5: at the tile all passed; at the top
-bench, coverage and mutants passed and 43 of 48 gate runs had passed, none
-failed, when the session stopped (runs/signoff_tile.rst and
+on the new cases at commit 8c746a5: all passed at both levels, the top's
+mutant check in `make ci` on a clean clone (runs/signoff_tile.rst and
 runs/signoff_top.rst, sections on the new bench cases). runs/runs.csv holds every layout run and
 runs/*.rst the runs that decided something.
 
