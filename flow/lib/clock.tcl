@@ -128,6 +128,7 @@ proc build_bank_branch {banks early_ps trunk_master scene} {
         -max_sink_slew 50
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    balance_bank_clocks $banks BUFx4_ASAP7_75t_L $scene
 
     set lead [bank_lead [register_clock_mean $scene] $scene]
     set added 0
@@ -148,6 +149,76 @@ proc build_bank_branch {banks early_ps trunk_master scene} {
         }
     }
     puts [format "bank branch: %d trunk buffers, banks %.1f ps ahead on average" $added $lead]
+}
+
+# The branch's tree spreads the banks by about 30 ps, so that the last bank
+# clocked leads the registers by too little at FF. Each bank that arrives
+# early gets buffers ahead of its leaf buffer, to within half a buffer's
+# delay of the latest bank, and each leaf buffer is then sized to bring its
+# bank nearest the banks' mean.
+proc balance_bank_clocks {banks buffer_master scene} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set arrivals [lmap inst $banks { clock_arrival [$inst getName]/clk $scene }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "bank clocks before balancing: %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] $latest]
+    set added 0
+    foreach inst $banks {
+        set pin [$inst getName]/clk
+        if {[llength [[[$inst findITerm clk] getNet] getITerms]] != 2} {
+            error "bank $pin shares its leaf buffer"
+        }
+        set gap [expr {$latest - [clock_arrival $pin $scene]}]
+        # The delay goes ahead of the bank's own leaf buffer, which keeps
+        # driving the bank's large clock pin.
+        set leaf [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        set location [lmap coordinate [$leaf getLocation] { expr {double($coordinate) / $units} }]
+        while {$gap > 0} {
+            set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins [$leaf getName]/A] \
+                -location $location -buffer_name clkbank_delay -net_name clkbank_delay]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            [[$buffer findITerm A] getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            set before $gap
+            set gap [expr {$latest - [clock_arrival $pin $scene]}]
+            incr added
+            if {$gap < -($before - $gap) / 2.0} {
+                remove_buffers [list [$buffer getName]]
+                estimate_parasitics -placement
+                set gap [expr {$latest - [clock_arrival $pin $scene]}]
+                incr added -1
+                break
+            }
+        }
+    }
+
+    # Leaf sizes
+    set arrivals [lmap inst $banks { clock_arrival [$inst getName]/clk $scene }]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+               BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set resized 0
+    foreach inst $banks {
+        set pin [$inst getName]/clk
+        set leaf [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        set best [$leaf getMaster]
+        set best_error [expr {abs([clock_arrival $pin $scene] - $target)}]
+        set original $best
+        foreach size $sizes {
+            $leaf swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set error [expr {abs([clock_arrival $pin $scene] - $target)}]
+            if {$error < $best_error} {
+                set best [$leaf getMaster]
+                set best_error $error
+            }
+        }
+        $leaf swapMaster $best
+        if {$best ne $original} { incr resized }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap inst $banks { clock_arrival [$inst getName]/clk $scene }]
+    puts [format "bank clocks balanced: %d buffers, %d leaves resized, banks %.1f to %.1f ps" $added $resized \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # ----------------------------------------------------------------------------
