@@ -25,9 +25,6 @@ NOISE_SIGMA    = 200
 # planted delay past the shift position, in taps
 PATH_SPREAD    = 6.0
 
-# idle cycles after a symbol of four users until its records have left
-SET_FREE_GAP   = 9000
-
 # stages whose saturation the model counts
 SATURATING     = ("despread_sat", "fft_sat")
 
@@ -320,27 +317,31 @@ def irregular(root):
     # before any commit
     case.symbol("i0", [Path(0, 3.0, 4000)])
 
-    # The gap lets the symbol finish and free grid set 0 for the next one.
+    # The drain waits for the records of i1, which free grid set 0, so that the
+    # next symbol takes set 0 however long the processing takes.
     case.config("good", good)
-    case.symbol("i1", spread_paths(case.rng, good), gap=SET_FREE_GAP)
+    case.symbol("i1", spread_paths(case.rng, good))
+    case.drain()
 
     # Cut short in grid set 0, then a good symbol at once, which takes set 0 again.
     # The cut leaves 560 words of the set in each tile, not a multiple of 32.
     case.symbol("i2", spread_paths(case.rng, good), beats=9000)
     case.symbol("i3", spread_paths(case.rng, good))
 
-    # overlong
-    case.symbol("i4", spread_paths(case.rng, good), beats=model.SYMBOL_BEATS + 200)
+    # Cut short in grid set 1 while i3 is processed in set 0, leaving 280 words
+    # of set 1 in each tile, then an overlong symbol that takes set 1 again.
+    case.symbol("i4", spread_paths(case.rng, good), beats=4500)
+    case.symbol("i5", spread_paths(case.rng, good), beats=model.SYMBOL_BEATS + 200)
 
     # empty table
     case.config("empty", table(2, 95, 8, 0x40, 1, {}))
-    case.symbol("i5", [Path(0, 3.0, 4000)])
+    case.symbol("i6", [Path(0, 3.0, 4000)])
 
     case.config("again", good)
-    case.symbol("i6", spread_paths(case.rng, good))
+    case.symbol("i7", spread_paths(case.rng, good))
 
     case.drain()
-    case.status((6, 1, 200))
+    case.status((6, 2, 200))
     return case
 
 

@@ -144,3 +144,80 @@ control     19 of 20 70%
 The check then ran in 436 s. Run times of the touched bench runs stayed
 within the noise of a loaded machine (``users`` 7.8 to 8.1 s,
 ``commit_reset`` 26.2 to 25.4 s).
+
+Mutant 98 of the top draw
+=========================
+
+Mutant 98 inverts ``!word_leaves[s]`` in the de-spread unit's ``set_words``
+(``srse_despread.sv`` line 170). The mutated netlist applies it to set 0 of
+tile 0 only. The counter then steps up only when a word of the set enters
+in the same cycle as another leaves, and steps down when one leaves alone.
+From reset its five bits hold minus the number of words that have left,
+modulo 32, where the correct count is the number still in the pipeline.
+The two agree whenever the words written to the set since reset are a
+multiple of 32, and a full symbol writes 1,632 words to each set of a
+tile. Without gaps in the input no word enters as another of its set
+leaves, because the pipeline's 33 cycles are not a multiple of the
+router's four-cycle word spacing, and a trace of the irregular run counted
+no such cycle.
+
+Only a symbol cut short can therefore reach the mutant. The irregular case
+was meant to cut one short in set 0, after an idle gap of 9,000 cycles
+that should have let the symbol before it free the set. At one transform
+lane that symbol's last record beat comes 12,907 cycles after its last
+beat, so the cut symbol took set 1 and set 0 was never left uneven. A
+copy of the RTL with the mutation in every tile and both sets failed the
+irregular run on those cases, while the draw, with it in set 0 of tile 0
+only, passed every run.
+
+With the 560 words of a symbol cut in set 0, the count of tile 0 never
+reads zero again, and the transform of the next symbol in that set never
+starts. The mutant stalls processing but cannot change a record. The
+words it could leave unwritten at the start are those still in flight
+when ``ctl_start`` arrives, which were two in these runs, the last words
+of antennas 6 and 7, and the transform reads those antennas last. With
+the new inputs below and the testbench as it was, the mutant failed only
+when the testbench's wait of 60,000 cycles for ``in_ready`` ran out.
+
+The irregular case now drains after symbol i1, so that the cut symbol i2
+takes set 0, and i3 takes it again, however long processing takes. A new
+symbol i4, cut short at 4,500 beats while i3 is processed, leaves 280
+words in set 1, and the overlong symbol takes set 1 after it, so both sets
+still see a cut. The testbench also checks the schedule limit of 22,000
+cycles (*BUCKSAW-SRSE block specification*, section Schedule). The limit
+is counted from the later of a symbol's last beat and the last record beat
+of the symbol before it, while ``res_ready`` stays high. The mutant now
+fails the irregular run at that limit:
+
+::
+
+    ERROR at 105348.287 ns: symbol 3: no last record beat 22000 cycles after processing could start at cycle 107419
+    ERROR at 161200.083 ns: symbol i5 beat 26112 not accepted in 60000 cycles
+    BENCH FAIL: 2 errors, 0 result mismatches
+
+``signoff run signoff/srse_top.toml --only mutants`` then gave the figures
+below, in 1,236 s on a loaded machine.
+
+=========== ======== ===== ===================================================
+item        caught   bar   notes
+=========== ======== ===== ===================================================
+all         29 of 30 85%   96.7%, 2 set aside, survivor 0
+control     19 of 20 70%   95%, 2 proved equivalent, survivor 107
+=========== ======== ===== ===================================================
+
+Mutants 0 and 107 remain, for the reasons given above. The bench runs
+took the times below, before and after the change, one run at a time.
+
+======================== =========== ===========
+run                      before (s)  after (s)
+======================== =========== ===========
+``irregular``            6.86        7.79
+all twelve runs          74.91       77.87
+======================== =========== ===========
+
+The irregular run grew from 198,188 to 206,591 core cycles. Every other
+run kept its cycle count, and its time changed with the machine's load.
+A repeat of all twelve runs under a load of about 9 passed in 88.91 s.
+The tile's bench, which runs the same cases with the tile under test,
+passed all 13 items of ``signoff run signoff/srse_tile.toml --only bench``,
+its runs taking 74 s in all.

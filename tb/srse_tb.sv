@@ -28,6 +28,7 @@ module srse_tb;
   localparam int      POLL_TIMEOUT     = 40;
   localparam int      BLOCK_CYCLES     = 1000;
   localparam int      COUNTER_MAX      = 65535;
+  localparam int      SCHEDULE_LIMIT   = 22000;
 
   // register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -820,6 +821,9 @@ module srse_tb;
   int          core_resets;
   longint      final_cycle [int];
   longint      symbol_cycles [int];
+  longint      banks_free_cycle;
+  bit          result_held_low;
+  int          schedule_reported;
   int          symbol_records [int];
   int          records_received [int];
 
@@ -834,6 +838,9 @@ module srse_tb;
     model_done = 0;
     model_dropped = 0;
     model_discarded = 0;
+    banks_free_cycle = core_cycle;
+    result_held_low = 1'b0;
+    schedule_reported = -1;
   endtask
 
   task automatic report_mismatch(input string message);
@@ -881,11 +888,12 @@ module srse_tb;
   endtask
 
   always @(posedge core_clk) begin : core_monitor
-    bit    window;
-    bit    ingress_handshake;
-    bit    result_handshake;
-    bit    ready_expected;
-    beat_t beat;
+    bit     window;
+    bit     ingress_handshake;
+    bit     result_handshake;
+    bit     ready_expected;
+    beat_t  beat;
+    longint processing_start;
 
     // reset pin
     if (core_rst_n === 1'b1) begin
@@ -968,6 +976,21 @@ module srse_tb;
       end
     end
 
+    // Processing of a symbol starts at its final beat or when the symbol
+    // before it frees the tap banks, whichever is later. The schedule limit
+    // holds only while res_ready stays high.
+    if (checks_armed && outputs_defined && res_ready !== 1'b1) result_held_low = 1'b1;
+    if (checks_armed && core_low_edges == 0 && !result_held_low && expected.size() != 0 &&
+        final_cycle.exists(expected[0].symbol) && schedule_reported != expected[0].symbol) begin
+      processing_start = final_cycle[expected[0].symbol] > banks_free_cycle ? final_cycle[expected[0].symbol]
+                                                                             : banks_free_cycle;
+      if (core_cycle - processing_start > longint'(SCHEDULE_LIMIT)) begin
+        report_error($sformatf("symbol %0d: no last record beat %0d cycles after processing could start at cycle %0d",
+                               expected[0].symbol, SCHEDULE_LIMIT, processing_start));
+        schedule_reported = expected[0].symbol;
+      end
+    end
+
     // result beat
     if (result_handshake) begin
       result_beats++;
@@ -983,6 +1006,8 @@ module srse_tb;
         records_received[beat.symbol] = beat.index / RECORD_BEATS + 1;
         if (beat.symbol_end) begin
           sets_busy--;
+          banks_free_cycle = core_cycle;
+          result_held_low = 1'b0;
           if (model_done < COUNTER_MAX) model_done++;
           if (final_cycle.exists(beat.symbol)) begin
             symbol_cycles[beat.symbol] = core_cycle - final_cycle[beat.symbol];
