@@ -164,3 +164,23 @@ top   FF     36.1                  345.5 to 429.0  221.7 to 245.9 ps (185 to 265
 The SRAM branch is built for about 70 ps at SS and leads by less at FF,
 where every delay is shorter; the remaining SRAM hold is met by hold
 buffers (6,488 in the tile after the tree).
+
+Run at commit 4eeabe8
+=====================
+
+``make check-clocks-tile check-clocks-top`` on the clock-tree databases of
+commit 4eeabe8 (tile run L of ``tile_route``, top run I of ``top_route``).
+The tile's bank branch now balances its banks before the trunk is delayed
+(runs/tile_route.rst, run L). Every item passes.
+
+===== ====== ===================== =============== ==================================
+level corner register skew (ps)    latency (ps)    lead of SRAM or tile clock pins
+===== ====== ===================== =============== ==================================
+tile  SS     16.0                  347.1 to 418.8  52.3 to 76.6 ps (50 to 90)
+tile  FF     25.0                  214.5 to 271.2  24.9 to 46.9 ps (20 to 90)
+top   SS     33.9                  555.4 to 677.4  371.5 to 375.4 ps (331.4 to 411.4)
+top   FF     34.3                  353.5 to 437.4  227.3 to 232.6 ps (188.5 to 268.5)
+===== ====== ===================== =============== ==================================
+
+On run K the tile failed the SRAM lead at both corners (49.9 ps at SS
+against 50, 17.1 ps at FF against 20), with the banks spread over 32 ps.

@@ -635,3 +635,50 @@ synchronized reset after its register, a choice that now costs most of
 its budget; it was 87.4 ps on the layouts of e1840e2. The reference pin
 that the flat constraints take for the mean (``u_tile0/u_window.select_word[3]``)
 is a tile register, with an early arrival of 506.8 ps at SS.
+
+Layouts of runs L and I, commit 4eeabe8
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run L, whose bank
+clocks are balanced, and the top of ``top_route`` run I. The script's
+verdict at both corners: no check with negative slack.
+
+The tiles' mean register latency rose by 18 ps at SS with the third trunk
+buffer of the bank branch, and the top's tree, balanced to the tiles'
+views, clocks the spine's registers 41.7 ps later than on run H. The
+register clock latency per level in functional mode is listed below (late
+arrival, rising edge, the means in ps, the offset against the spine's
+mean).
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    619.4     0.0       383.8     0.0
+u_tile0  626.9     +7.6      392.7     +8.9
+u_tile1  632.3     +13.0     395.5     +11.8
+u_tile2  629.1     +9.8      394.2     +10.4
+u_tile3  631.1     +11.7     394.1     +10.3
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode is listed below
+(ps).
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 42.8         85.1        209.9        30.1
+in_ready                    12.2         178.6       184.2        96.9
+res_ready                   6.8          31.0        202.4        21.3
+res_valid, res_last,        33.7         87.6        215.3        23.5
+res_data
+core_rst_n                  49.4         84.4        215.3        33.4
+APB inputs                  4,179.8      41.1        4,584.3      10.7
+APB outputs                 4,742.9      128.0       4,867.7      56.5
+=========================== ============ =========== ============ ===========
+
+All paths: setup +5.8 ps and hold +22.8 ps at SS, setup +67.1 ps and hold
++6.8 ps at FF in functional mode; shift mode +4,154.4 ps and +22.8 ps at
+SS, and hold +6.8 ps at FF. Every port meets its budget. The later spine
+clock moved the port slack: ``res_valid`` gained 27 ps, while ``in_ready``
+and ``res_ready`` lost 84 and 66 ps, and ``res_ready`` (+6.8 ps at SS, into
+the result formatter's skid register) is now the thinnest.

@@ -48,3 +48,5 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23T22:00,80f597d,srse_top,final run H clock tree cells keep their threshold (tile run J),3.5,0.0,8.0,n/a,0,21802.9
 2026-12-23T22:58,8a51220,srse_tile,final run K each rail's own straps at row ends,4.4,0.0,5.5,858,0,14572.0
 2026-12-23T23:05,8a51220,srse_top,final run H on the tile of run K,3.5,0.0,9.2,n/a,0,21289.1
+2026-12-24T03:55,4eeabe8,srse_tile,final run L bank clocks balanced before the trunk delay,5.0,0.0,7.0,736,0,14476.4
+2026-12-24T04:01,4eeabe8,srse_top,final run I on the tile of run L,5.8,0.0,6.8,2,0,21119.9

@@ -1,17 +1,17 @@
 name,figure,value
 srse_tile,bench_symbol_cycles,19427
-srse_tile,cell_area_um2,14572
+srse_tile,cell_area_um2,14476.4
 srse_tile,core_area_um2,82755.6
 srse_tile,die_area_um2,82755.6
 srse_tile,excepted_endpoints,12
 srse_tile,exceptions,3
-srse_tile,hold_slack_ns,0.003166
+srse_tile,hold_slack_ns,0.004414
 srse_tile,period_ns,0.8138
-srse_tile,power_mw,243.438
-srse_tile,setup_slack_ns,0.01493
+srse_tile,power_mw,243.281
+srse_tile,setup_slack_ns,0.009122
 srse_tile,synth_cells,78450
 srse_tile,timed_endpoints,78510
-srse_tile,wire_length_um,1.94937e+06
+srse_tile,wire_length_um,1.95077e+06
 srse_top,bench_symbol_cycles,19427
 srse_top,cell_area_um2,21289.1
 srse_top,core_area_um2,37567.4

@@ -274,3 +274,42 @@ layout passed all four: bench 13 of 13 in 46 s, coverage, gate runs 20 of
 the survivor being mutant 102, which only reorders the window's cut. The
 other checks of the eighth run do not read the bench and were not run
 again.
+
+Ninth run: commit 4eeabe8, layout L
+===================================
+
+The layout of ``tile_route`` run L, whose bank clocks are balanced so that
+the project's SRAM clock lead check passes. ``signoff run
+signoff/srse_tile.toml -j 8 --record`` ran from a clean checkout of commit
+4eeabe8 for 55 minutes, beside other work, and ended ``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, lvs,
+          equiv, coverage, bench (13 of 13), electrical (13 of 13),
+          parasitics, slack (36 of 36), corners, rtl, macros (11 of 11),
+          exceptions, clocks (10 of 10), constrained (19 of 19), sdc (20 of
+          20), power, ir, routing, drc, gatesim (20 of 20), mutants
+    SIGNOFF PASS srse_tile: 27 passed; not applicable: frozen, antenna,
+          rebuilt, levels, goals, faults, record
+
+The figures against the eighth run (runs/signoff.csv) are listed below.
+
+================================ ================ ================
+figure                           eighth, layout K ninth, layout L
+================================ ================ ================
+setup slack at SS                +14.9 ps         +9.1 ps
+hold slack                       +3.2 ps          +4.4 ps
+cell area                        14,572 um2       14,476 um2
+workload power                   243.44 mW        243.28 mW
+static drop, VDD / VSS           0.35% / 0.39%    0.30% / 0.41%
+bench runs                       50 s             63 s
+================================ ================ ================
+
+The worst drop points are bank clock buffers at the tile's north edge
+(``clkbuf_leaf_5_clkbank`` at 25.5, 282.4 um on VSS, 2.86 mV). DRC ran
+on 174 of the die's 870 windows and found nothing; the other windows were
+not checked in this run. Mutants: 30 of 30 and 19 of 20 in control, the
+survivor being mutant 102, which only reorders the window's cut. This run
+used the bench cases of commit 4eeabe8, before the irregular case changed
+for the top's mutant 98.

@@ -338,3 +338,50 @@ buffer (``clkbuf_leaf_19_clkbank`` at 278.6, 45.9 um). The SRAM clock lead
 of ``make check-clocks-tile`` reads 49.9 to 81.9 ps at SS and 17.1 to 53.0
 ps at FF, against the project's own 50 and 20 ps. Run K is the tile's
 layout from commit 8a51220 on.
+
+Run L: bank clocks balanced
+===========================
+
+The project's clock check (``make check-clocks-tile``) failed on run K: the
+SRAM clock pins led the registers' mean by 49.9 to 81.9 ps at SS and by
+17.1 to 52.9 ps at FF, against its window of 50 to 90 ps at SS and its
+least lead of 20 ps at FF. The bank branch's own tree spread the 28 banks
+over 30.6 ps at SS (312.0 to 342.6 ps before the trunk delay), and the
+trunk delay sets only the banks' mean lead, so the last bank clocked led by
+too little at FF and the first by nearly the upper limit at SS.
+
+The branch now balances its banks before the trunk is delayed
+(``balance_bank_clocks`` in flow/lib/clock.tcl). A buffer placed at the
+bank's pin first added about 48 ps, because a BUFx4 then drives the bank's
+large clock pin, so each early bank instead gets BUFx4 cells ahead of its
+own leaf buffer (about 29 ps each at SS), to within half of one of the
+latest bank. Each leaf buffer then takes the size, from BUFx6f to BUFx24,
+that brings its bank nearest the banks' mean. 17 buffers went in and 16
+leaves changed size, and the banks then spanned 335.0 to 352.8 ps. The
+later banks' mean took a third trunk buffer, so the registers' mean latency
+rose from 393.0 to 409.5 ps at SS. A first try that balanced toward the
+banks' mean instead of the latest bank added no buffer and left the last
+bank where it was (leads 49.9 to 70.7 ps at SS).
+
+================================ ================= =================
+figure                           run K             run L
+================================ ================= =================
+SRAM clock lead at SS            49.9 to 81.9 ps   52.3 to 76.6 ps
+SRAM clock lead at FF            17.1 to 52.9 ps   24.9 to 46.9 ps
+register latency at SS (mean)    393.0 ps          409.6 ps
+global routing overflow          724 tracks        736 tracks
+global routing, WNS (repaired)   -63.4 ps          -29.2 ps
+detailed routing, round 1        +6.2 ps           +5.1 ps
+final extraction, setup / hold   +4.4 / +5.5 ps    +5.0 / +7.0 ps
+router violations                0                 0
+cells, SLVT share                100,056, 22.2%    100,130, 20.0%
+view latency SS / TT / FF        353.2 / 266.0 /   371.4 / 279.8 /
+                                 217.1 ps          228.5 ps
+================================ ================= =================
+
+The clock leads are the check's readings on the clock tree stage's
+database; the overflow is the last figure before the final reroute.
+``make check-clocks-tile`` passes, and sign-off's ``--only
+slack,electrical,clocks,corners,parasitics`` on this layout passed with
+setup +9.1 ps and hold +4.4 ps (run K's whole run: +14.9 and +3.2 ps).
+Run L is the tile's layout from commit 4eeabe8 on.

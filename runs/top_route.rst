@@ -179,3 +179,32 @@ swapped), no clock gate enable within 30 ps of its limit. Sign-off's slack
 check on that layout (``signoff run --only slack,electrical``) passes 36
 of 36 items: setup +6.6 ps at SS, hold +8.8 ps. This is the top's layout
 from commit 8a51220 on.
+
+Run I: on the tile of run L
+===========================
+
+The tile's bank clocks were balanced (``tile_route`` run L), which moved
+the tile's mean register latency in its views from 353.2 to 371.4 ps at SS
+and from 217.1 to 228.5 ps at FF. The top was synthesized and laid out
+again on those views with its flow unchanged. The top's tree met the
+tiles' new latency without a change: ``make check-clocks-top`` has the
+tiles' clock pins 371.5 to 375.4 ps ahead of the spine's registers at SS
+(window 331.4 to 411.4 ps) and 227.3 to 232.6 ps at FF.
+
+====================================== =================== ===================
+figure (flow)                          run H               run I
+====================================== =================== ===================
+global routing overflow                2 tracks            2 tracks
+global routing, WNS (repaired)         -6.7 ps             +6.4 ps
+final extraction, setup / hold         +3.5 / +9.2 ps      +5.8 / +6.8 ps
+router violations                      0                   0
+cells                                  129,547             129,123
+cells swapped to LVT, SLVT share       3,099, 24.0%        6,541, 24.0%
+====================================== =================== ===================
+
+Flat timing on the layouts of runs L and I (``make flat-timing``) meets at
+SS and FF in both modes: setup +5.8 ps and hold +22.8 ps at SS, hold +6.8
+ps at FF, the tiles' register means 7.6 to 13.0 ps after the spine's at
+SS. ``res_valid`` now has +33.7 ps of setup (+6.3 ps on runs K and H), and
+the thinnest port is ``res_ready`` at +6.8 ps.
+This is the top's layout from commit 4eeabe8 on.
