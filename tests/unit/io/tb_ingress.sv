@@ -482,6 +482,7 @@ module tb_ingress;
   int reset_edges_fall;
   int symbols_before;
   int reset_edges_rise;
+  bit ready_after_final;
 
   initial begin
     // reset timing of in_ready, counted in edges after the pin moves
@@ -579,6 +580,39 @@ module tb_ingress;
     end
     wait_idle();
     check_counters("both sets busy");
+
+    // no-user symbol ending while the other set is held
+    hold_release = 1;
+    core_table = random_table(3);
+    settle(4);
+    symbol(23, SYMBOL_BEATS, 0);
+    core_table = random_table(0);
+    symbol(24, SYMBOL_BEATS, 0);
+    core_table = random_table(5);
+    symbols_before = next_symbol;
+    drive_seed = 25;
+    in_valid <= 1'b1;
+    in_first <= 1'b1;
+    in_data  <= beat_value(25, 0);
+    #1;
+    ready_after_final = in_ready;
+    @(negedge core_clk);
+    check(ready_after_final && next_symbol == symbols_before + 1,
+          $sformatf("in_ready %0b, in_first %s on the cycle after a no-user final beat, but %s %s",
+                    ready_after_final, next_symbol > symbols_before ? "taken" : "refused",
+                    "in_ready is high out of reset while a symbol is open or a set is free",
+                    "(block specification, Symbols and grid sets)"));
+    if (next_symbol == symbols_before) begin
+      offer();
+    end
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+    hold_release = 0;
+    for (int b = 1; b < SYMBOL_BEATS; b++) begin
+      beat(1'b0, beat_value(25, b), 0);
+    end
+    wait_idle();
+    check_counters("no-user symbol beside a held set");
 
     // DROPPED saturates at 65,535
     core_table = random_table(1);
