@@ -166,9 +166,10 @@ P5   The four-state reset check passed a    The check also requires every regist
 P6   The 10-cycle read was shown on RTL     The latency bench also probes the       ``make tap-latency NETLIST=final``
      only.                                  engines' registers in the assembled
                                             routed netlists.
-P7   Tile drop 0.549% against 0.5% at       Clock cells stand between the first     sign-off ``ir`` on the tile, whole run
-     clock buffers on one-side-fed rail     and last M5 strap of each rail in       on tile run K
-     ends beside the banks.                 their row: 0.35% VDD, 0.39% VSS.
+P7   Tile drop 0.549% against 0.5% at       Clock cells stand between the first     sign-off ``ir`` on the tile, whole runs
+     clock buffers on one-side-fed rail     and last M5 strap of each rail in       on tile runs K and L
+     ends beside the banks.                 their row: 0.35% VDD, 0.39% VSS on
+                                            run K, 0.30% and 0.41% on run L.
 P8   The equivalence tool was named outside The step is called through the tools'   reading
      the tools folder.                      make include and named as a step.
 ==== ====================================== ======================================= ===========================================

@@ -12,13 +12,13 @@ BUCKSAW-SRSE integration notes
 BUCKSAW-SRSE is delivered as the top level ``srse_top``, which places the
 hardened tile ``srse_tile`` four times around the spine (``u_tile0`` to
 ``u_tile3``), together with the tile's views. The layouts described
-here are those of commit 8a51220, the tile of run K (*Tile: tree to GDS*)
-and the top of run H (*Top: tree to GDS*). Flat figures come from ``make
+here are those of commit 4eeabe8, the tile of run L (*Tile: tree to GDS*)
+and the top of run I (*Top: tree to GDS*). Flat figures come from ``make
 flat-timing`` on these layouts (*Flat timing of the top*, section Layouts
-of runs K and H) and its reports ``timing_SS.log`` and ``timing_FF.log``.
+of runs L and I) and its reports ``timing_SS.log`` and ``timing_FF.log``.
 The tile's whole sign-off run on its layout ends ``SIGNOFF PASS`` (*Tile:
-whole sign-off runs*, section Seventh and eighth runs). The top's results
-are given in *Top: whole sign-off run*, section Seventh run.
+whole sign-off runs*, section Ninth run). The top's results are given in
+*Top: whole sign-off run*, section Eighth run.
 
 Hand-off views
 ==============
@@ -73,7 +73,7 @@ wrong top cell, on SRAM counts other than 16 and 12 a tile, on a merged
 tile that differs from the tile GDS, and on an empty cell other than the
 SRAMs. Each check was seen to fail on a bad copy of a view.
 
-On the layouts of 8a51220 every check passed. The tile GDS holds 28 SRAM
+On the layouts of 4eeabe8 every check passed. The tile GDS holds 28 SRAM
 instances and the top 112. The read-back extents are 292.464 x 283.067 um
 for the tile and 655.128 x 570.347 um for the top, 0.107 um taller than
 the outlines of *BUCKSAW-SRSE floorplan*, a difference whose cause has not
@@ -83,11 +83,21 @@ ps. It is reported but not judged, since sign-off judges it.
 ====== ====== ======== ======= ======== ======= ======== =======
 level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
 ====== ====== ======== ======= ======== ======= ======== =======
-tile   func   4.4      23.9    51.7     12.7    70.1     5.5
-tile   shift  4,440.4  23.9    4,615.9  12.7    4,717.1  5.5
-top    func   3.5      27.5    126.2    16.3    191.0    9.2
-top    shift  4,197.3  27.5    4,437.8  16.3    4,558.8  9.2
+tile   func   -3.8     24.1    50.8     12.9    66.1     7.0
+tile   shift  4,477.4  24.1    4,638.7  12.9    4,729.3  7.0
+top    func   5.8      22.8    127.8    14.5    187.9    6.8
+top    shift  4,154.3  22.8    4,396.0  14.5    4,526.3  6.8
 ====== ====== ======== ======= ======== ======= ======== =======
+
+The tile's functional setup at SS reads -3.8 ps in the read-back, at the
+output ``tr_data[168]``, where sign-off reads +9.1 ps over the whole tile.
+The resolved constraints hold one reference pin for every corner, the
+register nearest the mean at SS and FF together
+(``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK``, behind a lane clock gate),
+while sign-off resolves the mean in a session of one corner. An integrator
+who times the tile's outputs at SS with these files therefore sees about 13
+ps less than the budget gives. Writing the resolved constraints for each
+corner would remove the difference, and has not been done.
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract
@@ -115,20 +125,20 @@ The register clock latency at each level is listed below, as the late
 arrival of the rising edge in functional mode, clock gates and banks left
 out. The tile's figure is its mean from its clock pin, which the view
 stage writes beside the views as
-``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (266.0 ps at TT). The
+``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (279.8 ps at TT). The
 other figures are the flat run's means, with each tile's offset against the
-spine's (*Flat timing of the top*, section Layouts of runs K and H). All
+spine's (*Flat timing of the top*, section Layouts of runs L and I). All
 offsets are within the project's skew limit of 40 ps.
 
 ====================================== ================ ================
 figure                                 SS (ps)          FF (ps)
 ====================================== ================ ================
-tile registers from the tile's pin     353.2            217.1
-spine registers, flat                  577.7            358.7
-``u_tile0`` registers, flat            586.5 (+8.8)     370.3 (+11.6)
-``u_tile1`` registers, flat            587.2 (+9.4)     365.2 (+6.5)
-``u_tile2`` registers, flat            586.3 (+8.6)     370.2 (+11.4)
-``u_tile3`` registers, flat            593.3 (+15.6)    369.5 (+10.8)
+tile registers from the tile's pin     371.4            228.5
+spine registers, flat                  619.4            383.8
+``u_tile0`` registers, flat            626.9 (+7.6)     392.7 (+8.9)
+``u_tile1`` registers, flat            632.3 (+13.0)    395.5 (+11.8)
+``u_tile2`` registers, flat            629.1 (+9.8)     394.2 (+10.4)
+``u_tile3`` registers, flat            631.1 (+11.7)    394.1 (+10.3)
 ====================================== ================ ================
 
 Every port budget counts from the mean clock arrival at the registers of
@@ -138,18 +148,19 @@ constraints this is the tile's mean. In the top's constraints, read on the
 top alone, it is the spine's mean. In a flat netlist the mean takes in the tiles'
 registers as well, so the top's budgets hold only while the tiles clock
 close to the spine. The resolved hand-off constraints take
-``g_lane[0].u_lane.operand[270]$_DFFE_PP_/CLK`` as reference pin in the
-tile, and ``u_result.header_fields[5]$_DFF_P_/CLK`` (core_clk) and
-``u_apb_regs.apb_prdata[23]$_DFFE_PP_/CLK`` (apb_pclk) at the top.
+``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK`` as reference pin in the
+tile, and ``u_ingress.g_antenna[27].g_slot[2].slot_re[27]$_DFF_P_/CLK``
+(core_clk) and ``u_apb_regs.user_shift[1]$_DFFE_PP_/CLK`` (apb_pclk) at
+the top.
 
 The tile's timing model holds only its earliest and latest register in the
 clock arcs, and the latest sits on a gated branch well behind the mean. The
 top's tree stage therefore puts buffers ahead of each tile's clock pin
 until the pin's arrival plus the tile's latency file meets the spine
-registers' mean at SS, within half a buffer. On run H the tree stage put
-one buffer ahead of ``u_tile1`` and of ``u_tile3``, and left the tiles
-within -1.3 to +8.0 ps of the spine's mean (*Top: tree to GDS*, section
-Run H), and routing moved them to the offsets above. A top
+registers' mean at SS, within half a buffer. On run I the tree stage put
+one buffer ahead of each tile's clock pin and left the tiles within +1.3 to
++5.4 ps of the spine's mean (*Top: tree to GDS*, section Run I), and
+routing moved them to the offsets above. A top
 level built around the tile must place its clock pins in the same way.
 
 Resets
@@ -188,7 +199,7 @@ Scan
 takes chains ``12t`` to ``12t+11`` on its 12-bit ports, so that
 ``scan_in[12t+i]`` feeds its ``scan_in[i]`` and its ``scan_out[i]`` drives
 ``scan_out[12t+i]``. The chains are listed below, with the lengths that the
-scan shift run traced in the netlists of 8a51220.
+scan shift run traced in the netlists of 4eeabe8.
 
 =========== ========= ========= ============ ================
 chains      level     clock     flops        length
@@ -206,7 +217,7 @@ pattern generation must allow for it. The reset synchronizer flops are on
 no chain, so shifting cannot reset the design (*BUCKSAW-SRSE floorplan*,
 section Scan chains). The scan shift run shifted all 12 tile chains and all
 64 top chains on the routed netlists. In the flat run's shift mode the scan
-ports have at least 4,215.7 ps of setup slack at SS and 11.3 ps of hold
+ports have at least 4,154.4 ps of setup slack at SS and 15.6 ps of hold
 slack at FF.
 
 Power
@@ -219,7 +230,7 @@ their drops add. The supplies are listed below, with the shares of
 ===== ======================================= ===== =================================
 level supply pins                             share measured
 ===== ======================================= ===== =================================
-tile  VDD and VSS on M6 straps across the     0.5%  0.35% on VDD, 0.39% on VSS
+tile  VDD and VSS on M6 straps across the     0.5%  0.30% on VDD, 0.41% on VSS
       tile, 0.288 um at a pitch of 4.32 um
 top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  see below
       21.6 um, reaching the tiles through M7
@@ -227,9 +238,9 @@ top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  see below
 
 The SRAMs are modelled by assumed powers of 4.5 mW for each grid bank
 (``fakeram_256x128``) and 3 mW for each tap bank (``fakeram7_64x256``),
-about 108 mW a tile in macros alone, and 243.4 mW a tile in all. The
-tile's drop was read by sign-off's drop check on the layout of run K
-(*Tile: tree to GDS*, section Run K), which keeps every clock cell between
+about 108 mW a tile in macros alone, and 243.3 mW a tile in all. The
+tile's drop was read by sign-off's drop check on the layout of run L
+(*Tile: tree to GDS*, section Run L), which keeps every clock cell between
 the first and last M5 strap of each rail in its row.
 
 At the top, sign-off's drop check places a hardened block's current at the
@@ -286,20 +297,20 @@ Slack in the flat run
 
 The worst slack through the inputs and the outputs of each tile instance in
 the flat run, functional mode, is listed below in ps. All paths across the
-tile edges meet, the least setup slack being 59.1 ps at SS out of
-``u_tile2`` and the least hold slack 21.5 ps at FF out of ``u_tile3``.
+tile edges meet, the least setup slack being 45.3 ps at SS out of
+``u_tile2`` and the least hold slack 25.2 ps at FF out of ``u_tile1``.
 
 ========= ====== ======== ======= ======== =======
 instance  side   SS setup SS hold FF setup FF hold
 ========= ====== ======== ======= ======== =======
-u_tile0   into   108.7    151.4   421.7    43.3
-u_tile0   out of 60.9     135.1   385.8    71.4
-u_tile1   into   67.1     157.1   447.8    57.6
-u_tile1   out of 204.0    54.3    464.5    25.5
-u_tile2   into   83.1     136.7   379.9    43.6
-u_tile2   out of 59.1     131.1   362.3    73.8
-u_tile3   into   73.4     152.9   440.9    54.1
-u_tile3   out of 185.8    57.5    476.2    21.5
+u_tile0   into   223.8    148.5   530.6    45.5
+u_tile0   out of 62.0     141.5   348.5    70.6
+u_tile1   into   61.5     151.8   419.3    47.8
+u_tile1   out of 64.3     51.5    410.3    25.2
+u_tile2   into   202.4    146.0   521.2    46.1
+u_tile2   out of 45.3     138.9   350.5    68.5
+u_tile3   into   90.4     153.4   428.0    50.1
+u_tile3   out of 103.4    63.6    427.7    27.6
 ========= ====== ======== ======= ======== =======
 
 Spine to bank
@@ -318,31 +329,31 @@ in the flat run, is listed below in ps.
 corner stage                            u_tile0 u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile3
                                         setup   hold    setup   hold    setup   hold    setup   hold
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
-SS     spine edge to input register     192.6   159.2   67.1    350.7   255.4   199.0   109.7   304.5
-SS     input to tap bank register       137.0   137.8   137.0   137.8   137.0   137.8   137.0   137.8
-SS     tap bank register to tap bank    295.2   107.9   296.3   108.8   295.2   107.9   296.4   108.8
-SS     input to grid bank register      72.0    176.7   72.0    176.7   72.0    176.7   72.0    176.7
-SS     grid bank register to grid bank  283.5   101.4   284.6   102.3   283.5   101.4   284.6   102.3
-SS     tap bank to multiplexer          12.9    142.5   13.7    143.6   12.9    142.6   13.8    143.7
-SS     grid bank to multiplexer         58.0    172.1   58.9    173.2   58.0    172.1   58.9    173.2
-SS     multiplexer to output register   147.6   52.0    147.6   52.0    147.6   52.0    147.6   52.0
-SS     output register to spine edge    60.9    135.1   275.5   54.3    59.1    131.1   275.2   57.5
-FF     spine edge to input register     522.1   43.3    454.9   145.2   545.2   66.5    469.0   129.7
-FF     input to tap bank register       435.6   56.7    435.6   56.7    435.6   56.7    435.6   56.7
-FF     tap bank register to tap bank    487.4   25.8    488.2   26.6    487.4   25.9    488.3   26.6
-FF     input to grid bank register      381.2   93.1    381.2   93.1    381.2   93.1    381.2   93.1
-FF     grid bank register to grid bank  524.1   6.4     524.9   7.1     524.1   6.4     524.9   7.1
-FF     tap bank to multiplexer          70.5    158.2   71.3    159.0   70.5    158.2   71.3    159.1
-FF     grid bank to multiplexer         176.2   182.3   176.9   183.1   176.2   182.3   177.0   183.1
-FF     multiplexer to output register   480.0   15.2    480.0   15.2    480.0   15.2    480.0   15.2
-FF     output register to spine edge    385.8   71.4    495.6   25.5    362.3   73.8    503.5   21.5
+SS     spine edge to input register     223.8   164.1   97.8    361.7   202.4   205.5   143.1   305.3
+SS     input to tap bank register       98.4    142.6   98.4    142.6   98.4    142.6   98.4    142.6
+SS     tap bank register to tap bank    270.8   118.4   271.0   118.6   271.0   118.6   271.0   118.6
+SS     input to grid bank register      65.2    176.9   65.2    176.9   65.2    176.9   65.2    176.9
+SS     grid bank register to grid bank  290.8   108.5   291.0   108.8   291.0   108.7   291.0   108.8
+SS     tap bank to multiplexer          8.4     148.3   8.6     148.5   8.6     148.5   8.6     148.5
+SS     grid bank to multiplexer         48.7    185.4   48.9    185.6   48.9    185.6   48.9    185.6
+SS     multiplexer to output register   124.6   53.3    124.6   53.3    124.6   53.3    124.6   53.3
+SS     output register to spine edge    62.0    141.5   253.5   51.5    45.3    138.9   218.3   63.6
+FF     spine edge to input register     530.6   50.2    444.9   160.7   521.2   71.0    461.9   135.4
+FF     input to tap bank register       424.2   60.4    424.2   60.4    424.2   60.4    424.2   60.4
+FF     tap bank register to tap bank    507.7   26.0    507.9   26.2    507.8   26.1    507.9   26.2
+FF     input to grid bank register      371.4   98.5    371.4   98.5    371.4   98.5    371.4   98.5
+FF     grid bank register to grid bank  526.6   18.4    526.8   18.6    526.7   18.5    526.8   18.6
+FF     tap bank to multiplexer          67.1    159.8   67.3    160.0   67.2    159.9   67.3    160.0
+FF     grid bank to multiplexer         91.9    187.8   92.1    188.0   92.0    188.0   92.1    188.0
+FF     multiplexer to output register   462.8   16.3    462.8   16.3    462.8   16.3    462.8   16.3
+FF     output register to spine edge    348.5   70.6    485.4   25.2    350.5   68.5    480.1   27.6
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
 
-The stages inside the tile agree between the instances within 1.1 ps,
+The stages inside the tile agree between the instances within 0.3 ps,
 while the two stages across the pins differ by instance. The least setup
 slack on the path is the tap bank's read data into the multiplexer
-register, 12.9 ps at SS, and the least hold slack is the grid bank register
-to the grid bank, 6.4 ps at FF. The four stages that start or end at a
+register, 8.4 ps at SS, and the least hold slack is the multiplexer
+register to the output register, 16.3 ps at FF. The four stages that start or end at a
 bank are estimates (section Estimates).
 
 Estimates
@@ -358,7 +369,7 @@ SRAM timing views  every stage of section Spine to bank that starts or ends at a
                    bank, and every other tile path from or to an SRAM pin, the
                    tile's worst setup path at FF among them
 SRAM power         the static drop of both levels
-tile abstract      the top's timing in its flow (+3.5 ps at SS), in the hand-off
+tile abstract      the top's timing in its flow (+5.8 ps at SS), in the hand-off
                    read-back and in its sign-off run
 tile latency file  the placement of the tiles' clock pins by the top's tree
 one extraction     the SS, TT and FF figures of both levels

@@ -313,3 +313,16 @@ not checked in this run. Mutants: 30 of 30 and 19 of 20 in control, the
 survivor being mutant 102, which only reorders the window's cut. This run
 used the bench cases of commit 4eeabe8, before the irregular case changed
 for the top's mutant 98.
+
+Function checks on the cases of commit 197c689
+==============================================
+
+The irregular case then changed for the top's mutant 98 (runs/mutants.rst,
+Mutant 98 of the top draw), and the bench gained a check of the schedule
+limit. ``signoff run signoff/srse_tile.toml --only
+bench,coverage,gatesim,mutants`` from a clean checkout of commit 197c689,
+on layout L, passed all four: bench 13 of 13 (runs 62 s in all), coverage
+(99.0% of lines, 99.1% of branches), gate runs 20 of 20 on the routed
+netlist, and mutants 30 of 30 and 19 of 20 in control, the survivor again
+being mutant 102. The other checks of the ninth run do not read the bench
+and were not run again.

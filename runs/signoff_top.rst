@@ -243,3 +243,52 @@ not ended when this record was made, and the stop of the session ends it.
 The mutant check on the new cases passed in
 ``make ci`` on a clean clone of commit 8c746a5 (29 of 30, 18 of 20 in
 control, the same survivors 0, 98 and 107).
+
+Eighth run: commit 197c689, layout I
+====================================
+
+The tile of ``tile_route`` run L (bank clocks balanced) and the top of
+``top_route`` run I, with the irregular case that catches mutant 98. The
+tile's ninth run had ended ``SIGNOFF PASS`` just before. ``signoff run
+signoff/srse_top.toml -j 10 --record`` ran from a clean checkout of commit
+197c689, beside other work, for 120 minutes, and ended ``SIGNOFF OPEN``:
+
+::
+
+    PASS  lock, placement, size, structure, design, grid, bench (16 of 16),
+          macros, coverage, crossings, equiv, electrical, parasitics, slack,
+          corners, power, lvs, exceptions, constrained, clocks, sdc (21 of
+          21), rtl, gatesim (24 of 24), routing, mutants, drc, levels, goals
+    OPEN  ir     drop/VDD: 2.7803 % (at most 2.5), 19.5 mV at u_tile2
+                 (404.419, 420.004); drop/VSS 2.3409 %, 16.4 mV at u_tile1
+    SIGNOFF OPEN srse_top (not signed off): 28 passed; open: ir
+
+The drop check was tried again with sign-off 1.6d and reads what it read
+on the seventh run, at the same point: the tile's current still enters at
+the centres of its strap pins, and the row stays a ``tool:`` row. The own
+check, ``make ir-top``, reads 0.628% on VDD at ``u_tile0`` and 0.625% on
+VSS at ``u_tile1`` with this run's instance powers and the tile's ninth-run
+power (1,005.6 mW in all, 973.1 mW in the tiles), and its self-test fails
+at five times the powers (3.14% and 3.13%).
+
+The figures against the seventh run (runs/signoff.csv) are listed below.
+
+================================ ================ ================
+figure                           seventh, run H   eighth, run I
+================================ ================ ================
+setup slack at SS                +6.6 ps          +4.5 ps
+hold slack                       +8.8 ps          +2.6 ps
+synthesized cells                104,520          105,789
+cell area                        21,289 um2       21,120 um2
+workload power                   1,006.0 mW       1,005.6 mW
+mutants, all / control           29 / 18 of 20    29 / 19 of 20
+bench runs                       70 s             69 s
+================================ ================ ================
+
+The least hold slack is in shift mode at FF, from ``scan_in[60]`` to the
+scan input of ``u_ingress.gw_data[334]`` (+2.6 ps); in functional mode it
+is +4.8 ps at FF. The spine's registers are clocked about 42 ps later than
+on run H, after the tiles' latency rose, which moves the port budgets that
+count from their mean. DRC ran on 766 of the die's 3,828 windows and found
+nothing; the other windows were not checked in this run. The surviving
+mutants are 0 and 107, as in runs/mutants.rst.
