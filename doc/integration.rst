@@ -91,13 +91,17 @@ top    shift  4,154.3  22.8    4,396.0  14.5    4,526.3  6.8
 
 The tile's functional setup at SS reads -3.8 ps in the read-back, at the
 output ``tr_data[168]``, where sign-off reads +9.1 ps over the whole tile.
-The resolved constraints hold one reference pin for every corner, the
-register nearest the mean at SS and FF together
-(``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK``, behind a lane clock gate),
-while sign-off resolves the mean in a session of one corner. An integrator
-who times the tile's outputs at SS with these files therefore sees about 13
-ps less than the budget gives. Writing the resolved constraints for each
-corner would remove the difference, and has not been done.
+The port budgets count from a reference register near the registers' mean
+arrival, and the output check takes that register's early clock arrival.
+The resolved file names ``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK``,
+behind a lane clock gate, while sign-off's own session, on its own
+extraction, resolved ``u_port.tap_wdata[2753]$_DFF_P_/CLK``. Files resolved
+for each corner in sessions of one corner were also tried: the SS file then
+named ``u_fft_ctrl.tw_sum[66]$_DFF_P_/CLK`` and the same output read -7.1
+ps, so the choice among registers near the mean moves the tile's output
+slack at SS by up to 16 ps. The cause has not been settled, and an
+integrator who times the tile's outputs with these files should expect
+this difference from sign-off.
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract

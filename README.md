@@ -70,7 +70,7 @@ runs/*.rst the runs that decided something.
 | static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.628% VDD, 0.625% VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
 | DRC and LVS | clean | tile DRC and LVS pass (174 of 870 windows drawn); top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
 | power for the workload | reported | tile 243.3 mW, top 1,005.6 mW (SRAM powers assumed) | sign-off `power` |
-| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's SS setup reads -3.8 ps there with one reference pin for all corners, doc/integration.rst) | `make handoff` |
+| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's SS setup reads -3.8 ps there, against +9.1 ps in sign-off, doc/integration.rst) | `make handoff` |
 
 Open items, each also in `signoff/pending` with its figure where sign-off
 or the project's checks judge it:
@@ -81,7 +81,7 @@ or the project's checks judge it:
 | `in_ready` bubble | one cycle low after a no-user symbol's final beat while the other set is busy | the ingress unit bench's directed check fails (`make bench-io-unit`); the one-line fix to `ready_q` passes it in a scratch copy and is not applied, since it needs the top's layout and whole sign-off again; no top bench case reaches it |
 | bench run time | 62 s (tile check) and 69 s (top check) against 40 s guidance | `commit_reset` alone takes about 24 s |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107 | 0 and 107 rest on reading the code |
-| hand-off constraints | one reference pin for all corners | the tile's outputs read about 13 ps short at SS in the read-back; per-corner files not written |
+| hand-off constraints | tile's SS setup -3.8 ps in the read-back, +9.1 ps in sign-off | the resolved reference register near the mean differs from sign-off's, and the choice moves the tile's output slack by up to 16 ps; cause not settled |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
 
 ## Using the repository
