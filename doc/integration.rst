@@ -90,18 +90,25 @@ top    shift  4,154.3  22.8    4,396.0  14.5    4,526.3  6.8
 ====== ====== ======== ======= ======== ======= ======== =======
 
 The tile's functional setup at SS reads -3.8 ps in the read-back, at the
-output ``tr_data[168]``, where sign-off reads +9.1 ps over the whole tile.
-The port budgets count from a reference register near the registers' mean
-arrival, and the output check takes that register's early clock arrival.
-The resolved file names ``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK``,
-behind a lane clock gate, while sign-off's own session, on its own
-extraction, resolved ``u_port.tap_wdata[2753]$_DFF_P_/CLK``. Files resolved
-for each corner in sessions of one corner were also tried: the SS file then
-named ``u_fft_ctrl.tw_sum[66]$_DFF_P_/CLK`` and the same output read -7.1
-ps, so the choice among registers near the mean moves the tile's output
-slack at SS by up to 16 ps. The cause has not been settled, and an
-integrator who times the tile's outputs with these files should expect
-this difference from sign-off.
+output ``tr_data[168]``, while sign-off's slack check reports +9.1 ps as
+the tile's worst, at a bank read path, so it finds every output above that.
+The constraints for that output are the same in both (an output delay of
+407 ps from the same kind of reference register, and a 4 fF load). The
+read-back of the same output was repeated with changes, one at a time:
+
+=============================================================== ==========
+read-back of ``tr_data[168]`` at SS, functional mode            slack (ps)
+=============================================================== ==========
+as built (reference ``g_lane[0].u_lane.part_k2[144]``)          -3.8
+sign-off's reference register (``u_port.tap_wdata[2753]``)      -7.3
+that register and sign-off's own extraction                     -0.3
+the same with sign-off's copies of the sequential libraries     -0.3
+constraints resolved in a session of SS alone                   -7.1
+=============================================================== ==========
+
+The extraction explains 7 ps. The remaining difference to sign-off has not
+been found, and an integrator who times the tile's outputs with these
+files should expect it.
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract

@@ -81,7 +81,7 @@ or the project's checks judge it:
 | `in_ready` bubble | one cycle low after a no-user symbol's final beat while the other set is busy | the ingress unit bench's directed check fails (`make bench-io-unit`); the one-line fix to `ready_q` passes it in a scratch copy and is not applied, since it needs the top's layout and whole sign-off again; no top bench case reaches it |
 | bench run time | 62 s (tile check) and 69 s (top check) against 40 s guidance | `commit_reset` alone takes about 24 s |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107 | 0 and 107 rest on reading the code |
-| hand-off constraints | tile's SS setup -3.8 ps in the read-back, +9.1 ps in sign-off | the resolved reference register near the mean differs from sign-off's, and the choice moves the tile's output slack by up to 16 ps; cause not settled |
+| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS, while sign-off finds every tile path at +9.1 ps or more | sign-off's extraction accounts for 7 ps; the rest is not found (doc/integration.rst) |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
 
 ## Using the repository
