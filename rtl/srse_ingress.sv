@@ -137,7 +137,7 @@ module srse_ingress
     if (!core_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (busy_next != 2'b11) | (open_next & ~(in_ready & one_left));
+      ready_q <= (busy_next != 2'b11) | (open_next & ~(in_ready & one_left)) | (one_left & ~has_user);
     end
   end
 
