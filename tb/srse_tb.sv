@@ -528,7 +528,7 @@ module srse_tb;
   // ==========================================================================
 
   typedef enum {COMMAND_CONFIG, COMMAND_EXPECT, COMMAND_SYMBOL, COMMAND_FIRSTS, COMMAND_DRAIN,
-                COMMAND_STATUS} command_kind_t;
+                COMMAND_STATUS, COMMAND_HOLD, COMMAND_RELEASE} command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -636,6 +636,12 @@ module srse_tb;
         "drain": begin
           command.kind = COMMAND_DRAIN;
         end
+        "hold": begin
+          command.kind = COMMAND_HOLD;
+        end
+        "release": begin
+          command.kind = COMMAND_RELEASE;
+        end
         "status": begin
           command.kind = COMMAND_STATUS;
           if (words.size() != 4) report_fatal($sformatf("case line: %s", lines[i]));
@@ -671,11 +677,12 @@ module srse_tb;
   // Ingress driver
   // ==========================================================================
 
-  int start_first [$];
-  int start_size [$];
-  bit ingress_abort;
-  int ingress_accepted;
-  bit ingress_active;
+  int      start_first [$];
+  int      start_size [$];
+  bit      ingress_abort;
+  int      ingress_accepted;
+  bit      ingress_active;
+  realtime symbol_end_rise;
 
   function automatic logic [127:0] ingress_beat(input logic [31:0] re);
     logic [127:0] beat;
@@ -734,6 +741,7 @@ module srse_tb;
       end while (in_ready !== 1'b1);
       ingress_accepted = beat + 1;
     end
+    symbol_end_rise = core_rise_time;
     in_valid <= #(DRIVE_DELAY) 1'b0;
     in_first <= #(DRIVE_DELAY) 1'b0;
     ingress_active = 1'b0;
@@ -743,7 +751,11 @@ module srse_tb;
   // one-beat symbols from the caller's rising core_clk edge, no records
   task automatic send_firsts(input int count);
     int waited;
-    core_sync();
+
+    // Each drive with a delay holds the task for that delay under Verilator,
+    // so a symbol that ended at this edge returns just past it. The first
+    // in_first still goes out on the next cycle.
+    if (core_rise_time != symbol_end_rise) core_sync();
     ingress_active = 1'b1;
     for (int beat = 0; beat < count; beat++) begin
       in_valid <= #(DRIVE_DELAY) 1'b1;
@@ -802,8 +814,10 @@ module srse_tb;
   int          core_low_run;
   bit          core_window_reported;
   bit          ready_reported;
-  int          ready_age;
   bit          ready_previous;
+  longint      release_cycles [$];
+  string       ready_cause;
+  longint      cause_cycle;
   bit          result_stalled;
   logic [63:0] result_data_held;
   logic        result_last_held;
@@ -841,7 +855,17 @@ module srse_tb;
     banks_free_cycle = core_cycle;
     result_held_low = 1'b0;
     schedule_reported = -1;
+    release_cycles = {};
+    ready_cause = "the core reset";
+    cause_cycle = core_cycle;
   endtask
+
+  function automatic string plural(input int count);
+    string suffix;
+    suffix = "s";
+    if (count == 1) suffix = "";
+    return suffix;
+  endfunction
 
   task automatic report_mismatch(input string message);
     mismatch_count++;
@@ -892,6 +916,8 @@ module srse_tb;
     bit     ingress_handshake;
     bit     result_handshake;
     bit     ready_expected;
+    bit     ready_releasing;
+    string  ready_state;
     beat_t  beat;
     longint processing_start;
 
@@ -933,11 +959,22 @@ module srse_tb;
       result_last_held = res_last;
 
       // in_ready against the set state
-      ready_expected = symbol_open || sets_busy < 2;
-      if (core_high_edges > RESET_RISE_EDGES && ready_age >= READY_SLACK &&
-          in_ready !== ready_expected && !ready_reported) begin
-        report_error($sformatf("in_ready is %b with %0d grid sets busy and %s symbol open",
-                               in_ready, sets_busy, symbol_open ? "a" : "no"));
+      // An ingress hand-shake shows in in_ready on the next cycle. A set freed
+      // by a last record beat reaches the router through the result unit and
+      // the sequencer, a latency that the specification leaves open, so for
+      // READY_SLACK cycles in_ready may still show that set busy.
+      ready_expected  = symbol_open || sets_busy < 2;
+      ready_releasing = symbol_open || sets_busy + release_cycles.size() < 2;
+      if (core_high_edges > RESET_RISE_EDGES && in_ready !== ready_expected &&
+          in_ready !== ready_releasing && !ready_reported) begin
+        ready_state = $sformatf("%0d grid set%s busy and ", sets_busy, plural(sets_busy));
+        if (symbol_open) ready_state = {ready_state, $sformatf("symbol %0d open at beat %0d", open_symbol, open_beats)};
+        else ready_state = {ready_state, "no symbol open"};
+        ready_state = {ready_state, $sformatf(", %0d cycle%s after %s", core_cycle - cause_cycle,
+                                              plural(int'(core_cycle - cause_cycle)), ready_cause)};
+        if (in_valid === 1'b1 && in_first === 1'b1 && in_ready === 1'b0)
+          ready_state = {ready_state, ", an in_first refused"};
+        report_error($sformatf("in_ready is %b with %s", in_ready, ready_state));
         ready_reported = 1'b1;
       end
     end
@@ -961,6 +998,8 @@ module srse_tb;
         claim_symbol();
         symbol_open = 1'b1;
         open_beats = 1;
+        ready_cause = $sformatf("the in_first of symbol %0d", open_symbol);
+        cause_cycle = core_cycle;
       end else if (symbol_open) begin
         open_beats++;
       end else begin
@@ -969,9 +1008,12 @@ module srse_tb;
       if (symbol_open && open_beats == SYMBOL_BEATS) begin
         symbol_open = 1'b0;
         final_cycle[open_symbol] = core_cycle;
+        ready_cause = $sformatf("the final beat of symbol %0d", open_symbol);
+        cause_cycle = core_cycle;
         if (open_records == 0) begin
           sets_busy--;
           if (model_done < COUNTER_MAX) model_done++;
+          ready_cause = {ready_cause, ", which has no active user"};
         end
       end
     end
@@ -1006,6 +1048,9 @@ module srse_tb;
         records_received[beat.symbol] = beat.index / RECORD_BEATS + 1;
         if (beat.symbol_end) begin
           sets_busy--;
+          release_cycles.push_back(core_cycle);
+          ready_cause = $sformatf("the last record beat of symbol %0d", beat.symbol);
+          cause_cycle = core_cycle;
           banks_free_cycle = core_cycle;
           result_held_low = 1'b0;
           if (model_done < COUNTER_MAX) model_done++;
@@ -1026,14 +1071,13 @@ module srse_tb;
       core_resets++;
     end
 
-    // set state age
+    // releases still on their way to in_ready
+    while (release_cycles.size() != 0 && core_cycle - release_cycles[0] >= longint'(READY_SLACK))
+      void'(release_cycles.pop_front());
+
+    // one report for each set state
     ready_expected = symbol_open || sets_busy < 2;
-    if (ready_expected != ready_previous || core_high_edges <= RESET_RISE_EDGES) begin
-      ready_age = 0;
-      ready_reported = 1'b0;
-    end else if (ready_age < 1_000_000) begin
-      ready_age++;
-    end
+    if (ready_expected != ready_previous || core_high_edges <= RESET_RISE_EDGES) ready_reported = 1'b0;
     ready_previous = ready_expected;
 
     if (core_cycle > watchdog_cycles)
@@ -1101,13 +1145,15 @@ module srse_tb;
 
   task automatic execute(input command_t command);
     case (command.kind)
-      COMMAND_CONFIG: apply_config(command.name);
-      COMMAND_EXPECT: ;
-      COMMAND_SYMBOL: send_symbol(command.name, command.arguments[0], command.arguments[1],
-                                  command.group_first, command.group_size);
-      COMMAND_FIRSTS: send_firsts(command.arguments[0]);
-      COMMAND_DRAIN:  drain();
-      COMMAND_STATUS: begin
+      COMMAND_CONFIG:  apply_config(command.name);
+      COMMAND_EXPECT:  ;
+      COMMAND_SYMBOL:  send_symbol(command.name, command.arguments[0], command.arguments[1],
+                                   command.group_first, command.group_size);
+      COMMAND_FIRSTS:  send_firsts(command.arguments[0]);
+      COMMAND_DRAIN:   drain();
+      COMMAND_HOLD:    res_hold = 1'b1;
+      COMMAND_RELEASE: res_hold = 1'b0;
+      COMMAND_STATUS:  begin
         if (core_resets == 0 && (model_done != command.arguments[0] || model_dropped != command.arguments[1] ||
                                  model_discarded != command.arguments[2]))
           report_error($sformatf("the case expects counters %0d %0d %0d, the bench counts %0d %0d %0d",
@@ -1764,6 +1810,7 @@ module srse_tb;
     ingress_abort        = 1'b0;
     ingress_accepted     = 0;
     ingress_active       = 1'b0;
+    symbol_end_rise      = -2.0;
     res_hold             = 1'b0;
     random_inputs        = 1'b0;
     core_low_edges       = 0;
@@ -1771,7 +1818,6 @@ module srse_tb;
     core_low_run         = 0;
     core_window_reported = 1'b0;
     ready_reported       = 1'b0;
-    ready_age            = 0;
     ready_previous       = 1'b0;
     result_stalled       = 1'b0;
     result_data_held     = '0;
