@@ -191,6 +191,13 @@ class CaseWriter:
     def drain(self):
         self.commands.append("drain")
 
+    # res_ready low until the release, while the commands between them run
+    def hold_results(self):
+        self.commands.append("hold")
+
+    def release_results(self):
+        self.commands.append("release")
+
     # one-beat symbols back to back, each dropped by the next in_first
     def firsts(self, count):
         for _ in range(count):
@@ -333,15 +340,20 @@ def irregular(root):
     case.symbol("i4", spread_paths(case.rng, good), beats=4500)
     case.symbol("i5", spread_paths(case.rng, good), beats=model.SYMBOL_BEATS + 200)
 
-    # empty table
+    # Empty table, with the records of i5 held back so that set 1 stays busy past
+    # the final beat of i6. That beat frees set 0, so the lone in_first sent right
+    # after it must be taken at once. It stays open until i7 drops it.
+    case.hold_results()
     case.config("empty", table(2, 95, 8, 0x40, 1, {}))
     case.symbol("i6", [Path(0, 3.0, 4000)])
+    case.firsts(1)
+    case.release_results()
 
     case.config("again", good)
     case.symbol("i7", spread_paths(case.rng, good))
 
     case.drain()
-    case.status((6, 2, 200))
+    case.status((6, 3, 200))
     return case
 
 
