@@ -682,3 +682,48 @@ SS, and hold +6.8 ps at FF. Every port meets its budget. The later spine
 clock moved the port slack: ``res_valid`` gained 27 ps, while ``in_ready``
 and ``res_ready`` lost 84 and 66 ps, and ``res_ready`` (+6.8 ps at SS, into
 the result formatter's skid register) is now the thinnest.
+
+Layouts of runs L and J, commit bf66b5f
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run L and the top of
+``top_route`` run J, which was laid out again for the ``in_ready`` change.
+The script's verdict at both corners: no check with negative slack.
+
+The register clock latency per level in functional mode is listed below
+(late arrival, rising edge, the means in ps, the offset against the
+spine's mean).
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    607.3     0.0       368.3     0.0
+u_tile0  618.1     +10.8     390.5     +22.2
+u_tile1  609.3     +2.0      376.4     +8.1
+u_tile2  616.9     +9.6      389.6     +21.3
+u_tile3  609.8     +2.5      378.9     +10.6
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode is listed below
+(ps).
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 48.4         78.7        228.6        33.5
+in_ready                    64.2         73.7        222.4        22.3
+res_ready                   78.7         44.2        236.5        29.6
+res_valid, res_last,        45.1         51.4        216.5        4.9
+res_data
+core_rst_n                  83.0         67.5        224.6        30.7
+APB inputs                  4,165.5      43.1        4,577.6      11.6
+APB outputs                 4,752.2      123.6       4,875.0      56.8
+=========================== ============ =========== ============ ===========
+
+All paths: setup +8.6 ps and hold +24.1 ps at SS, setup +67.2 ps and hold
++4.9 ps at FF in functional mode; shift mode +4,165.5 ps and +24.1 ps at
+SS, and hold +4.9 ps at FF. Every port meets its budget. The tile
+boundaries have at least +51.0 ps of setup at SS (``gw_addr`` into
+``u_tile2``). The thinnest hold is ``res_valid`` at FF (+4.9 ps), where
+run I had +23.5 ps, and the FF offsets of ``u_tile0`` and ``u_tile2``
+(+22.2 and +21.3 ps) stay within the 40 ps skew limit.

@@ -208,3 +208,29 @@ ps at FF, the tiles' register means 7.6 to 13.0 ps after the spine's at
 SS. ``res_valid`` now has +33.7 ps of setup (+6.3 ps on runs K and H), and
 the thinnest port is ``res_ready`` at +6.8 ps.
 This is the top's layout from commit 4eeabe8 on.
+
+Run J: ``in_ready`` after a symbol without users
+================================================
+
+The ingress keeps ``in_ready`` high after the final beat of a symbol with
+no active user, since that beat frees the symbol's set (commit bf66b5f).
+The one-term change to ``ready_q`` was synthesized and laid out again on
+the tile of run L with the flow unchanged, so the top's cells were placed
+afresh. ``make check-clocks-top`` passes on it.
+
+====================================== =================== ===================
+figure (flow)                          run I               run J
+====================================== =================== ===================
+global routing overflow                2 tracks            3 tracks
+global routing, WNS (repaired)         +6.4 ps             +7.2 ps
+final extraction, setup / hold         +5.8 / +6.8 ps      +10.0 / +7.5 ps
+router violations                      0                   0
+cells                                  129,123             127,332
+SLVT share                             24.0%               24.0%
+====================================== =================== ===================
+
+Flat timing on the layouts of runs L and J (``make flat-timing``) meets at
+SS and FF in both modes: setup +8.6 ps and hold +24.1 ps at SS, hold +4.9
+ps at FF (``res_valid``), the tiles' register means 2.0 to 10.8 ps after
+the spine's at SS and 8.1 to 22.2 ps at FF.
+This is the top's layout from commit bf66b5f on.
