@@ -129,15 +129,17 @@ module srse_ingress
   assign open_next  = accept ? ~final_beat : open;
   assign count_next = accept ? beat_index + 15'd1 : beat_count;
 
-  // The beat at the pins may be the final one of the open symbol, so one beat
-  // before the end the symbol no longer counts as open while in_ready is high.
+  // A beat taken at the pins one beat before the end is the open symbol's
+  // final beat unless it is an in_first, and the symbol no longer counts as
+  // open after it.
   assign one_left = open_next & (count_next == LAST_BEAT);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (busy_next != 2'b11) | (open_next & ~(in_ready & one_left)) | (one_left & ~has_user);
+      ready_q <= (busy_next != 2'b11) | (open_next & ~(in_valid & in_ready & ~in_first & one_left)) |
+                 (one_left & ~has_user);
     end
   end
 
