@@ -483,6 +483,8 @@ module tb_ingress;
   int symbols_before;
   int reset_edges_rise;
   bit ready_after_final;
+  bit ready_after_cut;
+  int pause_low_cycles;
 
   initial begin
     // reset timing of in_ready, counted in edges after the pin moves
@@ -613,6 +615,58 @@ module tb_ingress;
     end
     wait_idle();
     check_counters("no-user symbol beside a held set");
+
+    // pause before the final beat with both sets busy
+    hold_release = 1;
+    core_table = random_table(2);
+    settle(4);
+    symbol(26, SYMBOL_BEATS, 0);
+    core_table = random_table(6);
+    drive_seed = 27;
+    for (int b = 0; b < SYMBOL_BEATS - 1; b++) begin
+      beat(b == 0, beat_value(27, b), 0);
+    end
+    pause_low_cycles = 0;
+    repeat (6) begin
+      @(negedge core_clk);
+      pause_low_cycles += int'(!in_ready);
+    end
+    check(pause_low_cycles == 0,
+          $sformatf("in_ready low in %0d of 6 idle cycles before the final beat, but %s %s",
+                    pause_low_cycles, "in_ready is high out of reset while a symbol is open or a set is free",
+                    "(block specification, Symbols and grid sets)"));
+    beat(1'b0, beat_value(27, SYMBOL_BEATS - 1), 0);
+    settle(20);
+    check(ready_low_run >= 19, "in_ready low after the final beat with both sets held");
+    hold_release = 0;
+    wait_idle();
+    check_counters("pause before the final beat");
+
+    // in_first right after beat 26,111 with both sets busy
+    hold_release = 1;
+    core_table = random_table(3);
+    settle(4);
+    symbol(28, SYMBOL_BEATS, 0);
+    core_table = random_table(5);
+    symbol(29, SYMBOL_BEATS - 1, 0);
+    core_table = random_table(4);
+    symbols_before = next_symbol;
+    drive_seed = 30;
+    beat(1'b1, beat_value(30, 0), 0);
+    ready_after_cut = in_ready;
+    check(ready_after_cut && next_symbol == symbols_before + 1,
+          $sformatf("in_ready %0b on the cycle after an in_first cut a symbol at %0d beats, but %s %s",
+                    ready_after_cut, SYMBOL_BEATS - 1,
+                    "in_ready is high out of reset while a symbol is open or a set is free",
+                    "(block specification, Symbols and grid sets)"));
+    for (int b = 1; b < SYMBOL_BEATS; b++) begin
+      beat(1'b0, beat_value(30, b), 0);
+    end
+    settle(20);
+    check(ready_low_run >= 19, "in_ready low after the final beat with both sets held");
+    hold_release = 0;
+    wait_idle();
+    check_counters("in_first after beat 26,111");
 
     // DROPPED saturates at 65,535
     core_table = random_table(1);
