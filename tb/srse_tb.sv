@@ -621,9 +621,10 @@ module srse_tb;
         end
         "symbol": begin
           command.kind = COMMAND_SYMBOL;
-          if (words.size() != 4) report_fatal($sformatf("case line: %s", lines[i]));
+          if (words.size() != 4 && words.size() != 5) report_fatal($sformatf("case line: %s", lines[i]));
           command.arguments[0] = words[2].atoi();
           command.arguments[1] = words[3].atoi();
+          if (words.size() == 5) command.arguments[2] = words[4].atoi();
           command.group_first = pending_first;
           command.group_size = group_beats.size() - pending_first;
           pending_first = group_beats.size();
@@ -700,7 +701,7 @@ module srse_tb;
   // Sends one symbol from the caller's rising core_clk edge. A reset sequence
   // stops it through ingress_abort, and in_valid then stays high.
   task automatic send_symbol(input string name, input int beats, input int gap,
-                             input int group_first, input int group_size);
+                             input int group_first, input int group_size, input int pause = 0);
     int waited;
     load_symbol(name);
     core_sync();
@@ -716,6 +717,13 @@ module srse_tb;
           in_first <= #(DRIVE_DELAY) 1'b0;
           repeat (1 + int'(stall_state[5:4])) @(posedge core_clk);
         end
+      end
+
+      // pause before the last beat
+      if (beat == beats - 1 && pause > 0) begin
+        in_valid <= #(DRIVE_DELAY) 1'b0;
+        in_first <= #(DRIVE_DELAY) 1'b0;
+        repeat (pause) @(posedge core_clk);
       end
 
       // beat
@@ -974,6 +982,8 @@ module srse_tb;
                                               plural(int'(core_cycle - cause_cycle)), ready_cause)};
         if (in_valid === 1'b1 && in_first === 1'b1 && in_ready === 1'b0)
           ready_state = {ready_state, ", an in_first refused"};
+        else if (in_valid !== 1'b1)
+          ready_state = {ready_state, ", no beat offered"};
         report_error($sformatf("in_ready is %b with %s", in_ready, ready_state));
         ready_reported = 1'b1;
       end
@@ -1148,7 +1158,7 @@ module srse_tb;
       COMMAND_CONFIG:  apply_config(command.name);
       COMMAND_EXPECT:  ;
       COMMAND_SYMBOL:  send_symbol(command.name, command.arguments[0], command.arguments[1],
-                                   command.group_first, command.group_size);
+                                   command.group_first, command.group_size, command.arguments[2]);
       COMMAND_FIRSTS:  send_firsts(command.arguments[0]);
       COMMAND_DRAIN:   drain();
       COMMAND_HOLD:    res_hold = 1'b1;
