@@ -125,7 +125,7 @@ class CaseWriter:
         self.commands.append(f"config {name}")
 
     def symbol(self, name, paths, beats=model.SYMBOL_BEATS, gap=0, saturating=(), noise=NOISE_SIGMA,
-               first_paths=None, full_power_user=None):
+               first_paths=None, full_power_user=None, pause=0):
         captured = self.core.table if self.core.table is not None else model.SymbolConfig()
         re, im = synthesize(self.rng, captured, paths, noise)
         words = hex_words(re, im)
@@ -144,7 +144,7 @@ class CaseWriter:
         self.files[f"{name}.exp"] = expected
         self.files[f"{name}.hex"] = [f"{word:08x}" for word in words]
         self.commands.append(f"expect {name}")
-        self.commands.append(f"symbol {name} {beats} {gap}")
+        self.commands.append(f"symbol {name} {beats} {gap}" + (f" {pause}" if pause else ""))
         self.symbols += 1
 
     def check(self, name, captured, result, paths, saturating):
@@ -347,10 +347,12 @@ def irregular(root):
     case.config("empty", table(2, 95, 8, 0x40, 1, {}))
     case.symbol("i6", [Path(0, 3.0, 4000)])
     case.firsts(1)
-    case.release_results()
 
+    # i7 takes set 0 while set 1 is still held, and the sender pauses before its
+    # final beat. The symbol stays open through the pause, so in_ready must too.
     case.config("again", good)
-    case.symbol("i7", spread_paths(case.rng, good))
+    case.symbol("i7", spread_paths(case.rng, good), pause=4)
+    case.release_results()
 
     case.drain()
     case.status((6, 3, 200))
