@@ -727,3 +727,46 @@ boundaries have at least +51.0 ps of setup at SS (``gw_addr`` into
 ``u_tile2``). The thinnest hold is ``res_valid`` at FF (+4.9 ps), where
 run I had +23.5 ps, and the FF offsets of ``u_tile0`` and ``u_tile2``
 (+22.2 and +21.3 ps) stay within the 40 ps skew limit.
+
+Layouts of runs L and K, commit 7022283
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run L and the top of
+``top_route`` run K, laid out again for the second ``in_ready`` change. The
+script's verdict at both corners: no check with negative slack.
+
+The register clock latency per level in functional mode is listed below
+(late arrival, rising edge, the means in ps, the offset against the
+spine's mean).
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    592.9     0.0       365.6     0.0
+u_tile0  596.0     +3.1      375.3     +9.7
+u_tile1  609.0     +16.1     379.2     +13.5
+u_tile2  595.8     +2.9      374.9     +9.3
+u_tile3  612.5     +19.6     379.5     +13.9
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode is listed below
+(ps).
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 28.7         66.8        211.8        24.3
+in_ready                    64.5         93.4        213.7        28.1
+res_ready                   46.9         72.8        224.5        32.3
+res_valid, res_last,        80.4         70.7        212.5        14.3
+res_data
+core_rst_n                  77.6         71.7        226.9        29.3
+APB inputs                  4,233.4      41.2        4,613.0      12.2
+APB outputs                 4,753.0      126.3       4,872.1      56.8
+=========================== ============ =========== ============ ===========
+
+All paths: setup +5.1 ps and hold +22.1 ps at SS, setup +66.4 ps and hold
++6.9 ps at FF in functional mode; shift mode +4,142.7 ps and +22.1 ps at
+SS, and hold +6.9 ps at FF. Every port meets its budget. The thinnest port
+is now ``in_valid`` into ``ready_q`` (+28.7 ps at SS), the path that the
+change added. The tile boundaries have at least +51.4 ps of setup at SS.

@@ -233,4 +233,34 @@ Flat timing on the layouts of runs L and J (``make flat-timing``) meets at
 SS and FF in both modes: setup +8.6 ps and hold +24.1 ps at SS, hold +4.9
 ps at FF (``res_valid``), the tiles' register means 2.0 to 10.8 ps after
 the spine's at SS and 8.1 to 22.2 ps at FF.
-This is the top's layout from commit bf66b5f on.
+This was the top's layout at commits bf66b5f to 7fd63ef, and went to no
+whole sign-off run.
+
+Run K: ``in_ready`` one beat before a symbol's end
+==================================================
+
+With both sets busy, ``in_ready`` fell for one cycle one beat before a
+symbol's end even when no beat was taken at the pins, or when the beat was
+an ``in_first`` that cut the symbol short. The final-beat term of
+``ready_q`` now needs ``in_valid``, ``in_ready`` and no ``in_first`` at
+the pins (commit 7022283), which puts ``in_valid`` and ``in_first`` ahead
+of ``ready_q``. The top was synthesized and laid out again with the flow
+unchanged.
+
+====================================== =================== ===================
+figure (flow)                          run J               run K
+====================================== =================== ===================
+global routing overflow                3 tracks            1 track
+global routing, WNS (repaired)         +7.2 ps             +7.5 ps
+final extraction, setup / hold         +10.0 / +7.5 ps     +5.1 / +6.9 ps
+router violations                      0                   0
+cells                                  127,332             126,909
+SLVT share                             24.0%               24.0%
+====================================== =================== ===================
+
+``make check-top check-final-top check-clocks-top`` pass on it (register
+skew 33.7 ps, the tiles' clock pins 230.6 to 235.2 ps ahead of the spine's
+registers at FF). Flat timing on the layouts of runs L and K meets at SS
+and FF in both modes (runs/flat_timing.rst). The new path from ``in_valid``
+into ``ready_q`` is the thinnest input port, +28.7 ps at SS.
+This is the top's layout from commit 7022283 on.
