@@ -12,13 +12,13 @@ BUCKSAW-SRSE integration notes
 BUCKSAW-SRSE is delivered as the top level ``srse_top``, which places the
 hardened tile ``srse_tile`` four times around the spine (``u_tile0`` to
 ``u_tile3``), together with the tile's views. The layouts described
-here are those of commit 4eeabe8, the tile of run L (*Tile: tree to GDS*)
-and the top of run I (*Top: tree to GDS*). Flat figures come from ``make
+here are those of commit 7022283, the tile of run L (*Tile: tree to GDS*)
+and the top of run K (*Top: tree to GDS*). Flat figures come from ``make
 flat-timing`` on these layouts (*Flat timing of the top*, section Layouts
-of runs L and I) and its reports ``timing_SS.log`` and ``timing_FF.log``.
+of runs L and K) and its reports ``timing_SS.log`` and ``timing_FF.log``.
 The tile's whole sign-off run on its layout ends ``SIGNOFF PASS`` (*Tile:
-whole sign-off runs*, section Ninth run). The top's results are given in
-*Top: whole sign-off run*, section Eighth run.
+whole sign-off runs*, section Tenth and eleventh runs). The top's results
+are given in *Top: whole sign-off run*, section Ninth run.
 
 Hand-off views
 ==============
@@ -138,18 +138,18 @@ out. The tile's figure is its mean from its clock pin, which the view
 stage writes beside the views as
 ``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (279.8 ps at TT). The
 other figures are the flat run's means, with each tile's offset against the
-spine's (*Flat timing of the top*, section Layouts of runs L and I). All
+spine's (*Flat timing of the top*, section Layouts of runs L and K). All
 offsets are within the project's skew limit of 40 ps.
 
 ====================================== ================ ================
 figure                                 SS (ps)          FF (ps)
 ====================================== ================ ================
 tile registers from the tile's pin     371.4            228.5
-spine registers, flat                  619.4            383.8
-``u_tile0`` registers, flat            626.9 (+7.6)     392.7 (+8.9)
-``u_tile1`` registers, flat            632.3 (+13.0)    395.5 (+11.8)
-``u_tile2`` registers, flat            629.1 (+9.8)     394.2 (+10.4)
-``u_tile3`` registers, flat            631.1 (+11.7)    394.1 (+10.3)
+spine registers, flat                  592.9            365.6
+``u_tile0`` registers, flat            596.0 (+3.1)     375.3 (+9.7)
+``u_tile1`` registers, flat            609.0 (+16.1)    379.2 (+13.5)
+``u_tile2`` registers, flat            595.8 (+2.9)     374.9 (+9.3)
+``u_tile3`` registers, flat            612.5 (+19.6)    379.5 (+13.9)
 ====================================== ================ ================
 
 Every port budget counts from the mean clock arrival at the registers of
@@ -168,10 +168,11 @@ The tile's timing model holds only its earliest and latest register in the
 clock arcs, and the latest sits on a gated branch well behind the mean. The
 top's tree stage therefore puts buffers ahead of each tile's clock pin
 until the pin's arrival plus the tile's latency file meets the spine
-registers' mean at SS, within half a buffer. On run I the tree stage put
-one buffer ahead of each tile's clock pin and left the tiles within +1.3 to
-+5.4 ps of the spine's mean (*Top: tree to GDS*, section Run I), and
-routing moved them to the offsets above. A top
+registers' mean at SS, within half a buffer. On run K the tree stage put
+one buffer ahead of the clock pins of ``u_tile1`` and ``u_tile3`` and none
+ahead of the others, which left the tiles within -6.5 to +1.7 ps of the
+registers' mean (*Top: tree to GDS*, section Run K), and routing moved
+them to the offsets above. A top
 level built around the tile must place its clock pins in the same way.
 
 Resets
@@ -380,7 +381,7 @@ SRAM timing views  every stage of section Spine to bank that starts or ends at a
                    bank, and every other tile path from or to an SRAM pin, the
                    tile's worst setup path at FF among them
 SRAM power         the static drop of both levels
-tile abstract      the top's timing in its flow (+5.8 ps at SS), in the hand-off
+tile abstract      the top's timing in its flow (+5.1 ps at SS), in the hand-off
                    read-back and in its sign-off run
 tile latency file  the placement of the tiles' clock pins by the top's tree
 one extraction     the SS, TT and FF figures of both levels

@@ -184,3 +184,17 @@ top   FF     34.3                  353.5 to 437.4  227.3 to 232.6 ps (188.5 to 2
 
 On run K the tile failed the SRAM lead at both corners (49.9 ps at SS
 against 50, 17.1 ps at FF against 20), with the banks spread over 32 ps.
+
+Run at commit 7022283
+=====================
+
+``make check-clocks-top`` on the clock-tree database of top run K of
+``top_route``, laid out again for the router's ``in_ready`` change; the
+tile is run L, as above. Every item passes.
+
+===== ====== ===================== =============== ==================================
+level corner register skew (ps)    latency (ps)    lead of tile clock pins
+===== ====== ===================== =============== ==================================
+top   SS     30.8                  536.7 to 653.2  375.2 to 383.0 ps (331.4 to 411.4)
+top   FF     33.7                  339.2 to 421.2  230.6 to 235.2 ps (188.5 to 268.5)
+===== ====== ===================== =============== ==================================

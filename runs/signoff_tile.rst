@@ -326,3 +326,33 @@ on layout L, passed all four: bench 13 of 13 (runs 62 s in all), coverage
 netlist, and mutants 30 of 30 and 19 of 20 in control, the survivor again
 being mutant 102. The other checks of the ninth run do not read the bench
 and were not run again.
+
+Tenth and eleventh runs: commits bf66b5f and 7022283, layout L
+==============================================================
+
+The router's ``in_ready`` changes (runs/ingress_ready.rst) leave the tile's
+RTL and layout as they were, but the top's level check asks for a tile run
+on the same RTL files, the router among them through the bench. ``signoff
+run signoff/srse_tile.toml -j 8 --record`` ran from clean checkouts of
+commit bf66b5f (tenth run, about 50 minutes, ended 08:48) and of commit
+7022283 (eleventh run, about 50 minutes, ended 10:05). Both ended ``SIGNOFF
+PASS`` with the 27 checks of the ninth run passed, and with its figures
+unchanged:
+
+::
+
+    SIGNOFF PASS srse_tile: 27 passed; not applicable: frozen, antenna,
+          rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.009122 hold_slack_ns=0.004414
+          power_mw=243.28 cell_area_um2=14476 die_area_um2=82756
+
+In the eleventh run the drop was 0.297% on VDD and 0.408% on VSS, DRC
+ran on the same 174 of 870 windows and found nothing, mutants were 30 of
+30 and 19 of 20 in control (survivor 102), coverage 99.0% of lines and
+99.1% of branches, and the bench runs took 54 s in all. That run used the
+bench of commit 7022283, with the strict ``in_ready`` check and the
+irregular case that reaches case 1 of runs/ingress_ready.rst. Case 2 came
+to the irregular case after it (commit 2a67f8f); on that case ``signoff
+run signoff/srse_tile.toml --only bench`` passed 13 of 13 (runs 59 s in
+all), and the tile's coverage, gate runs and mutants were not run again on
+it.

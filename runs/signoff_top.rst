@@ -292,3 +292,51 @@ on run H, after the tiles' latency rose, which moves the port budgets that
 count from their mean. DRC ran on 766 of the die's 3,828 windows and found
 nothing; the other windows were not checked in this run. The surviving
 mutants are 0 and 107, as in runs/mutants.rst.
+
+Ninth run: commit 3d6065f, layout K
+===================================
+
+The tile of ``tile_route`` run L and the top of ``top_route`` run K, with
+the router's ``in_ready`` fixes (runs/ingress_ready.rst) and the strict
+``in_ready`` check of the bench. The tile's eleventh run had ended
+``SIGNOFF PASS`` on the same RTL just before. ``signoff run
+signoff/srse_top.toml -j 10 --record`` ran from a clean checkout of commit
+3d6065f, beside other work, and ended ``SIGNOFF OPEN``:
+
+::
+
+    PASS  lock, size, placement, structure, design, bench (16 of 16),
+          coverage, grid, crossings, equiv, macros, electrical, parasitics,
+          slack (36 of 36), corners, power, lvs, rtl, exceptions,
+          constrained, clocks, sdc (21 of 21), routing, gatesim (24 of 24),
+          mutants, drc, levels, goals
+    OPEN  ir     drop/VDD: 2.7803 % (at most 2.5), 19.5 mV at u_tile2
+                 (404.419, 420.004); drop/VSS 2.3409 %, 16.4 mV at u_tile1
+    SIGNOFF OPEN srse_top (not signed off): 28 passed; open: ir
+
+The drop check was tried a third time with sign-off 1.6d, on a new
+layout, and reads the same 2.78% at the same point inside ``u_tile2``, so
+its row stays a ``tool:`` row. The own check, ``make ir-top``, reads
+0.628% on VDD at ``u_tile0`` and 0.625% on VSS at ``u_tile1`` with this
+run's instance powers (1,005.4 mW in all, 973.1 mW in the tiles), and its
+self-test fails at five times the powers (3.14% and 3.13%).
+
+The figures against the eighth run (runs/signoff.csv) are listed below.
+
+================================ ================ ================
+figure                           eighth, run I    ninth, run K
+================================ ================ ================
+setup slack at SS                +4.5 ps          +10.4 ps
+hold slack                       +2.6 ps          +6.7 ps
+synthesized cells                105,789          103,740
+cell area                        21,120 um2       20,876 um2
+workload power                   1,005.6 mW       1,005.4 mW
+mutants, all / control           29 / 19 of 20    29 / 19 of 20
+bench runs                       69 s             56 s
+================================ ================ ================
+
+DRC ran on 766 of the die's 3,828 windows and found nothing; the other
+windows were not checked in this run. The surviving mutants are 0 and 107,
+as in runs/mutants.rst. The tile's bench, coverage, gate runs and mutants
+were started again on the cases of this commit with ``--only`` beside this
+run; they had not ended when this record was made.

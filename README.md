@@ -14,48 +14,45 @@ a spine (`srse_top`), 112 SRAM macros in all.
 
 The tile is **signed off**: its whole sign-off run on its final layout
 ends `SIGNOFF PASS` with all 27 checks passed (runs/signoff_tile.rst,
-ninth run). The top is **not signed off**: its whole run on its final
-layout (runs/signoff_top.rst, eighth run) ends `SIGNOFF OPEN` with 28
-checks passed, DRC, LVS, timing, the gate runs and the tile level among
-them. Its one open check is its static drop, 2.78% on VDD against 2.5%,
-which sign-off reads with each tile's 243 mW placed at the centres of the
-tile's strap pins, three lines across the tile; the same analysis reads
-0.30% for the tiles' current with the straps cut at the tile's own strap
-pitch, and the project's own drop check, which stands in, reads 0.628% on
-VDD and 0.625% on VSS (`make ir-top`). That item stands as a `tool:` row
-in `signoff/pending`. Flat timing across both levels meets at SS and FF in
-both modes, and the project's own checks pass on the final layouts. The
-ingress unit bench holds one failing directed check, a one-cycle `in_ready`
-bubble after a symbol without active users while the other grid set is
-busy, which the top bench does not reach; its fix is not yet applied.
-Release 1.0 is not cut: the tile's outline has not yet joined the locked
-limits as a goal. The RTL is frozen at one lane (doc/specification.rst,
-RTL freeze).
+eleventh run). The top is **not signed off**: its whole run on its final
+layout (runs/signoff_top.rst, ninth run) ends `SIGNOFF OPEN` with 28 checks passed, DRC, LVS, timing, the gate runs and the tile level among them. Its one open
+check is its static drop, 2.78% on VDD against 2.5%, which sign-off
+reads with each tile's 243 mW placed at the centres of the tile's strap
+pins, three lines across the tile; the same analysis reads 0.30% for the
+tiles' current with the straps cut at the tile's own strap pitch, and the
+project's own drop check, which stands in, reads 0.628% on VDD and 0.625% on VSS (`make ir-top`).
+That item stands as a `tool:` row in `signoff/pending`. Flat timing across
+both levels meets at SS and FF in both modes, and the project's own checks
+pass on the final layouts. Three one-cycle `in_ready` defects at the end
+of a symbol were found and fixed in the router, each with a directed check
+that fails before its fix (runs/ingress_ready.rst). Release 1.0 is not
+cut: the tile's outline has not yet joined the locked limits as a goal.
+The RTL is frozen at one lane (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout figures come from commit 4eeabe8: the tile of runs/tile_route.rst
-run L and the top of runs/top_route.rst run I, which later commits rebuild
+Layout figures come from commit 7022283: the tile of runs/tile_route.rst
+run L and the top of runs/top_route.rst run K, which later commits rebuild
 bit for bit. The project's checks were run on those layouts (`make
 check-tile check-top check-final-tile check-final-top check-clocks-tile
 check-clocks-top flat-timing tap-latency scan-shift fourstate equiv-tile
-equiv-top handoff ir-top ir-top-selftest`). Sign-off figures come from the
-tile's ninth whole run (commit 4eeabe8) and the top's eighth (commit
-197c689), both on those layouts; the bench's irregular case changed between
-them (runs/mutants.rst, Mutant 98 of the top draw), and the tile's bench,
-coverage, gate runs and mutants were repeated on the cases of 197c689 and
-passed (runs/signoff_tile.rst). runs/runs.csv holds every layout run and
-runs/*.rst the runs that decided something.
+equiv-top handoff ir-top ir-top-selftest`; the tile's checks on layout L
+at commit 4eeabe8, since the tile's netlist and layout have not changed).
+Sign-off figures come from the tile's eleventh whole run (commit 7022283)
+and the top's ninth (commit 3d6065f), both on those layouts; between them
+only the bench's irregular case gained a pause before a final beat, and the
+tile's bench passed on it (runs/signoff_tile.rst). runs/runs.csv holds every
+layout run and runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +4.5 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +5.8 ps; flat: +5.8 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +2.6 ps; flat +6.8 ps at FF | same |
-| port budgets in the flat run | every port meets | worst `res_ready` +6.8 ps at SS, `in_ready` +12.2 ps, `res_valid` +33.7 ps | runs/flat_timing.rst |
-| tiles' registers against the spine's, flat | within 40 ps | +7.6 to +13.0 ps at SS, +8.9 to +11.8 ps at FF | runs/flat_timing.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +10.4 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +5.1 ps; flat: +5.1 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +6.7 ps; flat +6.9 ps at FF | same |
+| port budgets in the flat run | every port meets | worst `in_valid` into `ready_q` +28.7 ps at SS, `res_ready` +46.9 ps, `in_ready` +64.5 ps | runs/flat_timing.rst |
+| tiles' registers against the spine's, flat | within 40 ps | +2.9 to +19.6 ps at SS, +9.3 to +13.9 ps at FF | runs/flat_timing.rst |
 | results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs/mutants.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs/mutants.rst, runs/signoff_top.rst |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
 | equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top` |
 | scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift` |
@@ -65,11 +62,11 @@ runs/*.rst the runs that decided something.
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
 | SLVT share per level | at most 25% | 20.0% tile, 24.0% top | final stage reports |
 | SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 52.3 to 76.6 ps at SS, 24.9 to 46.9 ps at FF | `make check-clocks-tile`, runs/check_clocks.rst |
-| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 33.9 ps SS, 34.3 ps FF | `make check-clocks-tile check-clocks-top` |
+| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 30.8 ps SS, 33.7 ps FF | `make check-clocks-tile check-clocks-top`, runs/check_clocks.rst |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.628% VDD, 0.625% VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.628% on VDD and 0.625% on VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
 | DRC and LVS | clean | tile DRC and LVS pass (174 of 870 windows drawn); top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
-| power for the workload | reported | tile 243.3 mW, top 1,005.6 mW (SRAM powers assumed) | sign-off `power` |
+| power for the workload | reported | tile 243.3 mW, top 1,005.4 mW (SRAM powers assumed) | sign-off `power` |
 | hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's SS setup reads -3.8 ps there, against +9.1 ps in sign-off, doc/integration.rst) | `make handoff` |
 
 Open items, each also in `signoff/pending` with its figure where sign-off
@@ -78,8 +75,8 @@ or the project's checks judge it:
 | item | figure | why it is open |
 |---|---|---|
 | top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
-| `in_ready` bubble | one cycle low after a no-user symbol's final beat while the other set is busy | the ingress unit bench's directed check fails (`make bench-io-unit`); the one-line fix to `ready_q` passes it in a scratch copy and is not applied, since it needs the top's layout and whole sign-off again; no top bench case reaches it |
-| bench run time | 62 s (tile check) and 69 s (top check) against 40 s guidance | `commit_reset` alone takes about 24 s |
+| `in_ready` when an `in_first` cuts a symbol at its 26,111th beat | fixed, checked only by the ingress unit bench | the top bench would need a further symbol of 26,111 beats (13% more cycles in its irregular run) |
+| bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance | `commit_reset` alone takes about 23 s |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107 | 0 and 107 rest on reading the code |
 | hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS, while sign-off finds every tile path at +9.1 ps or more | sign-off's extraction accounts for 7 ps; the rest is not found (doc/integration.rst) |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
@@ -103,7 +100,7 @@ in.
 | `make model` | model self-test and cycle schedule |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make bench` | the twelve top-level bench runs in Verilator |
-| `make units` | the unit benches of tile, spine and router; the router's bench holds the failing `in_ready` check listed above |
+| `make units` | the unit benches of tile, spine and router |
 | `make route` | both levels from RTL to GDS, with the tile's views |
 | `make check-tile check-top` | floorplan and scan targets on the placed levels |
 | `make check-final-tile check-final-top` | the gate on each routed level |
