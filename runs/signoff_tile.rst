@@ -354,5 +354,6 @@ bench of commit 7022283, with the strict ``in_ready`` check and the
 irregular case that reaches case 1 of runs/ingress_ready.rst. Case 2 came
 to the irregular case after it (commit 2a67f8f); on that case ``signoff
 run signoff/srse_tile.toml --only bench`` passed 13 of 13 (runs 59 s in
-all), and the tile's coverage, gate runs and mutants were not run again on
-it.
+all). ``--only bench,coverage,gatesim,mutants`` from a clean checkout of
+commit 3d6065f then passed all four (bench 13 of 13, gate runs 20 of 20,
+mutants with survivor 102, as in the eleventh run).
