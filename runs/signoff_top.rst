@@ -341,3 +341,19 @@ as in runs/mutants.rst. Beside this run, ``signoff run
 signoff/srse_tile.toml --only bench,coverage,gatesim,mutants`` on the tile
 with the cases of this commit passed all four: bench 13 of 13 (44 s),
 coverage, gate runs 20 of 20, and mutants with survivor 102 as before.
+
+Drop check on layout K, tried a fourth time
+===========================================
+
+``signoff run signoff/srse_top.toml --only ir`` was run again on
+2026-12-24 on the same layout (commit 3d6065f, sign-off 1.6d), with its
+own output folder. It reads the same figures at the same point:
+
+::
+
+    OPEN  ir     1 of 2 items passed, 1270 s
+            fail drop/VDD: 2.7803 % (at most 2.5), 19.5 mV at u_tile2 (404.419, 420.004)
+            note: static, with ideal supplies: VDD over its 30 pin shapes on M9;
+                  VSS over its 31 pin shapes on M9
+
+The row stays a ``tool:`` row.
