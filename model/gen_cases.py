@@ -125,11 +125,12 @@ class CaseWriter:
         self.commands.append(f"config {name}")
 
     def symbol(self, name, paths, beats=model.SYMBOL_BEATS, gap=0, saturating=(), noise=NOISE_SIGMA,
-               first_paths=None, full_power_user=None, pause=0):
+               first_paths=None, full_power_user=None, pause=0, rng=None):
+        rng = self.rng if rng is None else rng
         captured = self.core.table if self.core.table is not None else model.SymbolConfig()
-        re, im = synthesize(self.rng, captured, paths, noise)
+        re, im = synthesize(rng, captured, paths, noise)
         words = hex_words(re, im)
-        results = self.core.send_symbol(beats_from_words(self.rng, words, self.comb), beats)
+        results = self.core.send_symbol(beats_from_words(rng, words, self.comb), beats)
         if full_power_user is not None:
             self.check_full_power(name, final_taps(captured, re, im), full_power_user)
 
@@ -324,10 +325,21 @@ def irregular(root):
     # before any commit
     case.symbol("i0", [Path(0, 3.0, 4000)])
 
-    # The drain waits for the records of i1, which free grid set 0, so that the
-    # next symbol takes set 0 however long the processing takes.
     case.config("good", good)
     case.symbol("i1", spread_paths(case.rng, good))
+
+    # The records of i1 are held back, so that set 0 is still busy when the lone
+    # in_first cuts i1b in set 1 right after its 26,111th beat. i1b draws from a
+    # stream of its own, which leaves the data of the later symbols unchanged.
+    case.hold_results()
+    cut_rng = np.random.default_rng(401)
+    case.symbol("i1b", spread_paths(cut_rng, good), beats=model.SYMBOL_BEATS - 1, rng=cut_rng)
+    case.firsts(1)
+    case.release_results()
+
+    # The drain waits for the records of i1, which free grid set 0, so that the
+    # next symbol takes set 0 however long the processing takes, and drops the
+    # one-beat symbol still open in set 1.
     case.drain()
 
     # Cut short in grid set 0, then a good symbol at once, which takes set 0 again.
@@ -355,7 +367,7 @@ def irregular(root):
     case.release_results()
 
     case.drain()
-    case.status((6, 3, 200))
+    case.status((6, 5, 200))
     return case
 
 
