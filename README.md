@@ -41,8 +41,11 @@ at commit 4eeabe8, since the tile's netlist and layout have not changed).
 Sign-off figures come from the tile's eleventh whole run (commit 7022283)
 and the top's ninth (commit 3d6065f), both on those layouts; between them
 only the bench's irregular case gained a pause before a final beat, and the
-tile's bench passed on it (runs/signoff_tile.rst). runs/runs.csv holds every
-layout run and runs/*.rst the runs that decided something.
+tile's bench passed on it (runs/signoff_tile.rst). The irregular case later
+gained a symbol cut at its 26,111th beat (*in_ready at symbol end*, section
+Case 3 in the top bench), on which sign-off's bench check passed at both
+levels, while the gate runs and mutants were not repeated. runs/runs.csv
+holds every layout run and runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -75,7 +78,6 @@ or the project's checks judge it:
 | item | figure | why it is open |
 |---|---|---|
 | top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
-| `in_ready` when an `in_first` cuts a symbol at its 26,111th beat | fixed, checked only by the ingress unit bench | the top bench would need a further symbol of 26,111 beats (13% more cycles in its irregular run) |
 | bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance | `commit_reset` alone takes about 23 s |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107 | 0 and 107 rest on reading the code |
 | hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS, while sign-off finds every tile path at +9.1 ps or more | sign-off's extraction accounts for 7 ps; the rest is not found (doc/integration.rst) |
