@@ -76,9 +76,38 @@ SRAMs. Each check was seen to fail on a bad copy of a view.
 On the layouts of 4eeabe8 every check passed. The tile GDS holds 28 SRAM
 instances and the top 112. The read-back extents are 292.464 x 283.067 um
 for the tile and 655.128 x 570.347 um for the top, 0.107 um taller than
-the outlines of *BUCKSAW-SRSE floorplan*, a difference whose cause has not
-been examined. The worst slack of the timing read-back is given below in
-ps. It is reported but not judged, since sign-off judges it.
+the outlines of *BUCKSAW-SRSE floorplan*. The extra height is text without
+area, the kit cells' ``VSS`` labels on layer 3/251 (P_SUB pin), which lie
+0.044 um above the tile's north edge (``AO22x1_ASAP7_75t_L`` in the top
+row) and 0.063 um below its south edge (``XOR2x2`` and ``XNOR2x2`` cells in
+the bottom row). Drawn shapes cross the north and south edges by at most
+0.023 um, and none crosses the east or west edge. They are listed below.
+Both edges carry a ``VSS`` rail, and every shape that crosses them lies on
+that rail.
+
+================================= ==================================================== ==========
+layers                            shapes                                               out (um)
+================================= ==================================================== ==========
+7/0, 10/0, 16/0, 18/0, 19/0       kit cells of the edge rows, on their rail            0.022
+19/0, 20/0, 21/0                  the grid's M1 and M2 rails on the edges, via arrays  0.009
+19/251, 20/251                    pin shapes of the tile at three corners              0.009
+25/0 to 50/0                      the grid's via stacks and M3 and M5 stripe ends      0.023
+3/251                             ``VSS`` labels of kit cells (text)                   0.063
+================================= ==================================================== ==========
+
+In the top's merged GDS the tiles keep these shapes outside their
+outlines. Within 0.2 um of a tile's north or south edge the top has shapes
+on M6 and above only, while the crossing shapes reach M5 at most, and the
+tile rows are 4.32 um apart, so no crossing shape can touch a neighbour
+inside the top. The north edges of ``u_tile0`` and ``u_tile2``
+and the south edges of ``u_tile1`` and ``u_tile3`` lie on the top's
+outline, so there the same shapes also lie outside the top, together with
+the top's own M9 straps, which end 0.009 um past its north and south
+edges. A block abutted to the top at those edges can touch them only
+within 0.023 um of the shared edge, on ``VSS``.
+
+The worst slack of the timing read-back is given below in ps. It is
+reported but not judged, since sign-off judges it.
 
 ====== ====== ======== ======= ======== ======= ======== =======
 level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
@@ -91,24 +120,60 @@ top    shift  4,154.3  22.8    4,396.0  14.5    4,526.3  6.8
 
 The tile's functional setup at SS reads -3.8 ps in the read-back, at the
 output ``tr_data[168]``, while sign-off's slack check reports +9.1 ps as
-the tile's worst, at a bank read path, so it finds every output above that.
-The constraints for that output are the same in both (an output delay of
-407 ps from the same kind of reference register, and a 4 fF load). The
-read-back of the same output was repeated with changes, one at a time:
+the tile's worst, at a bank read path. For ``tr_data[168]`` itself
+sign-off's slack list reads +36.3 ps. The constraints for that output are
+the same in both (an output delay of 407 ps from a reference register, a
+4 fF load, 25 ps of setup uncertainty and derates of 5% either way).
 
-=============================================================== ==========
-read-back of ``tr_data[168]`` at SS, functional mode            slack (ps)
-=============================================================== ==========
-as built (reference ``g_lane[0].u_lane.part_k2[144]``)          -3.8
-sign-off's reference register (``u_port.tap_wdata[2753]``)      -7.3
-that register and sign-off's own extraction                     -0.3
-the same with sign-off's copies of the sequential libraries     -0.3
-constraints resolved in a session of SS alone                   -7.1
-=============================================================== ==========
+The difference lies in the timers. OpenROAD's timer, which sign-off runs,
+times a setup check at an output against the reference register's late
+clock arrival, the side of the launch, and gives no reconvergence credit.
+The layout tool, which runs the read-back, takes the reference's early
+arrival, as for a capturing register, and credits the clock path that the
+launch and the reference share. Both tools find the same arrivals at the
+reference pin, so the difference is the reference's late arrival less its
+early arrival less that credit. The read-back of the output was repeated
+with one change at a time, and in OpenROAD's timer, with the results
+below (*Hand-off read-back against sign-off*).
 
-The extraction explains 7 ps. The remaining difference to sign-off has not
-been found, and an integrator who times the tile's outputs with these
-files should expect it.
+================================================================= ==========
+read-back of ``tr_data[168]`` at SS, functional mode              slack (ps)
+================================================================= ==========
+as built (reference ``g_lane[0].u_lane.part_k2[144]``)            -3.8
+sign-off's reference register (``u_port.tap_wdata[2753]``)        -7.3
+that register and sign-off's own extraction                       -0.3
+that register, sign-off's database, extraction and SS libraries   -0.3
+the same inputs in OpenROAD's timer                               +36.3
+as built in OpenROAD's timer                                      +29.1
+constraints resolved in a session of SS alone                     -7.1
+SS libraries alone in the read-back session                       -3.8
+no reconvergence credit                                           -26.8
+no derates                                                        +33.4
+no derates on clock paths                                         +17.4
+no setup uncertainty                                              +21.2
+no load on the port                                               +9.0
+================================================================= ==========
+
+With the same reference register and inputs, the two reports pass the
+same pins and their data arrivals differ by 0.1 ps. The reference's clock
+arrives 336.7 ps early and 391.5 ps late, and 18.3 ps of shared clock path
+is credited, so the timers' treatment of the reference accounts for the
+whole difference of 36.6 ps between -0.3 and +36.3 ps. The reference
+register chosen and the extraction account for the rest of the gap
+between the read-back's -3.8 ps and sign-off.
+
+For an integrator who times the tile's outputs from these views, the
+read-back's figure is the one to use. The reference register stands for
+the register that captures the output beyond the edge, and a setup check
+takes a capturing clock at its early arrival, as both timers do between
+registers. Sign-off's reading of the outputs is optimistic by the spread
+of the reference's clock path less the shared part, 36.5 ps at
+``tr_data[168]``, and a receiver whose timer treats the reference as
+OpenROAD's does will read the outputs as optimistically. The hand-off views, the read-back and
+sign-off's command were left unchanged. ``tr_data[168]`` misses its 407 ps
+budget by 3.8 ps at SS in the read-back. The flat run, which times the
+spine registers that capture the tile outputs, has every path out of the
+tiles met, the least by 45.3 ps at SS (section Per-tile budgets).
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract

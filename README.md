@@ -70,7 +70,7 @@ holds every layout run and runs/*.rst the runs that decided something.
 | static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.628% on VDD and 0.625% on VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
 | DRC and LVS | clean | tile DRC and LVS pass (174 of 870 windows drawn); top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
 | power for the workload | reported | tile 243.3 mW, top 1,005.4 mW (SRAM powers assumed) | sign-off `power` |
-| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's SS setup reads -3.8 ps there, against +9.1 ps in sign-off, doc/integration.rst) | `make handoff` |
+| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's output `tr_data[168]` reads -3.8 ps at SS there and +36.3 ps in sign-off, doc/integration.rst) | `make handoff` |
 
 Open items, each also in `signoff/pending` with its figure where sign-off
 or the project's checks judge it:
@@ -80,7 +80,7 @@ or the project's checks judge it:
 | top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
 | bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance | `commit_reset` alone takes about 23 s |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107 | 0 and 107 rest on reading the code |
-| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS, while sign-off finds every tile path at +9.1 ps or more | sign-off's extraction accounts for 7 ps; the rest is not found (doc/integration.rst) |
+| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS against its 407 ps budget, +36.3 ps in sign-off | sign-off's timer takes the reference register's late clock arrival without reconvergence credit, where the read-back takes the early one with credit, 36.6 ps apart at this port; the read-back's figure holds for a receiver, and the flat run meets by 45.3 ps (doc/integration.rst, runs/handoff_gap.rst) |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
 
 ## Using the repository
