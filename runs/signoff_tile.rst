@@ -357,3 +357,26 @@ run signoff/srse_tile.toml --only bench`` passed 13 of 13 (runs 59 s in
 all). ``--only bench,coverage,gatesim,mutants`` from a clean checkout of
 commit 3d6065f then passed all four (bench 13 of 13, gate runs 20 of 20,
 mutants with survivor 102, as in the eleventh run).
+
+Function checks on the case 3 input: commit 531d364
+===================================================
+
+The irregular case gained symbol i1b, cut by a lone ``in_first`` at its
+26,111th beat with both grid sets busy (runs/ingress_ready.rst, section
+Case 3 in the top bench). The RTL and layout are unchanged. ``signoff run
+signoff/srse_tile.toml --only bench,coverage,gatesim,mutants`` ran from a
+clean checkout of commit 531d364 with its own output folder, beside other
+work (load 5 to 17 on 15 cores), in 28 minutes:
+
+::
+
+    PASS  bench        13 of 13 items passed, 118 s
+            note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  mutants      2 of 2 items passed, 527 s
+            note: survivor 102 (control): rtl/srse_window.sv:197: u_window.cut_tap[5] inverted
+    PASS  gatesim      20 of 20 items passed, 1699 s
+    SIGNOFF PARTIAL srse_tile (not signed off): 4 passed
+
+The mutants' survivor is 102, as before. The bench runs took 73 s under
+that load, against 54 s in the eleventh run.
