@@ -14,7 +14,7 @@ help:
 	@echo "targets: model cases bench units flow route synth-tile place-tile route-tile synth-top place-top route-top"
 	@echo "         check-tile check-top check-final-tile check-final-top check-clocks-tile check-clocks-top"
 	@echo "         flat-timing scan-shift fourstate tap-latency early-tile early-top handoff check-handoff"
-	@echo "         ir-top ir-top-selftest formal-window"
+	@echo "         ir-top ir-top-selftest formal-window formal-ingress formal-engine"
 	@echo "         signoff-function signoff-mutants signoff ci"
 
 flow: place-tile place-top
@@ -534,9 +534,15 @@ IR_TOP_ENV = DEF=$(TOP)/final/srse_top.def TILE_LEF=$(TILE)/views/srse_tile.lef 
 
 # Proof that the window's cut order leaves every cut word in place, for a
 # mutant that only reorders the cut (runs/mutants.rst, Tile draw).
-.PHONY: formal-window
+.PHONY: formal-window formal-ingress formal-engine
 formal-window:
 	FORMAL_BUILD=$(BUILD)/formal tests/formal/run.sh
+
+formal-ingress:
+	FORMAL_BUILD=$(BUILD)/formal tests/formal/run_ingress.sh
+
+formal-engine:
+	FORMAL_BUILD=$(BUILD)/formal tests/formal/run_engine.sh
 
 .PHONY: ir-top ir-top-selftest
 ir-top: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef

@@ -114,6 +114,8 @@ in.
 | `make early-tile early-top` | sign-off's early run on each placed level |
 | `make ir-top ir-top-selftest` | the top's static drop with each tile's current on its straps, the stand-in for sign-off's drop check at the top, and its self-test |
 | `make formal-window` | proof that the window's cut order leaves every cut word in place (about 13 minutes) |
+| `make formal-ingress` | proof that the router's outputs do not change with its clock gate held open, and its check (about 5 minutes) |
+| `make formal-engine` | proof that an engine's report condition needs no pending and fraction flags, under the spine's guarantees, and its checks (about 2 minutes) |
 | `make signoff` | both levels, the whole sign-off of each, then every own check above but the proof; fails if an own check fails |
 
 Each layout stage runs at a pinned thread count (8 for the tile, and for
