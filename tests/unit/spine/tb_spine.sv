@@ -469,6 +469,70 @@ module tb_spine;
   end
 
   // ==========================================================================
+  // Engine surroundings
+  // ==========================================================================
+
+  // The report condition proof of the engine takes these as given: one pass
+  // start at a time into an idle engine, a table that holds while a pass
+  // runs or a report waits, and a take only on the cycle after a report.
+  int      surround_errors = 0;
+  int      surround_starts = 0;
+  int      surround_takes = 0;
+  logic    surround_settled = 1'b0;
+  table_t  last_table;
+  logic    last_rst;
+  logic [3:0] last_report_valid;
+  logic [3:0] engine_busy;
+  logic [3:0] engine_idle;
+
+  for (genvar e = 0; e < 4; e++) begin : g_surround
+    assign engine_busy[e] = g_engine[e].u_engine.run_profile || g_engine[e].u_engine.run_ls ||
+                            g_engine[e].u_engine.run_report || g_engine[e].u_engine.figures_pending ||
+                            g_engine[e].u_engine.streaming;
+    assign engine_idle[e] = !engine_busy[e] && !g_engine[e].u_engine.u_read_issue.stream_on &&
+                            !g_engine[e].u_engine.u_read_issue.frame_on &&
+                            !g_engine[e].u_engine.u_read_issue.burst_pending &&
+                            !g_engine[e].u_engine.u_read_issue.burst_on &&
+                            !g_engine[e].u_engine.read_req && g_engine[e].u_engine.tag_valid == '0 &&
+                            g_engine[e].u_engine.power_valid == '0 && !g_engine[e].u_engine.event_valid &&
+                            !g_engine[e].u_engine.u_first_path.resolve_pending &&
+                            !g_engine[e].u_engine.resolve;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) surround_settled <= 1'b1;
+    last_table        <= engine_table;
+    last_rst          <= rst;
+    last_report_valid <= report_valid;
+    if (surround_settled) begin
+      if (32'(profile_start) + 32'(ls_start) + 32'(report_start) > 1) begin
+        $display("FAIL: cycle %0d: two pass starts at once", cycle);
+        surround_errors <= surround_errors + 1;
+      end
+      if (profile_start || ls_start || report_start) begin
+        surround_starts <= surround_starts + 1;
+        if (engine_idle != 4'hF) begin
+          $display("FAIL: cycle %0d: pass start into engines %b not idle", cycle, ~engine_idle);
+          surround_errors <= surround_errors + 1;
+        end
+      end
+      if (engine_busy != '0 && engine_table != last_table) begin
+        $display("FAIL: cycle %0d: table changed with engines %b busy", cycle, engine_busy);
+        surround_errors <= surround_errors + 1;
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (report_take[e]) begin
+          surround_takes <= surround_takes + 1;
+          if (!last_report_valid[e] || last_rst) begin
+            $display("FAIL: cycle %0d: engine %0d taken without a report on the cycle before", cycle, e);
+            surround_errors <= surround_errors + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Phase timing of the first symbol
   // ==========================================================================
 
@@ -565,6 +629,11 @@ module tb_spine;
     end
     if (errors != 0) begin
       $display("FAIL: %0d of %0d beats differ", errors, BEATS);
+      $fatal(1);
+    end
+    $display("engine surroundings: %0d pass starts and %0d takes checked", surround_starts, surround_takes);
+    if (surround_errors != 0 || surround_starts == 0 || surround_takes == 0) begin
+      $display("FAIL: %0d engine surroundings errors", surround_errors);
       $fatal(1);
     end
     $display("PASS: %0d records of %0d symbols equal the model", BEATS / 10, SYMBOLS);
