@@ -221,3 +221,141 @@ A repeat of all twelve runs under a load of about 9 passed in 88.91 s.
 The tile's bench, which runs the same cases with the tile under test,
 passed all 13 items of ``signoff run signoff/srse_tile.toml --only bench``,
 its runs taking 74 s in all.
+
+Top survivors 0 and 107
+=======================
+
+Both survivors were taken to a proof in ``tests/formal``, and both proofs
+close. No input sequence was found under which either mutant changes an
+output, so no case was added to the bench.
+
+Mutant 107 holds ``cfg_valid != '0`` in the router's clock enable at 1, so
+the router's gate never closes. ``make formal-ingress`` builds two copies of
+``srse_ingress`` from the RTL, the router as written and the mutant, and
+compares them under the same inputs by k-induction (depth 3, smtbmc with
+yices). Every input is free (``core_rst_n``, ``in_valid``, ``in_first``,
+``in_data``, ``core_table``, ``set_release``), ``scan_en`` is low, the first
+cycle is in reset, and both copies start from any state. From the first
+reset edge on, the proof asserts the port relation below in every cycle.
+
+================================================= =============================
+output                                            equal in both copies
+================================================= =============================
+``in_ready``, ``gw_valid``, ``cfg_valid``,        every cycle
+``sym_valid``, the three counters, both events
+``gw_set``, ``gw_addr``, ``gw_data``              while ``gw_valid`` of the tile
+``cfg_set``, ``cfg_addr``, ``cfg_data``           while ``cfg_valid`` of the tile
+``sym_set``, ``sym_info``                         while ``sym_valid``
+================================================= =============================
+
+The induction needs the state relation below, which is asserted and proved
+along with the ports, not assumed. Two counters in the proof track state
+that no valid flag covers. ``loaded`` is set once a symbol has started,
+since the symbol context is loaded only then and has no reset. ``written``
+counts the RE slots of a first word written since the last reset edge,
+because reset loads every slot from ``write_re``, which can differ between
+the copies.
+
+======================================================= =======================
+registers                                               equal
+======================================================= =======================
+pin registers, ``ready_q``, ``open``, ``set_busy``,     always
+``next_number``, every valid flag, ``pending``,
+``cooldown``, ``cfg_busy``, ``drain``
+``beat_count``                                          while ``open``
+``cfg_item``                                            while ``cfg_busy``
+``symbol_set``, ``symbol_info``                         once ``loaded``
+write stage (``write_re``, antenna, slot, word, set,    while ``write_valid``
+last, flush)
+RE slot at beat 32 x slot + antenna                     below ``written``
+``word``, ``word_set`` of a tile                        while its ``pending`` is not 0
+send, middle and output stages of the grid writes       while their valid flag
+pick, item and middle stages of the configuration       while their valid flag
+``sym_set``, ``sym_info``                               while ``drain``
+======================================================= =======================
+
+``written`` is in turn tied to the write stage: a written beat of the first
+word lies at or below it, a beat of a later word needs all 128 slots,
+and a pending antenna has its slot 3 written. An open symbol at
+``beat_count`` n with no write in progress has its first min(n, 128)
+slots written. The proof took 286 s, and the whole target 296 s.
+
+The proof is checked on a copy whose enable lacks the ``drop_event`` and
+``discard_event`` terms, two registers read without a valid flag. That
+copy must fail, and it does, by a counterexample at step 5: a beat without
+``in_first`` after reset is discarded, and ``discard_event`` stays high one
+cycle longer than in the router as written.
+
+Mutant 0 drops ``figures_pending && fraction_ready`` from the report
+condition of engine 3. ``make formal-engine`` proves on ``srse_engine``
+(``INDEX`` 3, with its neighbour scan, read issue, first path and dividers)
+that ``words_loaded == 4'hF && !streaming`` implies
+``figures_pending && fraction_ready`` in every reachable cycle. Every clock
+gate is kept, with the spine bench's behavioural cell and a clock that
+toggles every step. The power unit and the LS numerator are cut, so their
+outputs are free. The proof is by k-induction (depth 4 steps, two clock
+cycles) and needs these proved helper invariants: reports in flight imply
+``figures_pending``, no final profile read is in flight and the next
+user's low half has not begun while figures are pending, one final read at
+a time, a final read at stage s with the stream at most s reads into the
+next user,
+``users_left`` equal to the users still to be reported, and the fraction
+divider and the four first-path words both tied to a count of cycles since
+the resolve (ready by cycle 10, the first word loaded at cycle 12 at the
+earliest). The assumptions on the engine's inputs are listed below.
+
+====================================================== =========================
+assumption                                             where it is checked
+====================================================== =========================
+``scan_en`` low, first cycle in reset                  functional mode
+at most one of ``profile_start``, ``ls_start``,        spine bench, all 4 seeds
+``report_start`` at a time
+a start only into an idle engine (no pass flag, no     spine bench, 26 starts a
+report pending or streaming, no read, burst or         seed
+resolve in flight)
+``tbl`` unchanged while a pass runs or a report waits  spine bench, every cycle
+``report_take`` only on the cycle after                spine bench, 36 takes a
+``report_valid``, out of reset                         seed
+====================================================== =========================
+
+The bench checks were added to ``tests/unit/spine/tb_spine.sv``, which
+runs the sequencer, the four engines, the crossbar and the result unit
+against behavioural tiles. ``tests/unit/spine/run.sh`` passed all four
+seeds with no error from them. A scratch copy with the idle test inverted
+failed at the first start (cycle 77 of seed 1), so the check can fail.
+They were not proved on the sequencer and
+the result unit, and the top bench does not check them.
+
+The target's runs took the times below.
+
+============ ======== ============================================= =======
+task         status   what it shows                                 seconds
+============ ======== ============================================= =======
+``report``   PASS     the invariant                                 9
+``reach``    PASS     a report read issued (step 5), and one three  120
+                      stages on with three more issued (step 11)
+``take``     FAIL     without the take assumption, a counterexample 2
+                      at step 3 (streaming with no report pending)
+``slow``     UNKNOWN  with the fraction taking 15 divider steps,    62
+                      the induction fails on the divider state
+============ ======== ============================================= =======
+
+The whole target took 196 s. The ``slow`` check ends in an induction
+failure, not a counterexample from reset, because a report is reached only
+after a user's 256 profile reads.
+
+Both proofs read the case tables of the RTL as logic. Read as ROMs, their
+contents were free state under induction and the two router copies held
+different ones, which gave a false failure of the first ingress runs.
+
+Still resting on reading the code:
+
+- The router's gated blocks are written in the proof as blocks on
+  ``core_clk`` under the same enable, which is how a latch-based gate
+  behaves. The router's own set check is left out of that proof.
+- The tiles read ``gw_set``, ``gw_addr`` and ``gw_data`` only with
+  ``gw_valid``, and ``cfg_*`` only with ``cfg_valid``, and the sequencer
+  reads ``sym_set`` and ``sym_info`` only with ``sym_valid``.
+- The engine's two concurrent checks (``read_valid`` timing and the
+  divider's stable divisor) are left out of its proof.
+- Engines 0 to 2 were not run, and the mutant is in engine 3 only.
