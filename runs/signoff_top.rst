@@ -357,3 +357,42 @@ own output folder. It reads the same figures at the same point:
                   VSS over its 31 pin shapes on M9
 
 The row stays a ``tool:`` row.
+
+Function checks on the case 3 input: commit 5803e55
+===================================================
+
+With symbol i1b in the irregular case (runs/ingress_ready.rst, section
+Case 3 in the top bench) and layout K unchanged, ``signoff run
+signoff/srse_top.toml --only bench,coverage,gatesim,mutants`` ran from a
+clean checkout of commit 5803e55 with its own output folder, in 40
+minutes, partly beside the tile's run of the same checks:
+
+::
+
+    PASS  bench        16 of 16 items passed, 134 s
+            note: the runs took 90 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 1736 s
+            note: survivor 0 (all): rtl/srse_engine.sv:591 ...
+            note: survivor 107 (control): rtl/srse_ingress.sv:501 ...
+    PASS  gatesim      24 of 24 items passed, 2381 s
+    SIGNOFF PARTIAL srse_top (not signed off): 4 passed
+
+The survivors are 0 and 107 as before, each now with a proof of its own
+(runs/mutants.rst, section Top survivors 0 and 107). The bench's 90 s were
+taken under a load of up to 17 on 15 cores; the ninth run measured 56 s.
+
+Bench run time
+==============
+
+``perf record`` on the bench's ``test=workload`` run (99,245 core cycles,
+Verilator build of ``make bench`` at commit c7b4ff9) put 24.6% of the time
+in the active region's evaluation, which computes the gated clocks from
+the clock-gate cells' latch models, and 16.8% in the evaluation of its
+event triggers. The build has 406 distinct events: 202 gated clocks, 200
+timing-check notifiers of the clock-gate cell models, and four of the
+bench's own. The registers of the tiles and the spine take most of the
+rest. The bench itself adds little, so its run time follows from the core
+cycles of each run and from the design's clock gating. ``commit_reset``
+needs one whole symbol for each of its 20 reset positions (668,340 core
+cycles) and is the longest run.
