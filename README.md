@@ -43,8 +43,9 @@ and the top's ninth (commit 3d6065f), both on those layouts; between them
 only the bench's irregular case gained a pause before a final beat, and the
 tile's bench passed on it (runs/signoff_tile.rst). The irregular case later
 gained a symbol cut at its 26,111th beat (*in_ready at symbol end*, section
-Case 3 in the top bench), on which sign-off's bench check passed at both
-levels, while the gate runs and mutants were not repeated. runs/runs.csv
+Case 3 in the top bench), on which sign-off's bench, coverage, gate runs
+and mutants passed again at both levels (runs/signoff_tile.rst and
+runs/signoff_top.rst, sections Function checks on the case 3 input). runs/runs.csv
 holds every layout run and runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
@@ -78,7 +79,7 @@ or the project's checks judge it:
 | item | figure | why it is open |
 |---|---|---|
 | top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
-| bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance | `commit_reset` alone takes about 23 s |
+| bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance, in the whole runs | `commit_reset` alone takes about 23 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | the router proof holds the data outputs equal only under their valid flags, so that the tiles and the sequencer read them only then rests on reading the code; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst, section Top survivors 0 and 107) |
 | hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS against its 407 ps budget, +36.3 ps in sign-off | sign-off's timer takes the reference register's late clock arrival without reconvergence credit, where the read-back takes the early one with credit, 36.6 ps apart at this port; the read-back's figure holds for a receiver, and the flat run meets by 45.3 ps (doc/integration.rst, runs/handoff_gap.rst) |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
