@@ -176,3 +176,151 @@ The other ports' slacks were not read in both timers, only
 ``tr_data[168]``. The TT and FF differences between the read-back and
 sign-off, at a bank read path, were not examined. No DRC was run on the
 crossing shapes.
+
+Trial: output margin in the ECO stage
+=====================================
+
+The output budgets count from a reference register near the mean clock
+arrival, which each session picks for itself. The trial measured how far
+that choice moves the outputs' setup slack in the layout tool's reading,
+which takes the reference's early arrival with reconvergence credit, and
+tried a margin on the outputs in the tile's ECO stage that covers it. The
+trial started from the routed database of run L in a build folder of its
+own. Its layout was not kept in the layout of record, whose databases,
+hand-off views and sign-off runs are unchanged.
+
+Reference spread
+----------------
+
+Each reading was a session of the read-back at SS (hand-off netlist, SS
+extraction, the kit's SS Liberty files) with the hand-off's functional
+constraints, in which the reference pin was replaced. The registers were
+ranked by the distance of their clock arrival at SS, midway between early
+and late, from the mean of the 16,841 registers (362.2 ps). The setup
+slack of ``tr_data[168]``, the worst output under every reference, is
+listed below in ps for the ten nearest registers and for the registers
+picked by the hand-off, by sign-off and by the flow's stages.
+
+============================================= ========= ======== ========
+reference register                            from mean before   after
+============================================= ========= ======== ========
+``u_fft_ctrl.tw_sum[66]``                     0.000     -7.1     +24.0
+``u_window.queue[14][44]``                    0.000     -7.8     +23.3
+``g_lane[0].u_lane.operand[778]``             0.001     -4.3     +26.8
+``u_port.tap_wdata[510]``                     0.002     -7.7     +23.4
+``u_window.queue[12][44]``                    0.002     -7.8     +23.3
+``u_despread.cordic_y[60]``                   0.003     -8.4     +22.8
+``u_window.queue[0][42]``                     0.004     -7.8     +23.3
+``gw_data_q[108]``                            0.004     -8.4     +22.8
+``gw_data_q[101]``                            0.005     -8.5     +22.6
+``g_lane[0].u_lane.part_k2[270]``             0.005     -3.9     +27.2
+``g_lane[0].u_lane.part_k2[144]`` (hand-off)  0.009     -3.8     +27.3
+``u_port.tap_wdata[2753]`` (sign-off)         0.784     -7.3     +23.8
+``u_port.tap_wdata[1563]`` (flow's stages)    12.614    +21.1    +52.2
+============================================= ========= ======== ========
+
+Among the ten nearest registers the slack spans 4.6 ps, and every
+``tr_data`` output moves by the same amount. The scan outputs, launched
+by registers on other branches of the tree, spread by up to 38 ps but keep
+at least 46.1 ps. The next worst output is ``tr_data[161]`` at +39.6 ps under the
+worst reference, before and after.
+
+The flow's stages read the constraints before any wire is extracted, and
+their pick lies 12.6 ps from the extracted mean. It shares more clock path
+with the output registers than the others do (35.0 ps of reconvergence
+credit at ``tr_data[168]``, against 22.9 ps for the hand-off's pick), so
+the flow reads ``tr_data[168]`` at +21.1 ps, 29.6 ps above the worst
+reading of the read-back (``gw_data_q[101]``, -8.5 ps). The read-back with
+the flow's pick gives the flow's figure, so the reference alone accounts
+for the gap. The flow's worst, +5.0 ps, lies at a bank read path and
+hides it.
+
+Change
+------
+
+The ECO stage picks the reference register again right after the routed
+database is loaded, before any extraction, which gives the constraints'
+own register (``u_port.tap_wdata[1563]``). For the repair on extracted
+wires the output delay of ``tr_valid``, ``tr_data``, ``ctl_done`` and
+``ctl_idle`` against that register is raised to 442 ps, and it is set
+back to 407 ps after the repair. The stage's reports, the final stage and
+the hand-off constraints therefore see the budget unchanged. The margin is
+derived in the table below.
+
+=================================================== =======
+term                                                ps
+=================================================== =======
+gap between the flow's pick and the worst reading   29.6
+slack wanted in the read-back                       5.0
+the repair's own setup margin                       -3.0
+fill and the final extraction, rounded up           3.4
+margin on the functional outputs                    35.0
+=================================================== =======
+
+The repair found one end under its aim, ``tr_data[168]`` at -13.5 ps, and
+changed two cells on its path in one round. The inverter ``_093467_``
+after the output register went from ``INVx2_ASAP7_75t_SL`` to
+``INVx8_ASAP7_75t_SL``, and the port buffer ``output20384`` from
+``BUFx2_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``. Four nets were routed
+again. The path's arrival at the port fell from 742.8 to 711.7 ps at SS,
+31.1 ps where 16.5 ps would have met the aim. The changed lines of the
+path at SS (load, slew, delay and arrival) read::
+
+   before  34.71  198.01   51.60  522.19 ^ _093467_/Y (INVx2_ASAP7_75t_SL)
+           18.81   92.40  144.39  666.58 ^ rebuffer34611/Y (BUFx3_ASAP7_75t_L)
+            5.19   38.92   74.74  741.32 ^ output20384/Y (BUFx2_ASAP7_75t_L)
+   after   34.64   47.94   15.11  509.40 v _093467_/Y (INVx8_ASAP7_75t_SL)
+           18.07   70.01  133.20  642.60 v rebuffer34611/Y (BUFx3_ASAP7_75t_L)
+            5.06   29.12   67.61  710.21 v output20384/Y (BUFx2_ASAP7_75t_SL)
+
+Results
+-------
+
+The read-back, ``make handoff`` for the tile alone in the trial's build
+folder, gives the worst slacks below in ps. The rows before the trial
+repeat the read-back of run L exactly.
+
+====== ====== ======== ======= ======== ======= ======== =======
+tile   mode   SS setup SS hold TT setup TT hold FF setup FF hold
+====== ====== ======== ======= ======== ======= ======== =======
+before func   -3.8     24.1    50.8     12.9    66.1     7.0
+after  func   +5.0     24.1    50.8     12.9    66.1     7.0
+before shift  4,477.4  24.1    4,638.7  12.9    4,729.3  7.0
+after  shift  4,477.4  24.1    4,638.7  12.9    4,729.3  7.0
+====== ====== ======== ======= ======== ======= ======== =======
+
+After the trial the read-back's worst setup path at SS is the flow's own,
+``u_tap_u4.u_sram/rd_out[92]`` to ``u_port.mux_data[92]``. The flow's own
+figures and the costs are listed below.
+
+==================================== ========== ==========
+figure                               before     after
+==================================== ========== ==========
+setup at SS (ps)                     5.0        5.0
+hold at SS (ps)                      24.1       24.1
+setup at FF (ps)                     66.1       66.1
+hold at FF (ps)                      7.0        7.0
+least slew slack (ps)                6.4        6.4
+least capacitance slack (fF)         8.75       8.75
+router violations                    0          0
+cells                                100,130    100,130
+cell area (um2)                      14,476.4   14,476.5
+SLVT share (%)                       20.0       20.0
+``tr_data[168]`` in the flow (ps)    +21.1      +52.2
+==================================== ========== ==========
+
+The final check of the tile and the GDS read-back pass. The flat run, with
+the top's final netlist and extraction, finds no tile boundary worse in
+functional mode. Its setup out of ``u_tile0`` at SS rises from 79.3 to
+85.1 ps, and the hold of every boundary is unchanged. In shift mode one
+setup figure, 4,576.9 ps out of ``u_tile1`` at FF, moves by 0.1 ps.
+
+The ECO stage took 60 s and the final stage 17 s, at their fixed count of
+eight threads on four cores. A second run of both, with the script as
+committed, gave the same DEF. Each read-back session of the reference
+table took about 3 s, and the tile's read-back of both modes 28 s.
+
+Not checked in the trial are sign-off, the top rebuilt with the new tile
+views and the outputs' spread at TT and FF. The gap of 29.6 ps belongs to
+this layout. On another layout the flow's stages may pick another
+register, and the gap is then to be measured again.
