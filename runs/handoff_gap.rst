@@ -245,7 +245,19 @@ wires the output delay of ``tr_valid``, ``tr_data``, ``ctl_done`` and
 ``ctl_idle`` against that register is raised to 442 ps, and it is set
 back to 407 ps after the repair. The stage's reports, the final stage and
 the hand-off constraints therefore see the budget unchanged. The margin is
-derived in the table below.
+derived in the table below. The stage's added lines were::
+
+    set core [at_mean_arrival core_clk]
+    ...
+    set outputs       [get_ports {tr_valid tr_data* ctl_done ctl_idle}]
+    set output_budget 407.0
+    set output_margin 35.0
+    set_output_delay {*}$core -max [expr {$output_budget + $output_margin}] $outputs
+    repair_routed_timing ...
+    set_output_delay {*}$core -max $output_budget $outputs
+
+The first line follows ``load_stage``, the others surround the repair on
+extracted wires.
 
 =================================================== =======
 term                                                ps

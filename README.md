@@ -81,7 +81,7 @@ or the project's checks judge it:
 | top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
 | bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance, in the whole runs | `commit_reset` alone takes about 23 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | the router proof holds the data outputs equal only under their valid flags, so that the tiles and the sequencer read them only then rests on reading the code; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst, section Top survivors 0 and 107) |
-| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS against its 407 ps budget, +36.3 ps in sign-off | sign-off's timer takes the reference register's late clock arrival without reconvergence credit, where the read-back takes the early one with credit, 36.6 ps apart at this port; the read-back's figure holds for a receiver, and the flat run meets by 45.3 ps (doc/integration.rst, runs/handoff_gap.rst) |
+| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS against its 407 ps budget, +36.3 ps in sign-off | sign-off's timer takes the reference register's late clock arrival without reconvergence credit, where the read-back takes the early one with credit, 36.6 ps apart at this port; the read-back's figure holds for a receiver, and the flat run meets by 45.3 ps. The flow's stages pick their reference register before extraction, one that reads this output 29.6 ps better; a trial margin of 35 ps on the outputs in the tile's ECO stage changed two cells and gave +22.6 ps under every reference, with the flow's figures unchanged, but is not yet in the layout of record, which needs both levels and their sign-off runs again (doc/integration.rst, runs/handoff_gap.rst) |
 | shapes past the top's outline | 0.023 um on `VSS` at its north and south edges | the tiles' edge rows and grid rails cross the tile outline by up to 0.023 um and the top's M9 straps end 0.009 um past its edges; where a tile edge is the top's edge they lie outside the top, and a block abutted there could touch them (doc/integration.rst, runs/handoff_gap.rst) |
 | release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
 
