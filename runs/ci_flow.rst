@@ -82,3 +82,15 @@ placer's response to it.
 A second run on a clean clone of commit e19288a, with the new test cases,
 took 21 min 55 s and passed every step, with the mutant check at 699 s and
 the same placed slack at both levels.
+
+CI from a clean clone with the case 3 input
+===========================================
+
+``.ci/run`` ran on a clean clone of commit 1b60917, with an empty home and
+build folder, from 17:07 to 17:47 (40 min 15 s), and ended with exit code
+0. Every step passed: lock, design and bench at both levels (13 of 13 and
+16 of 16), coverage, the mutant check at the top (719 s), both levels
+through detailed routing and GDS, the floorplan checks, the final gate on
+each routed level, the four equivalence proofs and the early run on each
+placed level. The final DEF and GDS of both levels equal those of the
+layouts of record byte for byte.
