@@ -92,6 +92,5 @@ build folder, from 17:07 to 17:47 (40 min 15 s), and ended with exit code
 16 of 16), coverage, the mutant check at the top (719 s), both levels
 through detailed routing and GDS, the floorplan checks, the final gate on
 each routed level, the four equivalence proofs, the scan shift simulation
-of both levels and the early run on each
-placed level. The final DEF and GDS of both levels equal those of the
-layouts of record byte for byte.
+of both levels and the early run on each placed level. The final DEF and
+GDS of both levels equal those of the layouts of record byte for byte.
