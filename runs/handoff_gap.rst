@@ -336,3 +336,201 @@ Not checked in the trial are sign-off, the top rebuilt with the new tile
 views and the outputs' spread at TT and FF. The gap of 29.6 ps belongs to
 this layout. On another layout the flow's stages may pick another
 register, and the gap is then to be measured again.
+
+Top ports against the reference spread
+======================================
+
+The top's port budgets count from a reference register near the mean
+clock arrival of the spine's registers, one for ``core_clk`` and one for
+``apb_pclk``. The measurement repeats the tile's trial on the top of run K
+with its hand-off views in ``build/handoff``, and reads every functional
+port path under each reference. Nothing in the layout, the views or the
+constraints was changed.
+
+Reference registers
+-------------------
+
+The registers picked by each session are listed below. The flow's picks
+were found by reading the constraints again, as the stages read them, on
+the saved databases ``5_cts``, ``6_groute``, ``7_route`` and ``7_eco``,
+which the groute, route, ECO and final stages load. The tree stage reads
+them on its own database before its repair, which is not saved, so its
+pick was not repeated. The flat run's picks were found by linking the
+flat netlist and parasitics as the flat run does, in a session for each
+corner. The hand-off's and sign-off's picks are read from their resolved
+constraints. The distances in ps are those of each register's clock
+arrival (midway between early and late) from the mean of the read-back at
+SS and at FF, for ``core_clk`` and then ``apb_pclk``.
+
+================== ====================================================== ======================================== ============= =============
+session            ``core_clk`` reference                                 ``apb_pclk`` reference                   from mean, SS from mean, FF
+================== ====================================================== ======================================== ============= =============
+flow's stages      ``g_engine[2].u_engine.u_first_path.fraction_den[15]`` ``u_apb_regs.apb_prdata[3]``             +0.85, -0.24  -4.32, +0.25
+hand-off read-back ``u_ingress.mid_data[152]``                            ``u_apb_regs.iterations[0]``             +0.01, -0.09  -0.02, +0.10
+flat run at SS     ``g_engine[3].u_engine.tag_delay[6][8]``               ``u_apb_regs.commit_table[1]``           +7.16, -0.00  +2.70, -0.57
+flat run at FF     ``u_tile1/u_despread.theta_re[228]``                   ``u_apb_regs.pending``                   tile, +0.81   tile, +0.02
+sign-off at SS     ``g_engine[0].u_engine.u_power.lane_power[0][0]``      ``u_apb_regs.apb_prdata[0]``             +0.96, +0.10  -1.77, +0.31
+sign-off at FF     ``u_ingress.gw_addr[11]``                              ``u_cfg_cdc.u_core_running_sync.stage2`` +0.03, +0.87  -1.82, +0.08
+================== ====================================================== ======================================== ============= =============
+
+The flow's stages all pick the same pair. The hand-off constraints of
+this layout name ``u_ingress.mid_data[152]`` and ``u_apb_regs.iterations[0]``,
+not the registers that the integration notes give (section Latency). The
+flat run at FF takes a register of ``u_tile1``, since the flat mean
+includes the tiles' registers, and that register does not exist in the
+read-back, which links the tile abstract. Sign-off's TT session picks
+``u_ingress.g_tile[3].word[5]`` and ``u_apb_regs.user_active[0]``.
+
+Method
+------
+
+Each reading was a session of the read-back as ``make handoff`` links the
+top (kit and SRAM LEF, tile abstract, kit, SRAM and tile Liberty, the
+hand-off netlist, SPEF and functional constraints). The SS session read
+the SS corner alone. The FF session read SS and FF, because the resolved
+constraints name the SS library of the input drivers. In the session
+every ``set_input_delay`` and ``set_output_delay`` of one clock was
+removed and set again with another reference pin, and every port was
+timed at the corner with ``find_timing_paths`` from the input or to the
+output. The registers were ranked as in the tile's trial. At SS the mean
+is 553.23 ps over 27,862 ``core_clk`` registers and 104.19 ps over 280
+``apb_pclk`` registers, and at FF 342.07 ps and 60.19 ps. The scan ports
+are false paths in functional mode and were not timed.
+
+Three cross-checks gave equal slacks at every port. A fresh session whose
+constraints had the reference replaced in the file gave the figures of the
+swap in the session. An SS session with SS and FF read gave those of the
+SS session alone. Setting the hand-off's own pick again at the end gave
+the first figures.
+
+Slack at SS
+-----------
+
+The worst setup and hold slack of each group of ``core_clk`` ports at SS
+is listed below in ps, for the hand-off's pick, the ten registers nearest
+the mean and the other sessions' picks. Each column is named after the
+group's worst port, which is the same under every reference
+(``in_valid``, ``in_first`` and ``in_data``, then ``res_valid``,
+``res_last`` and ``res_data``).
+
+====================================================================== ===== ======== ======== ========= ========= ========== ======== ======== ========= ============ ==========
+reference register                                                     from  setup    setup    setup     setup     setup      hold     hold     hold      hold         hold
+                                                                       mean  in_valid in_ready res_ready res_valid core_rst_n in_first in_ready res_ready res_data[30] core_rst_n
+====================================================================== ===== ======== ======== ========= ========= ========== ======== ======== ========= ============ ==========
+``u_ingress.mid_data[152]`` (hand-off)                                 +0.01 37.3     58.8     55.5      74.7      86.2       61.1     102.0    67.1      79.3         66.0
+``u_ingress.gw_data[128]``                                             -0.00 37.4     58.8     55.5      74.8      86.3       61.2     102.1    67.1      79.4         66.0
+``u_xbar.return_data[533]``                                            -0.00 36.9     81.5     55.0      97.5      85.7       60.6     111.2    66.6      73.9         65.5
+``g_engine[0].u_engine.u_lambda_mac.num_im[7]``                        -0.00 34.7     65.8     52.8      81.8      83.6       58.5     113.5    64.4      71.7         63.3
+``g_engine[1].u_engine.u_first_path.before_power[9]``                  -0.00 36.0     75.7     54.2      91.6      84.9       59.8     110.4    65.8      73.0         64.7
+``u_ingress.g_antenna[28].g_slot[2].slot_re[17]``                      +0.00 34.8     56.2     52.9      72.2      83.7       58.6     99.5     64.5      76.8         63.4
+``g_engine[1].u_engine.g_buffer[3].word[50]``                          -0.00 35.0     74.6     53.1      90.5      83.8       58.8     109.3    64.7      72.0         63.6
+``g_engine[0].u_engine.u_first_path.store[12][18]``                    +0.00 35.3     66.5     53.5      82.4      84.2       59.1     114.1    65.0      72.3         64.0
+``g_engine[2].u_engine.u_first_path.store[17][11]``                    +0.00 33.5     73.1     51.6      89.1      82.4       57.3     107.9    63.2      70.5         62.1
+``g_engine[2].u_engine.u_first_path.store[22][19]``                    -0.00 33.5     73.1     51.7      89.1      82.4       57.3     107.9    63.2      70.5         62.1
+``g_engine[0].u_engine.fraction_value[5]``                             -0.00 36.4     67.6     54.6      83.5      85.3       60.2     115.2    66.2      73.4         65.1
+``g_engine[2].u_engine.u_first_path.fraction_den[15]`` (flow's stages) +0.85 34.8     76.1     52.9      92.0      83.6       60.2     109.1    66.2      71.8         65.1
+``g_engine[3].u_engine.tag_delay[6][8]`` (flat run, SS)                +7.16 28.7     64.5     46.9      80.4      77.6       66.8     93.4     72.8      70.7         71.7
+``g_engine[0].u_engine.u_power.lane_power[0][0]`` (sign-off, SS)       +0.96 34.1     67.2     52.2      83.1      83.0       59.8     112.9    65.7      71.1         64.7
+``u_ingress.gw_addr[11]`` (sign-off, FF)                               +0.03 37.4     58.9     55.5      74.8      86.2       61.2     102.0    67.1      79.4         66.0
+====================================================================== ===== ======== ======== ========= ========= ========== ======== ======== ========= ============ ==========
+
+The inputs move together with the reference's arrival. Among the ten
+nearest registers ``in_valid`` spans 33.5 to 37.4 ps and ``in_first``
+hold 57.3 to 61.2 ps, 3.9 ps each. The outputs spread further because the
+reconvergence credit depends on how much clock path the reference shares
+with the launching register, here ``u_core_reset_sync.stage2`` for
+``in_ready`` and ``res_valid``. ``in_ready`` spans 56.2 to 81.5 ps, 25.3
+ps. The flat run's SS pick lies 7.2 ps after the read-back's mean, and
+the read-back under it gives the flat run's port figures within 0.1 ps.
+
+The ``apb_pclk`` ports keep thousands of ps of setup slack, the least
+being ``apb_paddr[10]`` at 4,232.5 to 4,233.6 ps under the 16 references.
+Their least hold slack at SS is ``apb_pwdata[2]`` at 41.0 to 42.0 ps.
+
+Hold at FF
+----------
+
+The worst hold slack of each group of ``core_clk`` ports at FF is listed
+below in ps.
+
+====================================================================== ===== ======== ======== ========= ============ ==========
+reference register                                                     from  hold     hold     hold      hold         hold
+                                                                       mean  in_first in_ready res_ready res_data[30] core_rst_n
+====================================================================== ===== ======== ======== ========= ============ ==========
+``u_ingress.mid_data[152]`` (hand-off)                                 -0.02 16.9     40.7     24.8      30.2         21.8
+``g_engine[2].u_engine.g_buffer[0].word[239]``                         +0.00 14.9     44.1     22.9      24.9         19.9
+``u_ingress.g_antenna[3].g_slot[1].slot_re[18]``                       +0.00 15.4     39.2     23.4      28.7         20.4
+``g_engine[0].u_engine.u_first_path.fraction_den[25]``                 -0.00 15.8     47.4     23.7      25.8         20.7
+``u_ingress.mid_data[441]``                                            -0.00 16.5     40.2     24.4      29.8         21.4
+``g_engine[2].u_engine.g_buffer[1].word[160]``                         +0.00 15.4     44.6     23.3      25.4         20.4
+``g_engine[0].u_engine.u_first_path.store[25][32]``                    -0.00 15.9     47.5     23.8      25.9         20.9
+``u_xbar.engine_data[157]``                                            +0.00 17.5     55.1     25.4      27.5         22.5
+``g_engine[0].u_engine.u_first_path.store[0][25]``                     -0.00 15.9     47.5     23.8      25.9         20.8
+``u_xbar.return_data[307]``                                            -0.00 17.1     46.3     25.1      27.2         22.1
+``u_ingress.send_data[330]``                                           -0.00 16.6     40.3     24.5      29.9         21.5
+``g_engine[2].u_engine.u_first_path.fraction_den[15]`` (flow's stages) -4.32 11.9     49.6     19.8      30.5         16.8
+``g_engine[3].u_engine.tag_delay[6][8]`` (flat run, SS)                +2.70 18.8     37.2     26.8      26.7         23.8
+``g_engine[0].u_engine.u_power.lane_power[0][0]`` (sign-off, SS)       -1.77 13.9     49.1     21.8      27.5         18.9
+``u_ingress.gw_addr[11]`` (sign-off, FF)                               -1.81 15.3     42.6     23.2      32.2         20.2
+====================================================================== ===== ======== ======== ========= ============ ==========
+
+Among the ten nearest registers ``in_first`` spans 14.9 to 17.5 ps,
+2.6 ps. The flow's pick lies 4.3 ps before the FF mean and gives the least
+figure, 11.9 ps. The setup slack at FF is at least 207.5 ps under every
+reference. ``apb_pwdata[2]`` holds with 11.95 to 12.21 ps under the ten
+nearest ``apb_pclk`` registers and 11.7 ps under the flat run's SS pick.
+
+Summary
+-------
+
+The worst ports are summarized below in ps, with the flat run on the
+layouts of runs L and K (*Flat timing of the top*, section Layouts of runs
+L and K) and sign-off's slack lists of the top's last whole run. Sign-off's
+input figures are the least slack among endpoints whose worst path starts
+at the port, so they can be higher than the port's own worst.
+
+====================== ====== ======== ============ ====== ==== ==== ========= ======== ========
+port and check         corner hand-off ten nearest  spread flow flat sign-off  flat run sign-off
+                              pick                         pick pick pick (SS)          list
+====================== ====== ======== ============ ====== ==== ==== ========= ======== ========
+``in_valid`` setup     SS     37.3     33.5 to 37.4 3.9    34.8 28.7 34.1      28.7     41.3
+``in_ready`` setup     SS     58.8     56.2 to 81.5 25.3   76.1 64.5 67.2      64.5     117.5
+``in_first`` hold      SS     61.1     57.3 to 61.2 3.9    60.2 66.8 59.8      66.8     58.0
+``in_first`` hold      FF     16.9     14.9 to 17.5 2.6    11.9 18.8 13.9      24.3     17.4
+``apb_pwdata[2]`` hold FF     12.2     12.0 to 12.2 0.3    12.4 11.7 12.4      12.2     13.1
+====================== ====== ======== ============ ====== ==== ==== ========= ======== ========
+
+The flat run's FF figures use its tile register as reference, which the
+read-back cannot take, so they are not comparable with the read-back's.
+Sign-off's least FF hold on the APB inputs is at ``apb_presetn`` and its
+least SS hold on the data inputs at ``in_data[80]``. Sign-off's outputs
+read higher because its timer takes the reference's late arrival without
+credit (section Results, runs C and D). The top's sign-off run reports +10.4 ps of
+setup at SS, +21.9 ps of hold at SS and +6.7 ps of hold at FF, and the
+read-back's worst paths (+5.1, +22.1 and +6.9 ps) are register paths, so
+no port sets a worst figure of the top under any reference.
+
+No port comes within 5 ps of its budget under any reference read. The
+least port slack is 11.7 ps, ``apb_pwdata[2]`` hold at FF under the flat
+run's SS pick, and among the flow's, the hand-off's and the ten nearest
+picks 11.9 ps, ``in_first`` hold at FF under the flow's pick. The largest
+spread, 25.3 ps at ``in_ready``, leaves 56.2 ps. No margin like the
+tile's is therefore needed at the top on this layout.
+
+Sessions
+--------
+
+Every session ran on one thread. The picks on the stage databases took
+10 s each and the flat picks 24 and 26 s. The spread took 30 s at SS
+(0.3 to 1.1 s a reference), 42 s at FF, 42 s at SS with both corners read
+and 27 s for the fresh session. The sessions are ``flow/port_reference.tcl``
+and ``flow/port_spread.tcl``, run in the layout tool with the kit's
+variables of the make include and their own (``READ_FROM``, ``CORNER``,
+``CORNERS``, ``HANDOFF_DIR``, ``SLACK_OUT`` and ``EXTRA_REFERENCES``). No
+make target runs them.
+
+Not run are the tree stage's own pick, the TT corner, shift mode, the
+flat run at FF with a spine register in place of its tile register, and
+the spread in OpenROAD's timer. The figures belong to the top of run K and
+the tile of run L. On another layout the picks can differ and are to be
+read again.
