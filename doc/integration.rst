@@ -223,11 +223,14 @@ level's own clock tree does not eat into the budget. In the tile's
 constraints this is the tile's mean. In the top's constraints, read on the
 top alone, it is the spine's mean. In a flat netlist the mean takes in the tiles'
 registers as well, so the top's budgets hold only while the tiles clock
-close to the spine. The resolved hand-off constraints take
-``g_lane[0].u_lane.part_k2[144]$_DFF_P_/CLK`` as reference pin in the
-tile, and ``u_ingress.g_antenna[27].g_slot[2].slot_re[27]$_DFF_P_/CLK``
-(core_clk) and ``u_apb_regs.user_shift[1]$_DFFE_PP_/CLK`` (apb_pclk) at
-the top.
+close to the spine. Each session picks its own register nearest the mean,
+so the flow's stages, the hand-off, the flat run and sign-off time the
+ports from different registers. On layouts L and K the resolved hand-off
+constraints take ``g_lane[0].u_lane.part_k2[144]`` as reference in the
+tile, and ``u_ingress.mid_data[152]`` (core_clk) and
+``u_apb_regs.iterations[0]`` (apb_pclk) at the top. The spread that this
+gives at the ports is measured in *Hand-off read-back against sign-off*
+(sections Reference spread and Top ports against the reference spread).
 
 The tile's timing model holds only its earliest and latest register in the
 clock arcs, and the latest sits on a gated branch well behind the mean. The
