@@ -52,7 +52,7 @@ holds every layout run and runs/*.rst the runs that decided something.
 |---|---|---|---|
 | core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +10.4 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +5.1 ps; flat: +5.1 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
 | hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +6.7 ps; flat +6.9 ps at FF | same |
-| port budgets in the flat run | every port meets | worst `in_valid` into `ready_q` +28.7 ps at SS, `res_ready` +46.9 ps, `in_ready` +64.5 ps | runs/flat_timing.rst |
+| port budgets in the flat run | every port meets | worst `in_valid` into `ready_q` +28.7 ps at SS, `res_ready` +46.9 ps, `in_ready` +64.5 ps; in the top's read-back every port keeps 11.7 ps or more whichever register near the mean is the reference | runs/flat_timing.rst, runs/handoff_gap.rst |
 | tiles' registers against the spine's, flat | within 40 ps | +2.9 to +19.6 ps at SS, +9.3 to +13.9 ps at FF | runs/flat_timing.rst |
 | results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
