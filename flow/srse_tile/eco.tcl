@@ -5,6 +5,12 @@
 source flow/srse_tile/setup.tcl
 set ::clock_tree_built 1
 load_stage 7_route $tile_sdc
+
+# The port budgets' reference register is picked again before any wire is
+# extracted, as the constraints picked it, so that an output delay set
+# against it below replaces theirs.
+set core [at_mean_arrival core_clk]
+puts "eco: port budgets count from [get_full_name [lindex $core 3]]"
 set_propagated_clock [all_clocks]
 
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
@@ -50,10 +56,23 @@ extract_parasitics -for_timing {*}$extract_args
 # Setup and hold
 # ----------------------------------------------------------------------------
 
+# Each session picks its own register near the mean clock arrival as the
+# outputs' reference, and the hand-off read-back's picks time the outputs
+# up to 30 ps earlier than this stage's. The repair therefore sees the
+# functional outputs 35 ps tighter, and their 407 ps budget is put back
+# after it (*Hand-off read-back against sign-off*, section Output margin in
+# the ECO stage).
+set outputs       [get_ports {tr_valid tr_data* ctl_done ctl_idle}]
+set output_budget 407.0
+set output_margin 35.0
+set_output_delay {*}$core -max [expr {$output_budget + $output_margin}] $outputs
+report_eco "outputs tightened" $clock_slew_limit
+
 # More rounds of repair on extracted wires, each routed and extracted again
 # and undone if it loses, now for any gain.
 repair_routed_timing -extract_args $extract_args -setup_margin 3 -hold_margin 5 \
     -rounds 4 -more_rounds -all_gains
+set_output_delay {*}$core -max $output_budget $outputs
 finish_route
 extract_parasitics -for_timing {*}$extract_args
 report_eco repaired $clock_slew_limit
