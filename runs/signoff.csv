@@ -1,6 +1,6 @@
 name,figure,value
 srse_tile,bench_symbol_cycles,19427
-srse_tile,cell_area_um2,14476.4
+srse_tile,cell_area_um2,14476.5
 srse_tile,core_area_um2,82755.6
 srse_tile,die_area_um2,82755.6
 srse_tile,excepted_endpoints,12
