@@ -521,8 +521,10 @@ signoff: route check-final-tile check-final-top equiv-tile equiv-top
 # Drop at the top with each tile's current on its straps
 # ----------------------------------------------------------------------------
 
-# Stands in for sign-off's drop check at the top, which places each tile's
-# current at the centres of its strap pins (signoff/pending, srse_top:ir).
+# A second reading of the top's drop beside sign-off's, which places each
+# tile's current at the centres of its strap pins: this one gives the same
+# layout and powers to the layout tool's solver, which spreads each tile's
+# current along its straps.
 # It reads the instance powers of the top's last whole sign-off run, and its
 # self-test must fail at five times those powers.
 # Each tile adds the power of the tile's own sign-off run, as sign-off does.
