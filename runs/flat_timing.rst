@@ -770,3 +770,46 @@ All paths: setup +5.1 ps and hold +22.1 ps at SS, setup +66.4 ps and hold
 SS, and hold +6.9 ps at FF. Every port meets its budget. The thinnest port
 is now ``in_valid`` into ``ready_q`` (+28.7 ps at SS), the path that the
 change added. The tile boundaries have at least +51.4 ps of setup at SS.
+
+Layouts of runs M and M, commit fd538fc
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run M (output margin in
+the ECO stage) and the top of ``top_route`` run M (laid out again on the
+tile's new views, with M8 at the M7 pitch). The script's verdict at both
+corners: no check with negative slack.
+
+The register clock latency per level in functional mode (late arrival,
+rising edge, means in ps, offset against the spine's mean):
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    614.3     0.0       369.9     0.0
+u_tile0  622.4     +8.1      391.7     +21.8
+u_tile1  621.3     +7.0      386.2     +16.3
+u_tile2  621.2     +6.9      390.8     +20.9
+u_tile3  628.6     +14.3     385.8     +15.9
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode (ps):
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 47.0         34.4        191.6        32.0
+in_ready                    37.8         199.1       195.1        96.4
+res_ready                   65.5         55.3        225.3        29.6
+res_valid, res_last,        77.0         65.5        230.9        11.5
+res_data
+core_rst_n                  70.2         75.2        220.2        34.6
+APB inputs                  4,084.0      41.1        4,533.7      11.9
+APB outputs                 4,745.6      128.0       4,868.6      56.7
+=========================== ============ =========== ============ ===========
+
+All paths: setup +8.6 ps and hold +23.5 ps at SS, setup +67.2 ps and hold
++7.0 ps at FF in functional mode; shift mode +4,084.0 ps and +23.5 ps at
+SS, and hold +7.0 ps at FF. Every port meets its budget; the thinnest is
+``in_ready`` (+37.8 ps at SS). The tile boundaries have at least +55.2 ps
+of setup at SS (out of ``u_tile0``, ``tr_data[105]``), where run K's
+layouts had +51.4 ps.

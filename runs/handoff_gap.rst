@@ -177,8 +177,8 @@ The other ports' slacks were not read in both timers, only
 sign-off, at a bank read path, were not examined. No DRC was run on the
 crossing shapes.
 
-Trial: output margin in the ECO stage
-=====================================
+Output margin in the ECO stage
+==============================
 
 The output budgets count from a reference register near the mean clock
 arrival, which each session picks for itself. The trial measured how far
@@ -336,6 +336,31 @@ Not checked in the trial are sign-off, the top rebuilt with the new tile
 views and the outputs' spread at TT and FF. The gap of 29.6 ps belongs to
 this layout. On another layout the flow's stages may pick another
 register, and the gap is then to be measured again.
+
+In the layout of record
+-----------------------
+
+The stage's change entered the flow at commit 8bc4abb, and ``make route``
+rebuilt the tile from its routed database (``tile_route`` run M). The
+final DEF, netlist and SPEF are byte for byte those of the trial's
+after-state (equal SHA-256), so the trial's readings above hold for run
+M. The top's synthesis reads the tile's SS view, so the top was
+synthesized and laid out again (``top_route`` runs L and M). On these
+layouts:
+
+========================================= ============== ==============
+reading of ``tr_data[168]`` at SS         run L of tile  run M of tile
+========================================= ============== ==============
+hand-off read-back (``make handoff``)     -3.8 ps        +27.3 ps
+worst of the ten references nearest mean  -8.5 ps        +22.6 ps
+sign-off, ``output_setup/func/SS``        +36.3 ps       +64.6 ps
+========================================= ============== ==============
+
+The read-back's worst setup at SS is now the bank read path
+``u_tap_u4.u_sram/rd_out[92]`` to ``u_port.mux_data[92]``, +5.0 ps, as in
+the flow. The tile's twelfth whole sign-off run on run M ended ``SIGNOFF
+PASS`` (*Tile: whole sign-off runs*, section Twelfth run). The outputs'
+spread at TT and FF was not measured.
 
 Top ports against the reference spread
 ======================================

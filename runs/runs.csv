@@ -52,3 +52,6 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24T04:01,4eeabe8,srse_top,final run I on the tile of run L,5.8,0.0,6.8,2,0,21119.9
 2026-12-24T08:03,bf66b5f,srse_top,final run J in_ready kept high after a symbol without users (tile run L),10.0,0.0,7.5,3,0,20962.3
 2026-12-24T09:14,7022283,srse_top,final run K in_ready held one beat before a symbol's end (tile run L),5.1,0.0,6.9,1,0,20876.4
+2026-12-24T19:49,8bc4abb,srse_tile,final run M output margin in the ECO stage,5.0,0.0,7.0,n/a,0,14476.5
+2026-12-24T19:56,8bc4abb,srse_top,final run L on the tile of run M,13.1,0.0,8.3,n/a,0,n/a
+2026-12-24T20:37,1fa0fcc,srse_top,final run M M8 at the M7 pitch (tile run M),9.5,0.0,7.1,1,0,21251.2

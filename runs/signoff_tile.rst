@@ -380,3 +380,43 @@ work (load 5 to 17 on 15 cores), in 28 minutes:
 
 The mutants' survivor is 102, as before. The bench runs took 73 s under
 that load, against 54 s in the eleventh run.
+
+Twelfth run: commit 7fb12f6, layout M
+=====================================
+
+The layout of ``tile_route`` run M, whose ECO stage repairs the
+functional outputs against a budget 35 ps tighter than the constraints'
+and puts the budget back after (*Hand-off read-back against
+sign-off*, section Output margin in the ECO stage). Two cells on the
+path of ``tr_data[168]`` changed; nothing else did. ``signoff run
+signoff/srse_tile.toml -j 8 --record`` ran in the checkout of commit
+7fb12f6 from 19:59 to 20:59, beside the top's layout runs and the
+project's checks, and ended ``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, lvs,
+          equiv, coverage, bench (13 of 13), electrical (13 of 13),
+          parasitics, slack (36 of 36), corners, rtl, macros, exceptions,
+          clocks, constrained, sdc, power, ir, routing, drc, gatesim (20
+          of 20), mutants
+    SIGNOFF PASS srse_tile: 27 passed; not applicable: frozen, antenna,
+          rebuilt, levels, goals, faults, record
+
+================================ ================ ================
+figure                           eleventh, L      twelfth, M
+================================ ================ ================
+setup slack at SS                +9.1 ps          +9.1 ps
+hold slack (shift, FF)           +4.4 ps          +4.4 ps
+``tr_data[168]`` output at SS    +36.3 ps         +64.6 ps
+cell area                        14,476 um2       14,476 um2
+workload power                   243.28 mW        243.28 mW
+static drop, VDD / VSS           0.297% / 0.408%  0.297% / 0.408%
+bench runs                       54 s             63 s
+================================ ================ ================
+
+DRC ran on 174 of the die's 870 windows and found nothing; the other
+windows were not checked in this run. Mutants: 30 of 30 and 19 of 20 in
+control, the survivor being mutant 102, as before. Coverage 99.0% of
+lines and 99.1% of branches. The bench runs took 63 s under the load of
+the other work (load about 15 on 15 cores).

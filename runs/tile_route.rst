@@ -385,3 +385,33 @@ database; the overflow is the last figure before the final reroute.
 slack,electrical,clocks,corners,parasitics`` on this layout passed with
 setup +9.1 ps and hold +4.4 ps (run K's whole run: +14.9 and +3.2 ps).
 Run L is the tile's layout from commit 4eeabe8 on.
+
+Run M: output margin in the ECO stage
+=====================================
+
+Run L's layout read ``tr_data[168]`` at -3.8 ps in the hand-off read-back
+at SS, whose reference register near the mean clock arrival times the
+outputs up to 30 ps earlier than the register that the flow's stages pick
+before extraction (*Hand-off read-back against sign-off*, section Output
+margin in the ECO stage). The ECO stage now repairs ``tr_valid``,
+``tr_data``, ``ctl_done`` and ``ctl_idle`` against an output delay of
+442 ps, 35 ps over the constraints' 407 ps, and sets 407 ps again after
+the repair (commit 8bc4abb). ``make route`` ran the ECO, final and view
+stages again from run L's routed database.
+
+================================ ================= =================
+figure                           run L             run M
+================================ ================= =================
+final extraction, setup / hold   +5.0 / +7.0 ps    +5.0 / +7.0 ps
+``tr_data[168]`` in the flow     +21.1 ps          +52.2 ps
+``tr_data[168]``, read-back      -3.8 ps           +27.3 ps
+router violations                0                 0
+cells, SLVT share                100,130, 20.0%    100,130, 20.0%
+cell area                        14,476.4 um2      14,476.5 um2
+================================ ================= =================
+
+Two cells changed, the inverter after ``u_port.tr_data[168]`` (INVx2 to
+INVx8) and the port's buffer (BUFx2 from LVT to SLVT). ``make check-tile
+check-final-tile check-clocks-tile equiv-tile`` and ``make handoff`` pass
+on it, and the tile's twelfth whole sign-off run ended ``SIGNOFF PASS``.
+Run M is the tile's layout from commit 8bc4abb on.

@@ -264,3 +264,41 @@ registers at FF). Flat timing on the layouts of runs L and K meets at SS
 and FF in both modes (runs/flat_timing.rst). The new path from ``in_valid``
 into ``ready_q`` is the thinnest input port, +28.7 ps at SS.
 This is the top's layout from commit 7022283 on.
+
+Runs L and M: the tile of run M, and M8 at the M7 pitch
+=======================================================
+
+The tile's run M changed its SS timing view at the outputs, and the top's
+synthesis reads that view, so ``make route`` synthesized and laid out the
+top again with the flow unchanged (run L). Sign-off's drop check at the
+top had read 2.78% on VDD against 2.5% on run K, with each tile's current
+placed at the centres and ends of its M6 strap pins, three lines across
+the tile, and carried up through the M7 strap nearest each line. The M8
+straps, on a layer that carries no signal, stood at twice the M7 pitch.
+The same analysis on run L's floorplan read 2.78% with M8 at 21.6 um,
+1.98% at 10.8 um, 1.95% with M7 at 5.4 um and 1.70% with both M8 and M9
+at 10.8 um (the layout tool's grid stage on run L's floorplan, each
+tile's 243 mW, the per-layer resistances that sign-off uses and the M9
+pin shapes as sources, in OpenROAD's solver). M8 now stands at the M7
+pitch, 10.8 um (commit 1fa0fcc), which costs no signal track; M7 keeps
+its pitch, since the spine routes signals on it. Run M is run L with that
+grid, from the grid stage on.
+
+====================================== =================== =================== ===================
+figure (flow)                          run K               run L               run M
+====================================== =================== =================== ===================
+global routing overflow                1 track             not kept            1 track
+global routing, WNS (repaired)         +7.5 ps             not kept            +8.0 ps
+final extraction, setup / hold         +5.1 / +6.9 ps      +13.1 / +8.3 ps     +9.5 / +7.1 ps
+router violations                      0                   0                   0
+cells                                  126,909             not kept            126,960
+SLVT share                             24.0%               not kept            24.0%
+drop, sign-off's model, VDD            2.78%               2.78%               1.98%
+====================================== =================== =================== ===================
+
+Run L's stage logs were replaced by run M's; its figures are those read
+at its ECO stage. ``make check-top check-final-top check-clocks-top
+equiv-top`` pass on run M (register skew 33.9 ps at SS and 38.2 ps at
+FF, the tiles' clock pins 217.3 to 230.6 ps ahead of the spine's
+registers at FF), and so does flat timing at SS and FF in both modes
+(runs/flat_timing.rst). Run M is the top's layout from commit 1fa0fcc on.
