@@ -284,8 +284,12 @@ Power grid
 The spine has the rails and the M5 and M6 straps of the tile. M7 straps
 (0.544 um, pitch 10.8 um) cross spine and tiles and join the tiles' M6
 straps, with a cut pitch of 0.078 um on the M6 to M7 vias. An M8 and M9
-mesh (1.6 um, pitch 21.6 um) above it carries the supply pins, with a cut
-pitch of 0.114 um on the M8 to M9 vias.
+mesh above it carries the supply pins: M8 straps of 1.6 um at the M7
+pitch of 10.8 um, and M9 straps of 1.6 um at 21.6 um, with a cut pitch of
+0.114 um on the M8 to M9 vias. M8 carries no signal, so its pitch costs no
+track; at the M7 pitch a tile's current reaches M8 within 5.4 um of the
+M7 strap that takes it from the tile's M6 straps (*Top: tree to GDS*,
+section Runs L and M).
 
 Scan chains
 ===========

@@ -112,16 +112,20 @@ reported but not judged, since sign-off judges it.
 ====== ====== ======== ======= ======== ======= ======== =======
 level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
 ====== ====== ======== ======= ======== ======= ======== =======
-tile   func   -3.8     24.1    50.8     12.9    66.1     7.0
+tile   func   5.0      24.1    50.8     12.9    66.1     7.0
 tile   shift  4,477.4  24.1    4,638.7  12.9    4,729.3  7.0
-top    func   5.8      22.8    127.8    14.5    187.9    6.8
-top    shift  4,154.3  22.8    4,396.0  14.5    4,526.3  6.8
+top    func   9.4      23.5    151.7    14.0    200.9    7.1
+top    shift  4,083.9  23.5    4,376.0  14.0    4,533.8  7.1
 ====== ====== ======== ======= ======== ======= ======== =======
 
-The tile's functional setup at SS reads -3.8 ps in the read-back, at the
-output ``tr_data[168]``, while sign-off's slack check reports +9.1 ps as
-the tile's worst, at a bank read path. For ``tr_data[168]`` itself
-sign-off's slack list reads +36.3 ps. The constraints for that output are
+These are the readings on the tile of ``tile_route`` run M and the top of
+``top_route`` run M. The tile's worst setup at SS is a bank read path, as
+in the flow and in sign-off. The output ``tr_data[168]`` reads +27.3 ps
+there, and sign-off +64.6 ps. On the tile of run L, before the ECO stage
+repaired the outputs with a margin of 35 ps (*Hand-off read-back against
+sign-off*, section Output margin in the ECO stage), the read-back read
+that output at -3.8 ps and sign-off at +36.3 ps; the rest of this section
+explains that gap on run L. The constraints for that output are
 the same in both (an output delay of 407 ps from a reference register, a
 4 fF load, 25 ps of setup uncertainty and derates of 5% either way).
 
@@ -170,10 +174,13 @@ registers. Sign-off's reading of the outputs is optimistic by the spread
 of the reference's clock path less the shared part, 36.5 ps at
 ``tr_data[168]``, and a receiver whose timer treats the reference as
 OpenROAD's does will read the outputs as optimistically. The hand-off views, the read-back and
-sign-off's command were left unchanged. ``tr_data[168]`` misses its 407 ps
-budget by 3.8 ps at SS in the read-back. The flat run, which times the
+sign-off's command were left unchanged. On run L ``tr_data[168]`` missed
+its 407 ps budget by 3.8 ps at SS in the read-back; on run M, whose ECO
+stage repairs the outputs against a budget 35 ps tighter, it keeps
++27.3 ps, and +22.6 ps under the worst of the ten registers nearest the
+mean clock arrival taken as the reference. The flat run, which times the
 spine registers that capture the tile outputs, has every path out of the
-tiles met, the least by 45.3 ps at SS (section Per-tile budgets).
+tiles met, the least by 55.2 ps at SS on run M (section Per-tile budgets).
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract
@@ -203,18 +210,18 @@ out. The tile's figure is its mean from its clock pin, which the view
 stage writes beside the views as
 ``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (279.8 ps at TT). The
 other figures are the flat run's means, with each tile's offset against the
-spine's (*Flat timing of the top*, section Layouts of runs L and K). All
+spine's (*Flat timing of the top*, section Layouts of runs M and M). All
 offsets are within the project's skew limit of 40 ps.
 
 ====================================== ================ ================
 figure                                 SS (ps)          FF (ps)
 ====================================== ================ ================
 tile registers from the tile's pin     371.4            228.5
-spine registers, flat                  592.9            365.6
-``u_tile0`` registers, flat            596.0 (+3.1)     375.3 (+9.7)
-``u_tile1`` registers, flat            609.0 (+16.1)    379.2 (+13.5)
-``u_tile2`` registers, flat            595.8 (+2.9)     374.9 (+9.3)
-``u_tile3`` registers, flat            612.5 (+19.6)    379.5 (+13.9)
+spine registers, flat                  614.3            369.9
+``u_tile0`` registers, flat            622.4 (+8.1)     391.7 (+21.8)
+``u_tile1`` registers, flat            621.3 (+7.0)     386.2 (+16.3)
+``u_tile2`` registers, flat            621.2 (+6.9)     390.8 (+20.9)
+``u_tile3`` registers, flat            628.6 (+14.3)    385.8 (+15.9)
 ====================================== ================ ================
 
 Every port budget counts from the mean clock arrival at the registers of
@@ -239,8 +246,10 @@ until the pin's arrival plus the tile's latency file meets the spine
 registers' mean at SS, within half a buffer. On run K the tree stage put
 one buffer ahead of the clock pins of ``u_tile1`` and ``u_tile3`` and none
 ahead of the others, which left the tiles within -6.5 to +1.7 ps of the
-registers' mean (*Top: tree to GDS*, section Run K), and routing moved
-them to the offsets above. A top
+registers' mean (*Top: tree to GDS*, section Run K). On run M, the
+layout of the figures above, it put one buffer ahead of each tile's
+clock pin, which left the tiles within -3.2 to +4.0 ps of the registers'
+mean, and routing moved them to the offsets above. A top
 level built around the tile must place its clock pins in the same way.
 
 Resets
@@ -312,8 +321,9 @@ level supply pins                             share measured
 ===== ======================================= ===== =================================
 tile  VDD and VSS on M6 straps across the     0.5%  0.30% on VDD, 0.41% on VSS
       tile, 0.288 um at a pitch of 4.32 um
-top   M8 and M9 mesh, 1.6 um at a pitch of    2.5%  see below
-      21.6 um, reaching the tiles through M7
+top   M8 and M9 mesh, 1.6 um at pitches of    2.5%  see below
+      10.8 um (M8) and 21.6 um (M9),
+      reaching the tiles through M7
 ===== ======================================= ===== =================================
 
 The SRAMs are modelled by assumed powers of 4.5 mW for each grid bank
@@ -377,20 +387,21 @@ Slack in the flat run
 
 The worst slack through the inputs and the outputs of each tile instance in
 the flat run, functional mode, is listed below in ps. All paths across the
-tile edges meet, the least setup slack being 45.3 ps at SS out of
-``u_tile2`` and the least hold slack 25.2 ps at FF out of ``u_tile1``.
+tile edges meet, the least setup slack being 55.2 ps at SS out of
+``u_tile0`` and the least hold slack 24.6 ps at FF out of ``u_tile1``
+(tile of ``tile_route`` run M, top of ``top_route`` run M).
 
 ========= ====== ======== ======= ======== =======
 instance  side   SS setup SS hold FF setup FF hold
 ========= ====== ======== ======= ======== =======
-u_tile0   into   223.8    148.5   530.6    45.5
-u_tile0   out of 62.0     141.5   348.5    70.6
-u_tile1   into   61.5     151.8   419.3    47.8
-u_tile1   out of 64.3     51.5    410.3    25.2
-u_tile2   into   202.4    146.0   521.2    46.1
-u_tile2   out of 45.3     138.9   350.5    68.5
-u_tile3   into   90.4     153.4   428.0    50.1
-u_tile3   out of 103.4    63.6    427.7    27.6
+u_tile0   into   110.4    127.0   430.9    34.0
+u_tile0   out of 55.2     159.4   341.9    86.7
+u_tile1   into   96.0     165.0   444.3    53.6
+u_tile1   out of 114.1    46.1    413.5    24.6
+u_tile2   into   102.7    115.6   421.6    30.6
+u_tile2   out of 79.8     147.3   337.0    85.3
+u_tile3   into   82.6     145.2   448.6    50.1
+u_tile3   out of 125.1    68.7    417.5    30.2
 ========= ====== ======== ======= ======== =======
 
 Spine to bank
@@ -409,30 +420,30 @@ in the flat run, is listed below in ps.
 corner stage                            u_tile0 u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile3
                                         setup   hold    setup   hold    setup   hold    setup   hold
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
-SS     spine edge to input register     223.8   164.1   97.8    361.7   202.4   205.5   143.1   305.3
+SS     spine edge to input register     319.1   162.7   96.0    382.0   342.5   155.8   143.2   345.1
 SS     input to tap bank register       98.4    142.6   98.4    142.6   98.4    142.6   98.4    142.6
-SS     tap bank register to tap bank    270.8   118.4   271.0   118.6   271.0   118.6   271.0   118.6
+SS     tap bank register to tap bank    271.0   118.6   271.0   118.6   271.1   118.6   271.0   118.6
 SS     input to grid bank register      65.2    176.9   65.2    176.9   65.2    176.9   65.2    176.9
-SS     grid bank register to grid bank  290.8   108.5   291.0   108.8   291.0   108.7   291.0   108.8
-SS     tap bank to multiplexer          8.4     148.3   8.6     148.5   8.6     148.5   8.6     148.5
-SS     grid bank to multiplexer         48.7    185.4   48.9    185.6   48.9    185.6   48.9    185.6
+SS     grid bank register to grid bank  291.0   108.7   291.0   108.7   291.0   108.8   291.0   108.8
+SS     tap bank to multiplexer          8.6     148.5   8.6     148.5   8.7     148.6   8.6     148.6
+SS     grid bank to multiplexer         48.9    185.6   48.9    185.6   49.0    185.7   49.0    185.7
 SS     multiplexer to output register   124.6   53.3    124.6   53.3    124.6   53.3    124.6   53.3
-SS     output register to spine edge    62.0    141.5   253.5   51.5    45.3    138.9   218.3   63.6
-FF     spine edge to input register     530.6   50.2    444.9   160.7   521.2   71.0    461.9   135.4
+SS     output register to spine edge    55.2    159.4   274.5   46.1    79.8    147.3   262.0   68.7
+FF     spine edge to input register     579.4   42.3    445.2   170.3   591.2   36.9    462.5   158.3
 FF     input to tap bank register       424.2   60.4    424.2   60.4    424.2   60.4    424.2   60.4
-FF     tap bank register to tap bank    507.7   26.0    507.9   26.2    507.8   26.1    507.9   26.2
+FF     tap bank register to tap bank    507.8   26.1    507.8   26.2    507.9   26.2    507.9   26.2
 FF     input to grid bank register      371.4   98.5    371.4   98.5    371.4   98.5    371.4   98.5
-FF     grid bank register to grid bank  526.6   18.4    526.8   18.6    526.7   18.5    526.8   18.6
-FF     tap bank to multiplexer          67.1    159.8   67.3    160.0   67.2    159.9   67.3    160.0
-FF     grid bank to multiplexer         91.9    187.8   92.1    188.0   92.0    188.0   92.1    188.0
+FF     grid bank register to grid bank  526.7   18.5    526.7   18.5    526.8   18.6    526.8   18.6
+FF     tap bank to multiplexer          67.2    159.9   67.2    159.9   67.3    160.0   67.3    160.0
+FF     grid bank to multiplexer         92.0    188.0   92.1    188.0   92.1    188.0   92.1    188.0
 FF     multiplexer to output register   462.8   16.3    462.8   16.3    462.8   16.3    462.8   16.3
-FF     output register to spine edge    348.5   70.6    485.4   25.2    350.5   68.5    480.1   27.6
+FF     output register to spine edge    341.9   86.7    483.4   24.6    337.0   85.3    485.9   30.2
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
 
-The stages inside the tile agree between the instances within 0.3 ps,
+The stages inside the tile agree between the instances within 0.1 ps,
 while the two stages across the pins differ by instance. The least setup
 slack on the path is the tap bank's read data into the multiplexer
-register, 8.4 ps at SS, and the least hold slack is the multiplexer
+register, 8.6 ps at SS, and the least hold slack is the multiplexer
 register to the output register, 16.3 ps at FF. The four stages that start or end at a
 bank are estimates (section Estimates).
 
@@ -449,7 +460,7 @@ SRAM timing views  every stage of section Spine to bank that starts or ends at a
                    bank, and every other tile path from or to an SRAM pin, the
                    tile's worst setup path at FF among them
 SRAM power         the static drop of both levels
-tile abstract      the top's timing in its flow (+5.1 ps at SS), in the hand-off
+tile abstract      the top's timing in its flow (+9.5 ps at SS), in the hand-off
                    read-back and in its sign-off run
 tile latency file  the placement of the tiles' clock pins by the top's tree
 one extraction     the SS, TT and FF figures of both levels
