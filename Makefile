@@ -523,15 +523,15 @@ signoff: route check-final-tile check-final-top equiv-tile equiv-top
 
 # A second reading of the top's drop beside sign-off's, which places each
 # tile's current at the centres of its strap pins: this one gives the same
-# layout and powers to the layout tool's solver, which spreads each tile's
-# current along its straps.
+# layout, bump points and powers to the layout tool's solver, which spreads
+# each tile's current along its straps.
 # It reads the instance powers of the top's last whole sign-off run, and its
 # self-test must fail at five times those powers.
 # Each tile adds the power of the tile's own sign-off run, as sign-off does.
 TOP_POWER ?= $(BUILD)/signoff/srse_top/power/instances.tsv
 TILE_REPORT ?= $(BUILD)/signoff/srse_tile/report.json
 IR_TOP_ENV = DEF=$(TOP)/final/srse_top.def TILE_LEF=$(TILE)/views/srse_tile.lef \
-             POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5 \
+             POWER=$(TOP_POWER) VOLTS=0.7 LIMIT_PCT=2.5 SOURCES=signoff/srse_top.power.toml \
              MACRO_MW="srse_tile $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(TILE_REPORT))"
 
 # Proof that the window's cut order leaves every cut word in place, for a
@@ -545,6 +545,13 @@ formal-ingress:
 
 formal-engine:
 	FORMAL_BUILD=$(BUILD)/formal tests/formal/run_engine.sh
+
+# The top's supply bumps as the drop check's feed points: a committed
+# fragment of the top's sign-off configuration, written from the M9 straps
+# of the top's final layout.
+.PHONY: bump-sources
+bump-sources: $(TOP)/8_final.odb
+	python3 flow/bump_sources.py $(TOP)/final/srse_top.def signoff/srse_top.power.toml
 
 .PHONY: ir-top ir-top-selftest
 ir-top: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef

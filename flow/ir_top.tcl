@@ -18,8 +18,8 @@
 # columns instance and total_mw, or total_w), MACRO_MW (pairs of a master
 # and the power in mW that each of its instances adds, as sign-off adds a
 # hardened block's own run's power), LIMIT_PCT, VOLTS, OUT (folder for the
-# voltage files) and SCALE (multiplies every power; 1 but for the
-# self-test).
+# voltage files), SOURCES (sign-off's bump points, see Drop below) and
+# SCALE (multiplies every power; 1 but for the self-test).
 
 source flow/lib/stage.tcl
 
@@ -132,14 +132,63 @@ puts [format "powers: %d instances, %.1f mW in all, %.1f mW in the tiles" $count
 # Drop
 # ----------------------------------------------------------------------------
 
-# Each rail is fed over all of its top-layer metal, which is its block pins.
+# Each rail is fed at its bumps: the points of sign-off's power.sources in
+# SOURCES (a configuration fragment with one ["M9", x, y] entry a line under
+# sources.VDD and sources.VSS), each a 0.2 um square on the rail's M9 strap
+# that replaces the rail's pins.
+proc bump_points {file net} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set points {}
+    set inside 0
+    foreach line $lines {
+        if {[regexp "^sources\\.$net\\s*=" $line]} { set inside 1; continue }
+        if {!$inside} continue
+        if {[regexp {^\s*\]} $line]} break
+        if {![regexp {^\s*\[\s*"M9"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $line -> x y]} {
+            error "unread line of $file under sources.$net: $line"
+        }
+        lappend points [list $x $y]
+    }
+    if {![llength $points]} { error "$file gives no source point of $net" }
+    return $points
+}
+
+proc feed_at_bumps {net points} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set units [$block getDbUnitsPerMicron]
+    set supply [$block findNet $net]
+    set port ""
+    foreach term [$supply getBTerms] {
+        foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+        if {$port eq ""} { set port $term }
+    }
+    if {$port eq ""} { error "$net has no block pin to feed" }
+    set pin [odb::dbBPin_create $port]
+    set half [expr {round(0.1 * $units)}]
+    foreach point $points {
+        lassign $point x y
+        set cx [expr {round($x * $units)}]
+        set cy [expr {round($y * $units)}]
+        odb::dbBox_create $pin [$tech findLayer M9] [expr {$cx - $half}] [expr {$cy - $half}] \
+            [expr {$cx + $half}] [expr {$cy + $half}]
+    }
+    $pin setPlacementStatus FIRM
+    puts [format "%s fed at %d bump points on M9" $net [llength $points]]
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set failures 0
 foreach net {VDD VSS} {
+    feed_at_bumps $net [bump_points $::env(SOURCES) $net]
+}
+foreach net {VDD VSS} {
     set file $out/$net.voltage.csv
     file delete $file
-    analyze_power_grid -net $net -source_type FULL -voltage_file $file
+    analyze_power_grid -net $net -voltage_file $file
     set handle [open $file]
     set rows [lrange [split [read $handle] "\n"] 1 end]
     close $handle
