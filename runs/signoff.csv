@@ -13,16 +13,16 @@ srse_tile,synth_cells,78450
 srse_tile,timed_endpoints,78510
 srse_tile,wire_length_um,1.95077e+06
 srse_top,bench_symbol_cycles,19427
-srse_top,cell_area_um2,20876.4
+srse_top,cell_area_um2,21251.2
 srse_top,core_area_um2,37567.4
 srse_top,die_area_um2,373580
 srse_top,excepted_endpoints,712
 srse_top,exceptions,12
-srse_top,hold_slack_ns,0.006693
+srse_top,hold_slack_ns,0.007175
 srse_top,max_delays_ns,10.8138
 srse_top,period_ns,0.8138
-srse_top,power_mw,1005.44
-srse_top,setup_slack_ns,0.01036
-srse_top,synth_cells,103744
+srse_top,power_mw,1005.47
+srse_top,setup_slack_ns,0.009942
+srse_top,synth_cells,105404
 srse_top,timed_endpoints,114960
-srse_top,wire_length_um,1.16995e+06
+srse_top,wire_length_um,1.17798e+06
