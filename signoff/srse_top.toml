@@ -2,7 +2,7 @@
 # srse_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/srse_top.limits.toml"
+include = ["signoff/srse_top.limits.toml", "signoff/srse_top.power.toml"]
 design  = "designs/srse_top.json"
 patience = 3
 
