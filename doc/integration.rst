@@ -333,17 +333,25 @@ tile's drop was read by sign-off's drop check on the layout of run L
 (*Tile: tree to GDS*, section Run L), which keeps every clock cell between
 the first and last M5 strap of each rail in its row.
 
-At the top, sign-off's drop check places a hardened block's current at the
-centre of each of its supply pin shapes, and the tile's straps are one
-shape each across the tile, so each tile's current enters the top's grid
-on three lines and the check reads about 2.8% at a point inside a tile.
-With the same metal cut at the tile's own strap pitch, the same analysis
-reads 0.30% for the tiles' current. The top's drop is therefore taken from
-``make ir-top``, which gives the top's layout and the sign-off run's
-instance powers to the layout tool's solver, whose figure does not depend
-on how the straps are cut (*Top: whole sign-off run*, section Seventh run).
-An integrator's own drop analysis of the top should spread each tile's
-current over its M6 straps, or use the tile's instance powers.
+The top is fed at the SoC's bumps, 16 um pads on a 50 um grid for each
+rail, each modelled as source points on its rail's M9 straps under the pad
+(*BUCKSAW-SRSE block specification*, section Power). The points are written
+by ``make bump-sources`` into the top's sign-off configuration, and the
+project's own drop check (``make ir-top``) feeds the rails at the same
+points. Sign-off's drop check places a hardened block's current at the
+centre and the ends of each of its supply pin shapes, so each tile's
+current enters the top's grid on three lines across the tile; the own
+check gives the same layout and powers to the layout tool's solver.
+
+On the layout of record (``top_route`` run M) the top misses its share:
+sign-off reads 4.65% on VDD at ``u_tile0`` and 3.98% on VSS at ``u_tile1``,
+and the own check 5.78% and 3.90%, against 2.5%. Fed over all of its M9
+metal instead of at the bumps, the same grid read 1.98% and 1.64% in
+sign-off. The top's M8 and M9 mesh, 1.6 um straps at 10.8 and 21.6 um,
+carries the bumps' current too far sideways; a denser mesh is being tried
+(*Top: whole sign-off run*, section Bump feed). An integrator's own drop
+analysis of the top should feed it at the real bumps and spread each
+tile's current over its M6 straps, or use the tile's instance powers.
 
 Per-tile budgets
 ================

@@ -396,3 +396,149 @@ rest. The bench itself adds little, so its run time follows from the core
 cycles of each run and from the design's clock gating. ``commit_reset``
 needs one whole symbol for each of its 20 reset positions (668,340 core
 cycles) and is the longest run.
+
+Drop check on layout K, tried a fifth time
+==========================================
+
+``signoff run signoff/srse_top.toml --only ir`` ran again on 2026-12-24
+on layout K (commit 24ff913, sign-off 1.6d, the same installation as the
+fourth try), with its own output folder, and read the same figures:
+
+::
+
+    OPEN  ir     1 of 2 items passed, 1149 s
+            fail drop/VDD: 2.7803 % (at most 2.5), 19.5 mV at u_tile2 (404.419, 420.004)
+
+M8 at the M7 pitch
+==================
+
+Sign-off's drop check takes each tile's current in at the centre and the
+ends of the tile's M6 strap pins, three lines across the tile. From there
+the current rises through the M7 strap nearest each line (one a net every
+10.8 um) and runs along it to an M8 strap, which stood at 21.6 um, twice
+the M7 pitch. M8 carries no signal at the top (signals end at M7), so its
+pitch is free. The analysis was repeated with OpenROAD's solver on the
+grid stage's output for the top's floorplan of ``top_route`` run L, with
+each tile's 243.3 mW, the per-layer resistances that sign-off uses and the
+M9 pin shapes as sources, the rest of the grid unchanged:
+
+======================================== ============
+grid change                              VDD drop
+======================================== ============
+none (M8 at 21.6 um)                     2.78%
+M8 at 10.8 um, the M7 pitch              1.98%
+M7 at 5.4 um                             1.95%
+M8 and M9 at 10.8 um                     1.70%
+======================================== ============
+
+M8 now stands at 10.8 um (commit 1fa0fcc, ``top_route`` run M). M7 keeps
+its pitch, since the spine routes signals on it, and M9 keeps its pitch.
+The same analysis on run M's final layout reads 1.98%, and the project's
+own drop check 0.524% on VDD and 0.411% on VSS (``make ir-top``, fed over
+all M9 metal at that commit).
+
+Tenth run: commit 4d0922e, layouts M and M
+==========================================
+
+The tile of ``tile_route`` run M (output margin in the ECO stage) and the
+top of ``top_route`` run M (M8 at the M7 pitch). The tile's twelfth run
+had ended ``SIGNOFF PASS`` just before. ``signoff run
+signoff/srse_top.toml -j 10 --record`` ran in the checkout of commit
+4d0922e from 20:59 to 23:19, beside the project's checks, a CI run and
+the trials below, and ended ``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, size, placement, design, structure, bench (16 of 16),
+          grid, crossings, coverage, equiv, electrical, parasitics, slack
+          (36 of 36), corners, macros, rtl, lvs, power, exceptions,
+          constrained, clocks (16 of 16), sdc (21 of 21), ir, routing,
+          gatesim (24 of 24), mutants, drc, levels, goals
+          ir: drop/VDD 1.9826 % (at most 2.5), 13.9 mV at u_tile3
+              (404.419, 132.724); drop/VSS 1.637 %, 11.5 mV at u_tile0;
+              VDD over its 30 pin shapes on M9, VSS over its 31
+    SIGNOFF PASS srse_top: 29 passed; not applicable: frozen, antenna,
+          rebuilt, faults, record
+
+================================ ================ ================
+figure                           ninth, K         tenth, M
+================================ ================ ================
+setup slack at SS                +10.4 ps         +9.9 ps
+hold slack                       +6.7 ps          +7.2 ps
+synthesized cells                103,744          105,404
+cell area                        20,876 um2       21,251 um2
+workload power                   1,005.4 mW       1,005.5 mW
+static drop, VDD / VSS           2.78% / 2.34%    1.98% / 1.64%
+mutants, all / control           29 / 19 of 20    29 / 19 of 20
+bench runs                       56 s             86 s (under load)
+================================ ================ ================
+
+DRC ran on 766 of the die's 3,828 windows and found nothing; the other
+windows were not checked in this run. The surviving mutants are 0 and
+107, each proved equivalent by a proof of the project's own
+(runs/mutants.rst). This run feeds the drop check over the whole of each
+rail's M9 pin straps; the next section shows why that is not the
+specification's feed.
+
+Bump feed
+=========
+
+The specification feeds the top at the SoC's bumps: 16 um pads on a 50 um
+grid for each rail, each modelled as source points on the rail's M9
+straps under the pad (*BUCKSAW-SRSE block specification*, section Power).
+Sign-off's configuration had no ``power.sources``, so its drop check fed
+each rail over all of its M9 pin shapes, which run the die's full height,
+and so did the project's own check. ``flow/bump_sources.py`` now writes
+the points from the top's final DEF (VDD bumps from 25 um, VSS bumps from
+50 um, so that the rails alternate diagonally; a point every 2 um on each
+strap under a pad), ``make bump-sources`` regenerates them, and both the
+configuration and ``make ir-top`` use them (commits e31aa89 and f87893f).
+
+On layout M, ``signoff run signoff/srse_top.toml --only ir`` with the
+points, in a checkout of its own:
+
+::
+
+    FAIL  ir     0 of 2 items passed, 1371 s
+            fail drop/VDD: 4.6523 % (at most 2.5), 32.6 mV at u_tile0 (250.708, 420.004)
+            fail drop/VSS: 3.9767 % (at most 2.5), 27.8 mV at u_tile1 (250.18, 130.424)
+            note: static, with ideal supplies: VDD at the 990 points of power.sources;
+                  VSS at the 990 points of power.sources
+
+``make ir-top`` fed at the same points reads 5.78% on VDD and 3.90% on
+VSS. A bump's current has to spread sideways through M9 straps of 1.6 um,
+21.6 um apart, so that under a pad only one strap of its rail takes it,
+and through M8 straps of 1.6 um. The layers above M7 carry no signal, so
+the mesh can take most of them. OpenROAD's solver on the grid stage's
+output for run L's floorplan, with each tile's 243.3 mW placed as sign-off
+places it and the bump points as sources, read:
+
+============================================== ============ ===========
+M8 and M9 straps                               VDD drop     router
+============================================== ============ ===========
+1.6 um, M8 at 10.8 um, M9 at 21.6 um (run M)   4.79%        clean
+1.6 um, both at 10.8 um                        3.15%        not routed
+2.0 um, both at 10.8 um                        2.81%        not routed
+2.0 um, 0.7 um apart, both at 5.4 um           1.87%        449 spacing
+2.0 um, 1.0 um apart, both at 6.0 um           see below    clean
+============================================== ============ ===========
+
+Straps of 2 um, the widest that M8 and M9 allow, need 1 um to the next
+one along a long run, so a pair every 5.4 um broke the spacing rule. The
+last grid (a VDD and VSS pair every 6 um on both layers) was laid out
+from the grid stage on, in a build folder of its own, on the tile of run
+M: the flow gave setup +3.5 ps and hold +8.3 ps with no router violation.
+``signoff run --only ir,routing`` on it with its own bump points (3,861
+on VDD, 3,762 on VSS) passed both:
+
+::
+
+    PASS  routing      6 of 6 items passed, 1565 s
+    PASS  ir           2 of 2 items passed, 2323 s
+            VDD 1.89 %, VSS 2.00 %
+
+and ``make ir-top`` reads 0.733% on VDD and 1.109% on VSS. That grid is
+not in the layout of record: its DRC and the rest of the whole sign-off
+had not run when this record was written, and the top's flow setup fell
+from +9.5 to +3.5 ps. Until it lands, ``srse_top:ir`` stands in
+signoff/pending as a design miss, not a tool row.

@@ -14,46 +14,44 @@ a spine (`srse_top`), 112 SRAM macros in all.
 
 The tile is **signed off**: its whole sign-off run on its final layout
 ends `SIGNOFF PASS` with all 27 checks passed (runs/signoff_tile.rst,
-eleventh run). The top is **not signed off**: its whole run on its final
-layout (runs/signoff_top.rst, ninth run) ends `SIGNOFF OPEN` with 28 checks passed, DRC, LVS, timing, the gate runs and the tile level among them. Its one open
-check is its static drop, 2.78% on VDD against 2.5%, which sign-off
-reads with each tile's 243 mW placed at the centres of the tile's strap
-pins, three lines across the tile; the same analysis reads 0.30% for the
-tiles' current with the straps cut at the tile's own strap pitch, and the
-project's own drop check, which stands in, reads 0.628% on VDD and 0.625% on VSS (`make ir-top`).
-That item stands as a `tool:` row in `signoff/pending`. Flat timing across
-both levels meets at SS and FF in both modes, and the project's own checks
-pass on the final layouts. Three one-cycle `in_ready` defects at the end
-of a symbol were found and fixed in the router, each with a directed check
-that fails before its fix (runs/ingress_ready.rst). Release 1.0 is not
-cut: the tile's outline has not yet joined the locked limits as a goal.
-The RTL is frozen at one lane (doc/specification.rst, RTL freeze).
+twelfth run). The top is **not signed off**. Its whole run on its final
+layout (runs/signoff_top.rst, tenth run) ended `SIGNOFF PASS`, with its
+drop check fed over all of the top's M9 metal (1.98% on VDD). The
+specification feeds the top at the SoC's bumps, 16 um pads on a 50 um grid
+a rail, and the sign-off configuration gained those points after that run
+(`make bump-sources`). Fed there, sign-off's drop check reads 4.65% on VDD
+and 3.98% on VSS against 2.5% (`--only ir`), and the project's own drop
+check 5.78% and 3.90%: the top's M8 and M9 mesh is too sparse for bump
+feed, and the item stands open in `signoff/pending`
+(runs/signoff_top.rst, section Bump feed). Every other check of the tenth
+run passed. Flat timing across both levels meets at SS and FF in both
+modes, and the project's other checks pass on the final layouts. Release
+1.0 is not cut: the tile's outline has not yet joined the locked limits as
+a goal, and the top's drop is open. The RTL is frozen at one lane
+(doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout figures come from commit 7022283: the tile of runs/tile_route.rst
-run L and the top of runs/top_route.rst run K, which later commits rebuild
-bit for bit. The project's checks were run on those layouts (`make
-check-tile check-top check-final-tile check-final-top check-clocks-tile
-check-clocks-top flat-timing tap-latency scan-shift fourstate equiv-tile
-equiv-top handoff ir-top ir-top-selftest`; the tile's checks on layout L
-at commit 4eeabe8, since the tile's netlist and layout have not changed).
-Sign-off figures come from the tile's eleventh whole run (commit 7022283)
-and the top's ninth (commit 3d6065f), both on those layouts; between them
-only the bench's irregular case gained a pause before a final beat, and the
-tile's bench passed on it (runs/signoff_tile.rst). The irregular case later
-gained a symbol cut at its 26,111th beat (*in_ready at symbol end*, section
-Case 3 in the top bench), on which sign-off's bench, coverage, gate runs
-and mutants passed again at both levels (runs/signoff_tile.rst and
-runs/signoff_top.rst, sections Function checks on the case 3 input). runs/runs.csv
-holds every layout run and runs/*.rst the runs that decided something.
+Layout figures come from commit fd538fc: the tile of runs/tile_route.rst
+run M and the top of runs/top_route.rst run M, which the CI run of commit
+fe3e146 rebuilt bit for bit. The project's checks were run on those layouts
+at that commit (`make check-tile check-top check-final-tile
+check-final-top check-clocks-tile check-clocks-top flat-timing
+tap-latency scan-shift fourstate equiv-tile equiv-top handoff`), and `make
+ir-top ir-top-selftest` at commit e31aa89, which feeds the own drop check
+at the bumps. Sign-off figures come from the tile's twelfth whole run
+(commit 7fb12f6) and the top's tenth (commit 4d0922e), both on those
+layouts, and the top's bump-fed drop from `signoff run
+signoff/srse_top.toml --only ir` with the bump points of commit e31aa89.
+runs/runs.csv holds every layout run and runs/*.rst the runs that decided
+something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +10.4 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +5.1 ps; flat: +5.1 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +6.7 ps; flat +6.9 ps at FF | same |
-| port budgets in the flat run | every port meets | worst `in_valid` into `ready_q` +28.7 ps at SS, `res_ready` +46.9 ps, `in_ready` +64.5 ps; in the top's read-back every port keeps 11.7 ps or more whichever register near the mean is the reference | runs/flat_timing.rst, runs/handoff_gap.rst |
-| tiles' registers against the spine's, flat | within 40 ps | +2.9 to +19.6 ps at SS, +9.3 to +13.9 ps at FF | runs/flat_timing.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +9.9 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +9.5 ps; flat: +8.6 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +7.2 ps; flat +7.0 ps at FF | same |
+| port budgets in the flat run | every port meets | worst `in_ready` +37.8 ps at SS, `in_valid` +47.0 ps, `res_ready` +65.5 ps; the tile's outputs keep +22.6 ps or more in the tile's read-back whichever of the ten registers nearest the mean is the reference | runs/flat_timing.rst, runs/handoff_gap.rst |
+| tiles' registers against the spine's, flat | within 40 ps | +6.9 to +14.3 ps at SS, +15.9 to +21.8 ps at FF | runs/flat_timing.rst |
 | results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
 | symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs/mutants.rst, runs/signoff_top.rst |
@@ -66,24 +64,23 @@ holds every layout run and runs/*.rst the runs that decided something.
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
 | SLVT share per level | at most 25% | 20.0% tile, 24.0% top | final stage reports |
 | SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 52.3 to 76.6 ps at SS, 24.9 to 46.9 ps at FF | `make check-clocks-tile`, runs/check_clocks.rst |
-| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 30.8 ps SS, 33.7 ps FF | `make check-clocks-tile check-clocks-top`, runs/check_clocks.rst |
+| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 33.9 ps SS, 38.2 ps FF | `make check-clocks-tile check-clocks-top`, runs/check_clocks.rst, runs/top_route.rst (run M) |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top: sign-off 2.78% VDD (open, tool row), 2.34% VSS; own check 0.628% on VDD and 0.625% on VSS | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top fed at the bumps: sign-off 4.65% VDD, 3.98% VSS (open), own check 5.78% and 3.90%; fed over all M9 metal: sign-off 1.98% and 1.64% | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
 | DRC and LVS | clean | tile DRC and LVS pass (174 of 870 windows drawn); top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
-| power for the workload | reported | tile 243.3 mW, top 1,005.4 mW (SRAM powers assumed) | sign-off `power` |
-| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass (the tile's output `tr_data[168]` reads -3.8 ps at SS there and +36.3 ps in sign-off, doc/integration.rst) | `make handoff` |
+| power for the workload | reported | tile 243.3 mW, top 1,005.5 mW (SRAM powers assumed) | sign-off `power` |
+| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass, the tile's worst setup at SS +5.0 ps at a bank read path, output `tr_data[168]` +27.3 ps (-3.8 ps on tile run L, before the ECO stage's output margin) | `make handoff`, runs/handoff_gap.rst |
 
 Open items, each also in `signoff/pending` with its figure where sign-off
 or the project's checks judge it:
 
 | item | figure | why it is open |
 |---|---|---|
-| top static drop in sign-off | 2.78% VDD against 2.5% | sign-off places each tile's current at the centres of its strap pins; the own check stands in (0.628%) |
-| bench run time | 54 s (tile check) and 56 s (top check) against 40 s guidance, in the whole runs | `commit_reset` alone takes about 23 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
+| top static drop, fed at the bumps | sign-off 4.65% VDD, 3.98% VSS against 2.5%; own check 5.78% and 3.90% | the M8 and M9 mesh (1.6 um straps at 10.8 and 21.6 um) carries each bump's current too far; a denser mesh is on trial (runs/signoff_top.rst, section Bump feed) |
+| bench run time | 63 s (tile check) and 86 s (top check) against 40 s guidance in the last whole runs, under load; 54 s and 56 s in the runs before, without the case 3 symbol | `commit_reset` alone takes about 23 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
 | surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | the router proof holds the data outputs equal only under their valid flags, so that the tiles and the sequencer read them only then rests on reading the code; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst, section Top survivors 0 and 107) |
-| hand-off read-back | tile output `tr_data[168]` -3.8 ps at SS against its 407 ps budget, +36.3 ps in sign-off | sign-off's timer takes the reference register's late clock arrival without reconvergence credit, where the read-back takes the early one with credit, 36.6 ps apart at this port; the read-back's figure holds for a receiver, and the flat run meets by 45.3 ps. The flow's stages pick their reference register before extraction, one that reads this output 29.6 ps better; a trial margin of 35 ps on the outputs in the tile's ECO stage changed two cells and gave +22.6 ps under every reference, with the flow's figures unchanged, but is not yet in the layout of record, which needs both levels and their sign-off runs again (doc/integration.rst, runs/handoff_gap.rst) |
 | shapes past the top's outline | 0.023 um on `VSS` at its north and south edges | the tiles' edge rows and grid rails cross the tile outline by up to 0.023 um and the top's M9 straps end 0.009 um past its edges; where a tile edge is the top's edge they lie outside the top, and a block abutted there could touch them (doc/integration.rst, runs/handoff_gap.rst) |
-| release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits |
+| release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits, and the top's drop is open |
 
 ## Using the repository
 
@@ -97,7 +94,7 @@ levels, runs the whole sign-off of the tile and then the top, and the
 project's own checks. Only sign-off's own verdict, `SIGNOFF PASS`, signs
 a level off; where a check of sign-off cannot serve the design, its row in
 `signoff/pending` starts with `tool:` and names the own check that stands
-in.
+in (no such row is open).
 
 | command | what it does |
 |---|---|
@@ -114,7 +111,8 @@ in.
 | `make scan-shift fourstate tap-latency` | simulations of scan, reset and tap reads |
 | `make handoff` | the hand-off views under build/handoff, with a manifest and their read-back checks |
 | `make early-tile early-top` | sign-off's early run on each placed level |
-| `make ir-top ir-top-selftest` | the top's static drop with each tile's current on its straps, the stand-in for sign-off's drop check at the top, and its self-test |
+| `make ir-top ir-top-selftest` | the top's static drop fed at the bumps in the layout tool's solver, a second reading beside sign-off's, and its self-test |
+| `make bump-sources` | the top's bump points for the drop checks, written into signoff/srse_top.power.toml |
 | `make formal-window` | proof that the window's cut order leaves every cut word in place (about 13 minutes) |
 | `make formal-ingress` | proof that the router's outputs do not change with its clock gate held open, and its check (about 5 minutes) |
 | `make formal-engine` | proof that an engine's report condition needs no pending and fraction flags, under the spine's guarantees, and its checks (about 2 minutes) |
