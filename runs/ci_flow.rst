@@ -94,3 +94,13 @@ through detailed routing and GDS, the floorplan checks, the final gate on
 each routed level, the four equivalence proofs, the scan shift simulation
 of both levels and the early run on each placed level. The final DEF and
 GDS of both levels equal those of the layouts of record byte for byte.
+
+CI from a clean clone with layouts M and the bump feed
+======================================================
+
+``.ci/run`` ran on a clean clone of commit fe3e146 (tile run M, top run
+M), with an empty home and build folder, from 21:00 to about 22:00 beside
+the top's whole sign-off run, and again on commit f87893f, whose top
+configuration feeds the drop check at the bumps, from 23:20 to 00:06. Both
+ended with exit code 0, every step passing, and in both the final DEF of
+each level equals that of the layouts of record byte for byte.
