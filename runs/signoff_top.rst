@@ -537,8 +537,11 @@ on VDD, 3,762 on VSS) passed both:
     PASS  ir           2 of 2 items passed, 2323 s
             VDD 1.89 %, VSS 2.00 %
 
-and ``make ir-top`` reads 0.733% on VDD and 1.109% on VSS. That grid is
-not in the layout of record: its DRC and the rest of the whole sign-off
-had not run when this record was written, and the top's flow setup fell
-from +9.5 to +3.5 ps. Until it lands, ``srse_top:ir`` stands in
+and ``make ir-top`` reads 0.733% on VDD and 1.109% on VSS. A second
+``--only drc,grid,lvs,slack,electrical,clocks`` run on the same layout
+passed grid (7 of 7), electrical (13 of 13), slack (36 of 36), lvs (7 of
+7) and clocks (16 of 16); its DRC had drawn 168 of its 766 windows when
+this record was written and has no verdict. That grid is not in the
+layout of record: its DRC and the rest of the whole sign-off have not
+run to the end, and the top's flow setup fell from +9.5 to +3.5 ps. Until it lands, ``srse_top:ir`` stands in
 signoff/pending as a design miss, not a tool row.
