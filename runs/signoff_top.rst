@@ -539,9 +539,11 @@ on VDD, 3,762 on VSS) passed both:
 
 and ``make ir-top`` reads 0.733% on VDD and 1.109% on VSS. A second
 ``--only drc,grid,lvs,slack,electrical,clocks`` run on the same layout
-passed grid (7 of 7), electrical (13 of 13), slack (36 of 36), lvs (7 of
-7) and clocks (16 of 16); its DRC had drawn 168 of its 766 windows when
-this record was written and has no verdict. That grid is not in the
-layout of record: its DRC and the rest of the whole sign-off have not
-run to the end, and the top's flow setup fell from +9.5 to +3.5 ps. Until it lands, ``srse_top:ir`` stands in
+passed all six: grid (7 of 7), electrical (13 of 13), slack (36 of 36;
+setup +10.0 ps, hold +8.1 ps), lvs (7 of 7), clocks (16 of 16) and drc
+(nothing found on 766 of the die's 3,828 windows; the others were not
+checked). That grid is not in the layout of record: the top's whole
+sign-off has not run on it, and the flat run, the hand-off and the own
+checks have not been repeated; the top's flow setup fell from +9.5 to
++3.5 ps, while sign-off's reads +10.0 ps. Until it lands, ``srse_top:ir`` stands in
 signoff/pending as a design miss, not a tool row.
