@@ -24,3 +24,8 @@ uncertainty_ns = [0.010, 0.025]
 [power]
 macro_mw.fakeram_256x128 = 4.5
 macro_mw.fakeram7_64x256 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 82755
+max = 82756
