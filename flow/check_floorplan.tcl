@@ -130,8 +130,11 @@ if {$level eq "srse_tile"} {
     }
     verdict [expr {![llength $wrong]}] "tap banks face the tap channel and the east strip (wrong: $wrong)"
 
+    # The outline frozen with the RTL
+    set frozen [expr {abs($die_x - 292.464) < 1e-3 && abs($die_y - 282.96) < 1e-3}]
+    verdict $frozen [format "outline %.3f x %.3f um (frozen at 292.464 x 282.960)" $die_x $die_y]
     set aspect [expr {max($die_x, $die_y) / min($die_x, $die_y)}]
-    verdict [expr {$aspect <= 1.10}] [format "outline %.2f x %.2f um, aspect ratio %.3f (at most 1.10)" $die_x $die_y $aspect]
+    verdict [expr {$aspect <= 1.10}] [format "aspect ratio %.3f (at most 1.10)" $aspect]
 } else {
     # West tiles in R0 against the west edge, east tiles in MY against the east edge.
     set wrong {}

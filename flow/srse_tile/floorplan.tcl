@@ -20,20 +20,25 @@ swap_scan_flops scan_en
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds cells, taps and macros at 66%. Repair buffers, resizing and
-# taps add about 7% to the cell area of the scan netlist.
+# The outline is frozen with the RTL at 292.464 x 282.96 um (131 rows of
+# 2.16 um, 5,416 sites of 0.054 um), so that the tile's views, the top's die
+# and its bump grid never move with a resynthesis. The 66% sizing that set it
+# stays as a check: cells with 7% of growth for repair, taps and macros must
+# still fit the frozen core at 66%.
+set width  292.464
+set height 282.96
 lassign [instance_areas] cell_area macro_area
 set utilization 0.66
 set cell_growth 1.07
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
+if {$core_area > $width * $height} {
+    error [format "cells of %.1f um2 and macros of %.1f um2 need %.1f um2 at 66%%, over the frozen %.1f um2" \
+        $cell_area $macro_area $core_area [expr {$width * $height}]]
+}
 
-# The core is near square, but at one lane it must still be wide enough for
-# the nine macro columns, four channels and the east strip. Every channel
-# keeps at least 14 um of rows after the halos on both sides, so that its
-# rows get taps and every cell lies within 30 um of one. The height is a
-# multiple of 2.16 um, so that banks flush with the north edge sit on rows
-# and M4 tracks, and it is lowered from the square root until the width
-# holds the columns and channels.
+# The core must hold the nine macro columns, four channels of at least 14 um
+# of rows after the halos, and the east strip, and three stacked grid banks
+# over a south strip of tapped rows.
 set grid_bank_width  16.72
 set grid_bank_height 84.0
 set tap_bank_width   33.25
@@ -44,14 +49,9 @@ set least_channel    [expr {14.0 + 2 * $macro_halo}]
 set east_strip       20.0
 set macro_columns    [expr {6 * $grid_bank_width + 3 * $tap_bank_width}]
 set least_width      [expr {$macro_columns + 4 * $least_channel + $east_strip}]
-
-set height [snap_up [expr {sqrt($core_area)}] 2.16]
-while {$core_area / $height < $least_width} {
-    set height [expr {$height - 2.16}]
+if {$width < $least_width} {
+    error "a core $width um wide does not hold the macro columns and channels ($least_width um)"
 }
-set width [snap_x [expr {$core_area / $height}]]
-
-# Three stacked grid banks and a south strip of tapped rows must fit.
 set grid_stack [expr {3 * $grid_bank_height + 2 * $bank_gap}]
 if {$height < $grid_stack + 14.0 + $macro_halo} {
     error "a core $height um tall does not hold three grid banks over a strip of rows"
