@@ -505,13 +505,13 @@ check-final-top: $(TOP)/8_final.odb
 	  $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_final.tcl
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, the
-# tile first, and the project's own checks. Sign-off's verdict is its own;
-# the target goes on to the next step whatever it is.
-# Every own check runs, and the target fails if one fails.
+# tile first, and the project's own checks. Every step runs whatever the
+# one before it gave, and the target fails at the end when either sign-off
+# run exits with an error (SIGNOFF FAIL or ERROR) or an own check fails.
 signoff: route check-final-tile check-final-top equiv-tile equiv-top
-	-$(SIGNOFF) run signoff/srse_tile.toml -j 4
-	-$(SIGNOFF) run signoff/srse_top.toml -j 4
 	@status=0; \
+	$(SIGNOFF) run signoff/srse_tile.toml -j 4 || { echo "srse_tile sign-off exited with $$?"; status=1; }; \
+	$(SIGNOFF) run signoff/srse_top.toml -j 4 || { echo "srse_top sign-off exited with $$?"; status=1; }; \
 	$(MAKE) -k check-tile check-top check-clocks-tile check-clocks-top flat-timing scan-shift fourstate \
 	  ir-top ir-top-selftest || status=1; \
 	$(MAKE) tap-latency NETLIST=final || status=1; \
