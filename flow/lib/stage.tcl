@@ -145,7 +145,8 @@ proc in_clock_tree {inst} {
 
 # Swaps SLVT cells for their LVT twins, which have the same footprint and
 # pins, so that the routing stands, until the share is at most limit_pct.
-# Cells of the clock tree keep their threshold. The others go in the order
+# Cells of the clock tree keep their threshold, and taps, fillers and decaps,
+# which the share leaves out, are never swapped. The others go in the order
 # of their setup slack, most first, one at a time with timing brought up to
 # date, and a swap that leaves less than margin_ps at any of the cell's pins
 # is taken back.
@@ -158,6 +159,7 @@ proc recover_slvt {limit_pct margin_ps} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match "*_ASAP7_75t_SL" $name]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
         if {[in_clock_tree $inst]} continue
         set slack [cell_slack $inst]
         if {$slack >= $margin_ps} {

@@ -8,6 +8,15 @@ load_stage 7_eco $tile_sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Extraction and thresholds
+# ----------------------------------------------------------------------------
+
+# The level's share of SLVT cells stays under the 25% limit. The swaps come
+# before the fillers, whose SLVT flavour would otherwise count as candidates.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+recover_slvt 24.0 50.0
+
+# ----------------------------------------------------------------------------
 # Fillers
 # ----------------------------------------------------------------------------
 
@@ -23,9 +32,6 @@ set final_dir $::env(BUILD_DIR)/final
 file mkdir $final_dir
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final_dir/srse_tile.spef
-
-# The level's share of SLVT cells stays under the 25% limit.
-recover_slvt 24.0 50.0
 
 report_stage 8_final
 report_worst_slack -min -digits 1
