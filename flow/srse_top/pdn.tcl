@@ -22,20 +22,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # an M8 and M9 mesh that carries the supply pins. The cut pitches keep the
 # via arrays of M6 to M7 and M8 to M9 within the spacing rules.
 #
-# M8 carries no signal, and its straps stand at the M7 pitch, so that a
-# tile's current reaches M8 within 5.4 um of where it enters an M7 strap.
-# Sign-off's drop check takes a tile's current in at the centre and the ends
-# of each of its strap pins, three lines across the tile: with M8 at twice
-# the M7 pitch the drop there read 2.78% on VDD against 2.5%, at the M7
-# pitch 1.98% (*Top: whole sign-off run*, section M8 at the M7 pitch).
+# M8 and M9 carry no signal. Each bump's current spreads sideways through
+# them to the tiles, so both take straps of 2 um, the widest the layers
+# allow, a VDD and VSS pair every 6 um, where 1 um is the least spacing
+# beside a strap that wide. Fed at the bumps, straps of 1.6 um at 10.8 and
+# 21.6 um dropped 4.65% on VDD against 2.5% (*Top: whole sign-off run*,
+# section Bump feed).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
