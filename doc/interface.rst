@@ -81,7 +81,9 @@ A symbol is 26,112 beats. Beat ``b`` carries REs ``4g`` to ``4g+3`` of
 antenna ``b mod 32``, where ``g = b div 32`` runs from 0 to 815. RE ``4g+j``
 is in bits ``32j+31:32j``. ``in_first`` is high on beat 0 and low on every
 other beat. Only RE ``4g+c`` of a beat is used, where ``c`` is the comb
-offset captured at ``in_first``. Beats may come with any gaps.
+offset captured at ``in_first``. Beats may come with any gaps. The REs are
+the output of a forward FFT (kernel ``exp(-j 2 pi k n / N)``) in ascending
+subcarrier order.
 
 The outcome of each irregular case is given below.
 
@@ -103,8 +105,8 @@ core reset                       the open symbol and every symbol in processing 
 
 ``in_ready`` is a registered output. It is high when the core is out of
 reset and either a symbol is open or a grid set is free. It can therefore
-fall after the 26,112th beat of a symbol and rise again when the oldest
-symbol's last record beat is accepted.
+fall after the 26,112th beat of a symbol and rise again within 3 core_clk
+cycles after the oldest symbol's last record beat is accepted.
 
 Results
 =======
@@ -122,7 +124,7 @@ The record fields are listed below.
 beat  bits    field
 ===== ======= ==============================================================
 0     3:0     user index
-0     7:4     cyclic shift
+0     7:4     cyclic shift, modulo 12
 0     15:8    symbol number, counted from 0 after core reset by every
               ``in_first`` that claims a set, modulo 256
 0     21:16   first-path tap within the window
@@ -146,8 +148,9 @@ cycles with ``apb_pready`` high. An access to an address that is not
 listed, or a write to a read-only register, completes with
 ``apb_pslverr`` high and changes nothing. Unlisted bits read as zero.
 
-The table registers form the shadow user table. Writing them has no effect
-on the core until a commit.
+The table registers, COMB to USER11 (0x004 to 0x06C), form the shadow user
+table. Writing them has no effect on the core until a commit, which sends
+all of them.
 
 ======= ============ ===== ========== =================================================
 address name         type  reset      fields
@@ -170,6 +173,12 @@ address name         type  reset      fields
 0x098   IRQ_ENABLE   RW    0          bits as IRQ_STATUS
 ======= ============ ===== ========== =================================================
 
+Shift ``cs`` selects the window at delay tap ``round(cs x 1024 / 12)``. A UE
+that sends the cyclic shift ``n_cs`` of 3GPP TS 38.211 (section 6.4.1.4.2,
+the base sequence times ``exp(+j alpha n)``) lies at delay tap
+``-n_cs x 1024 / 12`` after the forward FFT, so it is configured with shift
+``(12 - n_cs) mod 12``.
+
 Cyclic shifts above 11 and root 0 or above 810 are stored as written. A
 shift above 11 is taken modulo 12, and root 0 makes the de-spread a plain
 copy scaled by its gain.
@@ -181,6 +190,7 @@ A write of 1 to COMMIT copies the shadow table into the transmit copy and
 sends it to the core by a four-phase level hand-shake through two-flop
 synchronizers. The transmit copy stays stable until the acknowledge has
 returned to zero, and then IRQ_STATUS bit 0 is set and COMMIT reads 0. A
+table sent again after a core reset does not set IRQ_STATUS bit 0. A
 commit takes at most 12 apb_pclk cycles and 6 core_clk cycles.
 
 ============================================ ======================================================
@@ -202,7 +212,14 @@ core reset                                   the core's table is cleared, and ST
                                              symbol whose ``in_first`` comes in that time has no
                                              active user. A status snapshot is not captured
                                              while the core is in reset, so a count read across
-                                             the reset gives its last value or zero.
+                                             the reset gives its last value or zero. An event
+                                             less than one status transfer before the reset may
+                                             leave its flag unset as well as its count. Once a
+                                             table has been committed, the table to be sent
+                                             again is pending from the fall of STATUS bit 1
+                                             until the core has taken it. COMMIT and STATUS
+                                             bit 0 read 1 in that time, and a COMMIT written
+                                             then is refused with ``apb_pslverr``.
 APB reset                                    the shadow, the transmit copy and any pending commit
                                              are cleared. The core keeps its table, which is the
                                              pending commit's if the core took it before the
@@ -219,4 +236,6 @@ access while the core is in reset            completes normally. Counters read t
 
 Counters and status return from the core by the same kind of hand-shake,
 which repeats continuously, so a counter read lags the core by at most 20
-apb_pclk cycles. The counters saturate at 65,535 and clear on core reset.
+apb_pclk cycles. IRQ_STATUS bits 1 and 2 can be set up to 20 apb_pclk
+cycles after the count that they follow is read. The counters saturate at
+65,535 and clear on core reset.

@@ -149,7 +149,8 @@ cfg_valid  in    1     configuration write valid
 cfg_set    in    1     configuration context (follows the grid set)
 cfg_addr   in    4     configuration item
 cfg_data   in    11    configuration value, user active in bit 10
-ctl_start  in    1     start transform and window cut of grid set ``ctl_set``
+ctl_start  in    1     start transform and window cut of grid set ``ctl_set``, at
+                       the earliest in the cycle after the set's last grid word
 ctl_set    in    1     grid set for ``ctl_start``
 ctl_done   out   1     one-cycle pulse when the window cut is written
 ctl_idle   out   1     correction queue and correction pipeline empty
@@ -181,6 +182,10 @@ bits 47:46   fields
 10 correct   target user ``u`` in 3:0, tap ``k`` in 9:4, source user ``v`` in 13:10,
              lambda real part in 29:14, lambda imaginary part in 45:30
 ============ ============================================================================
+
+A tap gets at most one correction word between drains. A second word for
+the same tap within 10 cycles of the first would read the tap before the
+first is written, so that input is forbidden rather than defined.
 
 Data flow
 =========
