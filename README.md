@@ -116,7 +116,7 @@ in (no such row is open).
 | `make formal-window` | proof that the window's cut order leaves every cut word in place (about 13 minutes) |
 | `make formal-ingress` | proof that the router's outputs do not change with its clock gate held open, and its check (about 5 minutes) |
 | `make formal-engine` | proof that an engine's report condition needs no pending and fraction flags, under the spine's guarantees, and its checks (about 2 minutes) |
-| `make signoff` | both levels, the whole sign-off of each, then every own check above but the proof; fails if an own check fails |
+| `make signoff` | both levels, the whole sign-off of each, then every own check above but the proofs; every step runs, and the target fails at the end if either sign-off run exits with an error (`SIGNOFF FAIL` or `ERROR`) or an own check fails |
 
 Each layout stage runs at a pinned thread count (8 for the tile, and for
 the top's floorplan, grid and placement; 6 for the top's later stages),
