@@ -51,7 +51,13 @@ At the square root of the core area (287.7 um) the width would leave
 channels that need 18 um each (section Channels). The height is therefore lowered from the
 square root in steps of 2.16 um, a whole number of rows and of M4 tracks,
 until the width holds the columns and channels. It still holds three
-stacked grid banks (256.3 um) over a strip of tapped rows. The routed tile
+stacked grid banks (256.3 um) over a strip of tapped rows.
+
+The outline was frozen with the RTL at 292.464 x 282.96 um, and the
+floorplan builds every layout at these constants. The sizing above stays
+as a check: the floorplan stops when the scan netlist's cells with 7% of
+growth, the taps and the macros no longer fit the frozen core at 66%, and
+the floorplan check fails on any other outline. The routed tile
 measured 67.44%, with 14,362 um2 of cells after the clock tree, 6,477 hold
 buffers and repair (run ``tile_route``, run J).
 

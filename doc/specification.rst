@@ -592,5 +592,7 @@ taps                            301.7 um2     10,346 tap and end cells
 utilization, routed             67.44%        (41,144.9 + 14,361.8 + 301.7) / 82,755.6
 =============================== ============= ===============================================
 
-The outline of 292.464 x 282.96 um (82,755.6 um2) is the one to join the
-limits, and every layout of the tile is built at it.
+The outline of 292.464 x 282.96 um (82,755.6 um2) is a goal of the tile's
+limits (``die_area_um2``), and every layout of the tile is built at it as
+constants. The floorplan stops when the scan netlist no longer fits it at
+66% with 7% of growth.
