@@ -91,7 +91,8 @@ The outcome of each irregular case is given below.
 case                             outcome
 ================================ ===================================================================
 ``in_first`` before the 26,112th the open symbol is dropped and DROPPED counts it. The new beat
-beat of the open symbol          starts a symbol as usual.
+beat of the open symbol          starts a symbol as usual. A symbol completed before it still
+                                 gives its records.
 beat without ``in_first`` when   accepted and discarded. DISCARDED counts it.
 no symbol is open
 ``in_first`` with both grid      ``in_ready`` is low until a grid set is free, then the beat is

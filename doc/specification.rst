@@ -393,7 +393,8 @@ symbol with no active user       final at its 26,112th beat, and its set is free
                                  produces no record and counts as done.
 symbol cut short                 an ``in_first`` before its 26,112th beat drops it. Its set is
                                  freed at once and the drop is counted. The new ``in_first``
-                                 claims a set as usual.
+                                 claims a set as usual. A final symbol with an active user is
+                                 not touched, and its grid words still in the router are written.
 beat after the final beat        a beat without ``in_first`` after a symbol is final, or before
                                  any ``in_first`` since reset, is accepted, discarded and counted.
                                  It touches no set.

@@ -174,6 +174,7 @@ module srse_ingress
   logic        write_valid;
   logic        write_last;
   logic        write_flush;
+  logic        flush_set;
   logic [31:0] write_re;
   logic [4:0]  write_antenna;
   logic [1:0]  write_slot;
@@ -193,6 +194,7 @@ module srse_ingress
   always_ff @(posedge gated_clk) begin
     write_last    <= report;
     write_flush   <= drop;
+    flush_set     <= symbol_set;
     write_re      <= beat_data[32*comb +: 32];
     write_antenna <= beat_index[4:0];
     write_slot    <= beat_index[6:5];
@@ -262,12 +264,18 @@ module srse_ingress
     logic [1:0]          cooldown;
     logic [7:0]          word;
     logic                word_set;
+    logic                flush;
     logic                own;
     logic                send;
     logic [2:0]          pick;
 
     assign own  = word_complete & (write_antenna[4:3] == 2'(t));
     assign send = (pending != '0) & (cooldown == 2'd0);
+
+    // A tile can still hold the last words of the symbol completed before
+    // the dropped one. They lie in the other set and must be sent, because
+    // the sequencer takes that symbol as soon as no word is waiting.
+    assign flush = word_flush & (word_set == flush_set);
 
     // lowest pending antenna first
     always_comb begin
@@ -295,7 +303,7 @@ module srse_ingress
         pending  <= '0;
         cooldown <= 2'd0;
       end else begin
-        pending <= word_flush ? '0 : (pending & ~pending_clear) | pending_set;
+        pending <= flush ? '0 : (pending & ~pending_clear) | pending_set;
         if (send) begin
           cooldown <= 2'd3;
         end else if (cooldown != 2'd0) begin
