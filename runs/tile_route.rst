@@ -415,3 +415,32 @@ INVx8) and the port's buffer (BUFx2 from LVT to SLVT). ``make check-tile
 check-final-tile check-clocks-tile equiv-tile`` and ``make handoff`` pass
 on it, and the tile's twelfth whole sign-off run ended ``SIGNOFF PASS``.
 Run M is the tile's layout from commit 8bc4abb on.
+
+Run N: the frozen outline as constants
+======================================
+
+The floorplan now builds the tile at 292.464 x 282.96 um as constants and
+keeps the 66% sizing as a check that stops it when the scan netlist no
+longer fits (commit 740e448), and the final stage recovers SLVT cells
+before it places fillers and never takes a tap, filler or decap (commit
+3b3934a). The tile's RTL and scan netlist are unchanged, so the floorplan
+met the same outline it had computed before, and the recovery found the
+share at 20.0% under its 24% aim and swapped no cell. ``make route-tile``
+ran every stage from synthesis on a new build folder.
+
+================================ ================= =================
+figure                           run M             run N
+================================ ================= =================
+outline                          292.464 x 282.96  292.464 x 282.96
+final extraction, setup / hold   +5.0 / +7.0 ps    +5.0 / +7.0 ps
+router violations                0                 0
+cells, SLVT share                100,130, 20.0%    100,130, 20.0%
+cell area                        14,476.5 um2      14,476.5 um2
+================================ ================= =================
+
+``make check-tile check-final-tile check-clocks-tile equiv-tile`` pass on
+run N. The floorplan check's outline verdict fails on a copy of the placed
+DEF 292.518 um wide, and the floorplan stops on a copy of the netlist with
+30 more flip-flops (12,598.2 um2 of cells need 82,765.1 um2 at 66%, over
+the frozen 82,755.6 um2). Run N is the tile's layout from commit 3b3934a
+on.
