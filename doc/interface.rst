@@ -141,6 +141,12 @@ beat  bits    field
               binary angle where 65,536 is one turn
 ===== ======= ==============================================================
 
+The first path is the earliest local maximum of the user's power profile
+that lies above the threshold and whose excess over the noise floor is at
+least 5/64 of the peak power, so that the side lobes of a stronger path are
+not taken for it. *BUCKSAW-SRSE block specification*, section Report, gives
+the rule and the paths it can resolve.
+
 Registers
 =========
 

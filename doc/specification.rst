@@ -349,7 +349,10 @@ figure           definition
 peak tap         ``p``, as in the profile pass
 noise floor      ``N = (sum of P[i] for i = 32 to 63) >> 5``
 threshold        ``T = (N * thr) >> 4``, ``thr`` the configured Q4.4 value
-first path       ``f``, the lowest ``i`` with ``P[i] > T``; ``p`` if none
+guard            ``G = N + ((5 P[p]) >> 6)``
+first path       ``f``, the lowest ``i`` with ``P[i] > T``, ``P[i] >= G``,
+                 ``P[i] > P[i-1]`` (where ``i > 0``) and ``P[i] >= P[i+1]``
+                 (where ``i < 63``); ``p`` if none
 detected         ``P[p] > T``
 fraction         ``delta`` below, signed Q1.7 taps
 integer delay    ``(start_u + f) mod 1024``
@@ -357,6 +360,24 @@ peak power       ``P[p] >> 5``, the mean over the 32 antennas, 32 bits
 noise power      ``N >> 5``, 32 bits
 phase            ``phi_a`` of ``Z_u[a][f]`` for each antenna, below
 ================ =============================================================
+
+The first path is the earliest local maximum of the profile that clears the
+threshold and whose excess over the noise floor reaches 5/64 of the peak
+power, 11.1 dB below it. The comb fills 816 of the 1,024 points without a
+taper, so every path has sinc side lobes, the first at -13 dB, and a strong
+path lifts the lobes ahead of it above any threshold set against the noise.
+No sampled side lobe is a local maximum within 15.1 dB of the largest sample
+of its path. With noise at an SNR of -10 dB per RE (``20 log10(A/s)``, with
+path amplitude ``A`` and noise deviation ``s`` in I and in Q), the excess of
+such maxima stayed 12.9 dB or more below the peak in 6,000 simulated users.
+
+An earlier, weaker path is therefore found where its largest sample is a
+local maximum above ``T`` and ``G``. Since a path samples at most 2.4 dB
+below its own level, one up to 8.7 dB below the strongest path meets this at
+any delay, and one between 8.7 and 11.1 dB below only near a whole tap.
+Closer than about 2.5 taps ahead of the stronger path, the stronger main lobe
+can leave the earlier path no local maximum. A path in taps 32 to 63 raises
+``N``, and with it ``T`` and ``G``, and can hide an earlier path.
 
 The fraction is the vertex of a parabola through ``P[f-1]``, ``P[f]`` and
 ``P[f+1]``. With ``num = P[f+1] - P[f-1]`` and
@@ -512,13 +533,15 @@ router drain        last word into the grid bank               51         51
 transform           8 antennas, 5 passes of 256 words          5,283      10,563
 window              12 users x 64 taps                         777        777
 leakage loop        3 x (profile 786, capture 26, LS 1,585)    7,191      7,191
-report              final profile, first path, phases, records 1,023      1,023
-total               limit 16,000 and 22,000                    14,325     19,605
+report              final profile and search, phases, records  1,345      1,345
+total               limit 16,000 and 22,000                    14,647     19,927
 =================== ========================================== ========== ==========
 
-Both totals lie at least 5% below their limits (15,200 and 20,900). The
-tile is built with one lane, and the workload run measures 19,427 cycles
-(11.7% below 22,000); at two lanes it measured 14,307.
+The report pass reads taps 0 to 31 of every user a second time for the
+first-path search, which adds 384 cycles in each engine. Both totals lie at
+least 5% below their limits (15,200 and 20,900). The tile is built with one
+lane, and the workload run measures 19,812 cycles (9.9% below 22,000); at
+two lanes it measures 14,692.
 
 Sizing
 ======
@@ -534,8 +557,8 @@ size.
 
 The spine synthesized at 105,070 cells, against the requirements' estimate
 of 36,000 and the 72,000 planned for the top level. Each joint engine takes
-about 19,800 cells (its eight-lane power unit about 5,900, the numerator
-3,000 and the first-path store with its search 3,900), the router about
+about 20,000 cells (its eight-lane power unit about 5,900, the numerator
+3,000 and the first-path store with its search 4,100), the router about
 12,500, the result formatter 6,400 and the crossbar 6,500.
 
 Power

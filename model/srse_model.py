@@ -429,6 +429,18 @@ class Report:
     phases:     list
 
 
+def first_path(power, peak_tap, noise_floor, threshold):
+    # The guard over the noise floor lies between the highest side-lobe maximum
+    # of a path and an earlier path 6 dB below it.
+    guard = noise_floor + ((5 * int(power[peak_tap])) >> 6)
+    for tap in range(WINDOW_TAPS):
+        rises = tap == 0 or power[tap] > power[tap - 1]
+        holds = tap == WINDOW_TAPS - 1 or power[tap] >= power[tap + 1]
+        if rises and holds and power[tap] > threshold and power[tap] >= guard:
+            return tap
+    return peak_tap
+
+
 def report(config, user, number, taps):
     z_re, z_im = taps[user]
     power = profile(z_re, z_im)
@@ -437,8 +449,7 @@ def report(config, user, number, taps):
     # noise floor and threshold
     noise_floor = int(power[32:64].sum()) >> 5
     threshold = (noise_floor * config.threshold) >> 4
-    above = np.flatnonzero(power > threshold)
-    first = int(above[0]) if above.size else peak_tap
+    first = first_path(power, peak_tap, noise_floor, threshold)
 
     return Report(user=user,
                   shift=config.cyclic_shift(user),
@@ -589,7 +600,8 @@ TILE_CORRECT      = 8     # queue, address, SRAM, multiplexer, lambda product 2,
 
 # report
 NOISE_THRESHOLD   = 2     # noise floor sum shift and threshold multiply
-FIRST_PATH_SCAN   = 64    # first tap above the threshold, one tap a cycle
+SEARCH_READS      = 384   # 3 users x 32 taps x 4 tiles per engine, taps 0 to 31 again
+SEARCH_STEP       = 2     # close of the sweep, decision on taps 31 and 63
 FRACTION_DIVIDE   = 10    # 8 restoring steps, sign and clamp
 PHASE_READS       = 4     # tap word at the first path from each tile
 PHASE_CORDIC      = 16    # half-turn fold, 14 iterations, output register
@@ -617,8 +629,8 @@ def schedule(lanes):
          WINDOW_WORDS + WINDOW_PIPE + DONE_PATH),
         ("leakage loop", f"{ITERATIONS} x (profile {profile_pass}, capture {capture}, LS {ls_pass})",
          ITERATIONS * (profile_pass + capture + ls_pass)),
-        ("report", "final profile, first path, phases, records",
-         profile_pass + NOISE_THRESHOLD + FIRST_PATH_SCAN + FRACTION_DIVIDE + PHASE_READS
+        ("report", "final profile and search, phases, records",
+         profile_pass + SEARCH_READS + NOISE_THRESHOLD + SEARCH_STEP + FRACTION_DIVIDE + PHASE_READS
          + READ_LATENCY + PHASE_CORDIC + LAST_PHASES + RECORD_TAIL),
     ]
 
@@ -808,6 +820,31 @@ def check_record():
     return _check("record packing", passed, f"{failures} of {len(fields)} fields wrong")
 
 
+def kernel_profile(paths):
+    # paths of (delay in window taps, power), summed in power as over many antennas
+    n = np.arange(COMB_RES)
+    power = np.zeros(WINDOW_TAPS)
+    for delay, gain in paths:
+        offset = np.arange(WINDOW_TAPS) - delay
+        power += gain * np.abs(np.exp(2j * np.pi * np.outer(offset, n) / POINTS).sum(axis=1)) ** 2
+    return (power * 2 ** 30 / COMB_RES ** 2).astype(np.int64) + 1000
+
+
+def check_first_path():
+    # one path at every twentieth of a tap, and one 6 dB below a path 3 to 8 taps later
+    cases = [((20 + step / 20, 1.0),) for step in range(20)]
+    cases += [((14 + step / 10, 0.25), (14 + step / 10 + spacing, 1.0))
+              for step in range(10) for spacing in range(3, 9)]
+    worst = 0.0
+    for paths in cases:
+        power = kernel_profile(paths)
+        peak_tap = peak(power)
+        noise_floor = int(power[32:64].sum()) >> 5
+        first = first_path(power, peak_tap, noise_floor, (noise_floor * 0x40) >> 4)
+        worst = max(worst, abs(first + fraction(power, first) / 128 - paths[0][0]))
+    return _check("first path past side lobes", worst <= 0.5, f"worst error {worst:.2f} taps, limit 0.5")
+
+
 def check_schedule():
     totals = {lanes: schedule_total(lanes) for lanes in (2, 1)}
     passed = all(totals[lanes] <= 0.95 * LIMITS[lanes] for lanes in (2, 1))
@@ -836,6 +873,7 @@ def run_checks():
             check_lambda(np.random.default_rng(4)),
             check_ls(np.random.default_rng(5)),
             check_record(),
+            check_first_path(),
             check_schedule()]
 
 
