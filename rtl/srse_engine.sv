@@ -44,7 +44,8 @@ module srse_engine #(
   output logic [31:0]          report_tap_data
 );
 
-  // read kinds, carried by the tag of every read
+  // Read kinds, carried by the tag of every read. A profile read's index
+  // marks the search sweep of the report pass.
   localparam logic [1:0] KIND_PROFILE = 2'd0;
   localparam logic [1:0] KIND_PEAK    = 2'd1;
   localparam logic [1:0] KIND_TAP     = 2'd2;
@@ -271,6 +272,7 @@ module srse_engine #(
     .report        (run_report),
     .threshold     (threshold_q),
     .event_valid   (profile_event),
+    .event_search  (event_tag.index[0]),
     .event_tap     (event_tag.tap),
     .event_power   (group_sum),
     .peak_done     (peak_done),
@@ -528,7 +530,7 @@ module srse_engine #(
   logic [7:0]          fraction_value;
 
   // The first-path figures stay in their registers until the user has been
-  // taken, because the next user's low half waits for the slot.
+  // taken, because the next user's search sweep waits for the slot.
   always_ff @(posedge engine_clk) begin
     if (resolve) begin
       figures_user <= event_tag.user;

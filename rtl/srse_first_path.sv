@@ -9,8 +9,10 @@ module srse_first_path (
   input  logic          report,
   input  logic [7:0]    threshold,
 
-  // profile events, taps 32 to 63 and then 0 to 31
+  // profile events, taps 32 to 63 and then 0 to 31, and in the report pass
+  // taps 0 to 31 once more as the search sweep
   input  logic          event_valid,
+  input  logic          event_search,
   input  logic [5:0]    event_tap,
   input  logic [36:0]   event_power,
 
@@ -33,46 +35,61 @@ module srse_first_path (
   logic         store_clk;
   logic [36:0]  head;
   logic [41:0]  sum;
-  logic [41:0]  threshold_power;
-  logic [36:0]  peak_power_full;
-  logic [5:0]   peak_high;
-  logic [36:0]  previous_low;
-  logic [36:0]  previous_head;
-  logic         resolve_clk;
   logic         sum_clk;
-  logic         previous_clk;
-  logic [36:0]  power_before;
-  logic [36:0]  power_here;
-  logic [36:0]  power_after;
+  logic [36:0]  noise_floor;
+  logic [41:0]  threshold_power;
+  logic [37:0]  guard;
+  logic [36:0]  peak_power_full;
+  logic         resolve_clk;
   logic         resolve_pending;
 
   logic         high_event;
   logic         low_event;
   logic         first_event;
   logic         peak_update;
-  logic         above_low;
-  logic         above_high;
+  logic         search_event;
+  logic         search_close;
+  logic         search_shift;
 
+  logic [36:0]  low_window [3];
+  logic         window_clk;
+  logic [36:0]  high_left;
+
+  logic         step;
+  logic [4:0]   step_tap;
+  logic         low_climbs;
+  logic         low_strong;
+  logic         low_peak;
+  logic         high_climbs;
+  logic         high_strong;
+  logic         high_peak;
+  logic         tap32_climbs;
+
+  logic         low_pending;
+  logic         high_pending;
+  logic [4:0]   pending_tap;
+  logic         low_right;
+  logic         high_right;
+  logic         low_hit;
+  logic         high_hit;
   logic         path_found;
   logic         path_low;
-  logic [5:0]   path_tap;
-  logic [36:0]  path_here;
-  logic [36:0]  before_power;
-  logic         before_last;
-  logic [36:0]  after_power;
-  logic         after_low;
-  logic         after_scan;
+  logic         path_clk;
+  logic [36:0]  hit_before;
+  logic [36:0]  hit_here;
+  logic [36:0]  hit_after;
 
-  assign head        = store[0];
-  assign high_event  = event_valid && event_tap[5];
-  assign low_event   = event_valid && !event_tap[5];
-  assign first_event = event_valid && event_tap == 6'd32;
-  assign above_low   = 42'(event_power) > threshold_power;
-  assign above_high  = 42'(head) > threshold_power;
+  assign head         = store[0];
+  assign noise_floor  = sum[41:5];
+  assign high_event   = event_valid && event_tap[5];
+  assign low_event    = event_valid && !event_tap[5];
+  assign first_event  = event_valid && event_tap == 6'd32;
+  assign search_event = report && event_valid && event_search;
+  assign search_shift = search_event || search_close;
 
   // The pass reads taps 32 to 63 first, so an equal power at a lower tap
-  // can arrive later and must still win.
-  assign peak_update = event_valid && (event_power > peak_power_full ||
+  // can arrive later and must still win. The search sweep leaves the peak.
+  assign peak_update = event_valid && !event_search && (event_power > peak_power_full ||
                        (event_power == peak_power_full && event_tap < peak_tap));
 
   // ==========================================================================
@@ -92,10 +109,14 @@ module srse_first_path (
   always_ff @(posedge clk) begin
     if (rst) begin
       peak_done       <= 1'b0;
+      search_close    <= 1'b0;
       resolve_pending <= 1'b0;
+      resolve         <= 1'b0;
     end else begin
       peak_done       <= event_valid && event_tap == 6'd31;
-      resolve_pending <= report && event_valid && event_tap == 6'd31;
+      search_close    <= search_event && event_tap == 6'd31;
+      resolve_pending <= search_close;
+      resolve         <= resolve_pending;
     end
   end
 
@@ -103,13 +124,15 @@ module srse_first_path (
   // Store of taps 32 to 63
   // ==========================================================================
 
-  // Taps 32 to 63 are shifted in, and the low half rotates the store once
-  // so that its head walks through taps 32 to 63 beside taps 0 to 31. The
-  // store moves at most once in four cycles and has its own clock gate, which
+  // Taps 32 to 63 are shifted in, and the search sweep rotates the store
+  // once so that its head walks through taps 32 to 63 beside taps 0 to 31.
+  // The close of the sweep turns it once more, which puts tap 63 where the
+  // other taps of the upper half stand when they are decided. The store
+  // moves at most once in four cycles and has its own clock gate, which
   // saves an enable multiplexer on each of its flops.
   srse_icg u_store_gate (
     .clk       (clk),
-    .enable    (report && event_valid),
+    .enable    (report && (high_event || search_shift)),
     .scan_en   (scan_en),
     .gated_clk (store_clk)
   );
@@ -125,7 +148,7 @@ module srse_first_path (
   end
 
   // ==========================================================================
-  // Noise floor and threshold
+  // Noise floor, threshold and guard
   // ==========================================================================
 
   srse_icg u_sum_gate (
@@ -139,105 +162,131 @@ module srse_first_path (
     sum <= first_event ? 42'(event_power) : sum + 42'(event_power);
   end
 
-  always_ff @(posedge clk) begin
-    if (report && event_valid && event_tap == 6'd63) begin
-      peak_high <= peak_update ? event_tap : peak_tap;
-    end
-  end
-
   // T = (N * thr) >> 4 with N = sum >> 5
   always_ff @(posedge clk) begin
-    threshold_power <= 42'((45'(sum[41:5]) * 45'(threshold)) >> 4);
+    threshold_power <= 42'((45'(noise_floor) * 45'(threshold)) >> 4);
+  end
+
+  // G = N + ((5 P[p]) >> 6). The peak is final after the second sweep, and
+  // the search sweep's first tap comes four cycles later.
+  always_ff @(posedge clk) begin
+    guard <= 38'(({noise_floor, 6'd0} + 44'(peak_power_full) + 44'({peak_power_full, 2'b00})) >> 6);
   end
 
   // ==========================================================================
-  // First path and its neighbours
+  // Search window
   // ==========================================================================
 
-  // Taps 0 to 31 are searched in the stream and taps 32 to 63 at the store
-  // head. A hit in the low half always wins over one in the high half.
-  // Until a hit, the neighbours follow the peak instead, which stands for
-  // the first path where no tap is above the threshold.
+  // The window holds the last three powers of the lower half. The close of
+  // the sweep adds tap 32 from the store head, the right neighbour of tap 31.
+  srse_icg u_window_gate (
+    .clk       (clk),
+    .enable    (report && (low_event || search_close)),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  // The middle entry holds the complement, for the reason given at the
+  // store.
+  always_ff @(posedge window_clk) begin
+    low_window[0] <= search_close ? head : event_power;
+    low_window[1] <= ~low_window[0];
+    low_window[2] <= ~low_window[1];
+  end
+
+  // Tap 32's left neighbour is tap 31, the newest power of the window at
+  // the first search event.
+  assign high_left = event_tap[4:0] == 5'd0 ? low_window[0] : ~store[31];
+
+  // ==========================================================================
+  // Compares
+  // ==========================================================================
+
+  // Each search event registers its compares, and the step in the next
+  // cycle acts on them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= 1'b0;
+    end else begin
+      step <= search_shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_tap    <= event_tap[4:0];
+    low_climbs  <= event_power > low_window[0];
+    low_strong  <= 42'(event_power) > threshold_power && 38'(event_power) >= guard;
+    low_peak    <= !peak_tap[5] && event_tap[4:0] == peak_tap[4:0];
+    high_climbs <= head > high_left;
+    high_strong <= 42'(head) > threshold_power && 38'(head) >= guard;
+    high_peak   <= peak_tap[5] && event_tap[4:0] == peak_tap[4:0];
+  end
+
+  // ==========================================================================
+  // First path
+  // ==========================================================================
+
+  // A tap that rises over its left neighbour and clears the threshold and
+  // the guard, or is the peak, is pending until its right neighbour is
+  // compared. A hit in the lower half wins over one in the upper half, and
+  // in each half the first hit stands.
+
+  // The close step decides taps 31 and 63. Tap 31's right neighbour is tap
+  // 32, compared at the first search event, and tap 63 has none.
+  assign low_right  = resolve_pending ? !tap32_climbs : !low_climbs;
+  assign high_right = resolve_pending || !high_climbs;
+  assign low_hit    = step && low_pending && low_right && !path_low;
+  assign high_hit   = step && high_pending && high_right && !path_found;
+
   always_ff @(posedge clk) begin
     if (rst || first_event) begin
-      path_found <= 1'b0;
-      after_low  <= 1'b0;
-      after_scan <= 1'b0;
-    end else if (report && low_event) begin
-      if (after_low) begin
-        after_power <= event_power;
-        after_low   <= 1'b0;
+      low_pending  <= 1'b0;
+      high_pending <= 1'b0;
+      path_found   <= 1'b0;
+      path_low     <= 1'b0;
+    end else if (step) begin
+      low_pending  <= (step_tap == 5'd0 || low_climbs) && (low_strong || low_peak);
+      high_pending <= high_climbs && (high_strong || high_peak);
+      pending_tap  <= step_tap;
+      if (step_tap == 5'd0) begin
+        tap32_climbs <= high_climbs;
       end
-      if (after_scan) begin
-        after_power <= head;
-        after_scan  <= 1'b0;
-      end
-
-      if (above_low && !(path_found && path_low)) begin
-        path_found   <= 1'b1;
-        path_low     <= 1'b1;
-        path_tap     <= event_tap;
-        path_here    <= event_power;
-        before_power <= previous_low;
-        before_last  <= 1'b0;
-        after_low    <= 1'b1;
-        after_scan   <= 1'b0;
-      end else if (above_high && !path_found) begin
-        path_found   <= 1'b1;
-        path_low     <= 1'b0;
-        path_tap     <= {1'b1, event_tap[4:0]};
-        path_here    <= head;
-        before_power <= previous_head;
-        before_last  <= event_tap == 6'd0;
-        after_low    <= 1'b0;
-        after_scan   <= 1'b1;
-      end else if (!path_found && peak_update) begin
-        before_power <= previous_low;
-        before_last  <= 1'b0;
-        after_low    <= 1'b1;
-        after_scan   <= 1'b0;
-      end else if (!path_found && peak_tap[5] && peak_high == {1'b1, event_tap[4:0]}) begin
-        before_power <= previous_head;
-        before_last  <= event_tap == 6'd0;
-        after_low    <= 1'b0;
-        after_scan   <= 1'b1;
+      if (low_hit) begin
+        path_found <= 1'b1;
+        path_low   <= 1'b1;
+      end else if (high_hit) begin
+        path_found <= 1'b1;
       end
     end
   end
 
-  // The store has just moved the last head to its tail.
-  assign previous_head = ~store[31];
+  // Neighbours of the decided tap: the window for the lower half and for
+  // the left of tap 32, the store for the rest of the upper half.
+  always_comb begin
+    hit_before = (low_hit || pending_tap == 5'd0) ? low_window[2] : ~store[29];
+    hit_here   = low_hit ? ~low_window[1] : store[30];
+    hit_after  = low_hit ? low_window[0] : ~store[31];
+  end
 
-  srse_icg u_previous_gate (
+  srse_icg u_path_gate (
     .clk       (clk),
-    .enable    (report && low_event),
+    .enable    (low_hit || high_hit),
     .scan_en   (scan_en),
-    .gated_clk (previous_clk)
+    .gated_clk (path_clk)
   );
 
-  always_ff @(posedge previous_clk) begin
-    previous_low <= event_power;
+  // The figures stand until the next user's search sweep, which waits for
+  // the report slot.
+  always_ff @(posedge path_clk) begin
+    first_tap    <= {!low_hit, pending_tap};
+    fraction_num <= $signed({1'b0, hit_after}) - $signed({1'b0, hit_before});
+    fraction_den <= ($signed({3'b0, hit_here}) <<< 2) - ($signed({3'b0, hit_before}) <<< 1) -
+                    ($signed({3'b0, hit_after}) <<< 1);
   end
 
   // ==========================================================================
   // Figures
   // ==========================================================================
-
-  // After the last event the store has turned once, so its head is tap 32
-  // and previous_low holds tap 31.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      resolve <= 1'b0;
-    end else begin
-      resolve <= resolve_pending;
-    end
-  end
-
-  always_comb begin
-    power_before = before_last ? previous_low : before_power;
-    power_here   = path_found ? path_here : peak_power_full;
-    power_after  = after_low ? head : after_power;
-  end
 
   // loaded once a user, behind its own clock gate
   srse_icg u_resolve_gate (
@@ -247,16 +296,11 @@ module srse_first_path (
     .gated_clk (resolve_clk)
   );
 
-  // parabola through P[f-1], P[f] and P[f+1]
   always_ff @(posedge resolve_clk) begin
     resolved_peak <= peak_tap;
     detected      <= 42'(peak_power_full) > threshold_power;
     peak_power    <= peak_power_full[36:5];
     noise_power   <= sum[41:10];
-    first_tap     <= path_found ? path_tap : peak_tap;
-    fraction_num  <= $signed({1'b0, power_after}) - $signed({1'b0, power_before});
-    fraction_den  <= ($signed({3'b0, power_here}) <<< 2) - ($signed({3'b0, power_before}) <<< 1) -
-                     ($signed({3'b0, power_after}) <<< 1);
   end
 
 endmodule

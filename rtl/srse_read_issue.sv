@@ -54,6 +54,7 @@ module srse_read_issue #(
   logic          stream_on;
   logic [1:0]    stream_user;
   logic [7:0]    stream_count;
+  logic          stream_search;
   logic          stream_hold;
   logic          stream_issue;
   logic [1:0]    stream_next_user;
@@ -146,10 +147,10 @@ module srse_read_issue #(
   // Next request
   // ==========================================================================
 
-  // A user's low half waits for the report slot, which its resolution will
-  // need. First-path bursts go in only between groups of four profile reads,
-  // so every group still meets the four tiles.
-  assign stream_hold      = run_report && stream_count == 8'd128 && slot_busy;
+  // A user's search sweep waits for the report slot, which its resolution
+  // will need. First-path bursts go in only between groups of four profile
+  // reads, so every group still meets the four tiles.
+  assign stream_hold      = run_report && stream_search && stream_count == 8'd128 && slot_busy;
   assign burst_go         = burst_pending && !burst_on && (!stream_on || stream_count[1:0] == 2'd0);
   assign burst_now        = burst_on || burst_go;
   assign stream_issue     = stream_on && !burst_now && !stream_hold;
@@ -175,6 +176,7 @@ module srse_read_issue #(
       next_user  = owned_user(stream_user);
       next_tap   = {~stream_count[7], stream_count[6:2]};
       next_last  = stream_count[1:0] == 2'd3;
+      next_index = {1'b0, stream_search};
     end else if (frame_on && frame_read) begin
       next_valid = 1'b1;
       next_peak  = frame_peak_read;
@@ -209,19 +211,26 @@ module srse_read_issue #(
   // Sequences
   // ==========================================================================
 
-  // profile and report stream
+  // The profile and report stream reads taps 32 to 63, then 0 to 31. The
+  // report pass reads taps 0 to 31 a second time as the search sweep, whose
+  // reads carry index 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_on <= 1'b0;
     end else if (profile_start || report_start) begin
-      stream_on    <= owned_active != '0;
-      stream_user  <= first_user(owned_active, 2'd0);
-      stream_count <= '0;
+      stream_on     <= owned_active != '0;
+      stream_user   <= first_user(owned_active, 2'd0);
+      stream_count  <= '0;
+      stream_search <= 1'b0;
     end else if (stream_issue) begin
       stream_count <= stream_count + 8'd1;
-      if (stream_count == 8'd255) begin
-        stream_on   <= stream_next_user != 2'd3;
-        stream_user <= stream_next_user;
+      if (stream_count == 8'd255 && run_report && !stream_search) begin
+        stream_count  <= 8'd128;
+        stream_search <= 1'b1;
+      end else if (stream_count == 8'd255) begin
+        stream_on     <= stream_next_user != 2'd3;
+        stream_user   <= stream_next_user;
+        stream_search <= 1'b0;
       end
     end
   end

@@ -96,6 +96,7 @@ module engine_check
   logic        run_ls;
   logic        run_report;
   logic        stream_on;
+  logic        stream_search;
   logic [7:0]  stream_count;
   logic [1:0]  stream_user;
   logic        burst_pending;
@@ -113,6 +114,7 @@ module engine_check
   assign run_ls          = u_engine.run_ls;
   assign run_report      = u_engine.run_report;
   assign stream_on       = u_engine.u_read_issue.stream_on;
+  assign stream_search   = u_engine.u_read_issue.stream_search;
   assign stream_count    = u_engine.u_read_issue.stream_count;
   assign stream_user     = u_engine.u_read_issue.stream_user;
   assign burst_pending   = u_engine.u_read_issue.burst_pending;
@@ -137,30 +139,33 @@ module engine_check
     end
   end
 
-  // last read of a user's profile, stage by stage up to the resolve pulse
-  logic [16:0] final_read;
+  // last read of a user's search sweep, stage by stage up to the resolve
+  // pulse; a profile read's index marks the search sweep
+  logic [17:0] final_read;
   logic [10:0] first_read;
 
   always_comb begin
     for (int s = 0; s <= 10; s++) begin
       final_read[s] = read_stage[s] && read_tag[s].kind == KIND_PROFILE && read_tag[s].last &&
-                      read_tag[s].tap == 6'd31;
+                      read_tag[s].tap == 6'd31 && read_tag[s].index[0];
       first_read[s] = read_stage[s] && read_tag[s].kind == KIND_FIRST;
     end
     for (int k = 0; k < 3; k++) begin
       final_read[11 + k] = u_engine.power_valid[k] && power_tag[k].kind == KIND_PROFILE &&
-                           power_tag[k].last && power_tag[k].tap == 6'd31;
+                           power_tag[k].last && power_tag[k].tap == 6'd31 && power_tag[k].index[0];
     end
     final_read[14] = u_engine.event_valid && u_engine.event_tag.kind == KIND_PROFILE &&
-                     u_engine.event_tag.tap == 6'd31;
-    final_read[15] = u_engine.u_first_path.resolve_pending;
-    final_read[16] = u_engine.resolve;
+                     u_engine.event_tag.tap == 6'd31 && u_engine.event_tag.index[0];
+    final_read[15] = u_engine.u_first_path.search_close;
+    final_read[16] = u_engine.u_first_path.resolve_pending;
+    final_read[17] = u_engine.resolve;
   end
 
   assign engine_busy = run_profile || run_ls || run_report || figures_pending || streaming;
   assign engine_idle = !engine_busy && !stream_on && !u_engine.u_read_issue.frame_on &&
                        !burst_pending && !burst_on && read_stage == '0 &&
                        u_engine.power_valid == '0 && !u_engine.event_valid &&
+                       !u_engine.u_first_path.search_close &&
                        !u_engine.u_first_path.resolve_pending && !u_engine.resolve;
 
   // ==========================================================================
@@ -239,18 +244,21 @@ module engine_check
       if (figures_pending) begin
         assert (run_report);
         assert (final_read == '0);
-        assert (!(stream_on && stream_count > 8'd128));
+        assert (!(stream_on && stream_search && stream_count > 8'd128));
       end
+
+      // the search sweep, taps 0 to 31 again, only in the report pass
+      if (stream_on && stream_search) assert (run_report && stream_count[7]);
       if (streaming) begin
         assert (fraction_ready && words_loaded == 4'hF && !burst_pending && first_read == '0);
       end
 
-      // one final read at a time, each ahead of the next user's low half
-      assert ((final_read & (final_read - 17'd1)) == '0);
-      for (int s = 0; s <= 16; s++) begin
-        if (final_read[s] && stream_on) assert (stream_count <= 8'(s));
+      // one final read at a time, each ahead of the next user's search sweep
+      assert ((final_read & (final_read - 18'd1)) == '0);
+      for (int s = 0; s <= 17; s++) begin
+        if (final_read[s] && stream_on) assert (!stream_search && stream_count <= 8'(s));
       end
-      if (final_read[15] || final_read[16]) assert (run_report);
+      if (final_read[15] || final_read[16] || final_read[17]) assert (run_report);
 
       // users still to be reported
       assert (32'(run_profile) + 32'(run_ls) + 32'(run_report) <= 1);

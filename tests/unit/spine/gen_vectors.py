@@ -111,7 +111,7 @@ def cases(rng):
     edges = model.SymbolConfig(precursor=4, threshold=0xFF, iterations=1,
                                active=[u < 5 for u in range(USERS)],
                                shift=[0, 2, 4, 6, 8] + [0] * 7)
-    edge_paths = {0: [(31, 8000), (32, 10000)], 1: [(32, 10000), (33, 6000)],
+    edge_paths = {0: [(31, 8000), (32, 10000)], 1: [(31, 10000), (32, 6000)],
                   2: [(32, 600)], 3: [(31, 600)], 4: [(20, 9000), (21, 9400)]}
     yield edges, symbol(rng, edges, edge_paths, noise=150, leakage=False)
 

@@ -495,6 +495,7 @@ module tb_spine;
                             !g_engine[e].u_engine.u_read_issue.burst_on &&
                             !g_engine[e].u_engine.read_req && g_engine[e].u_engine.tag_valid == '0 &&
                             g_engine[e].u_engine.power_valid == '0 && !g_engine[e].u_engine.event_valid &&
+                            !g_engine[e].u_engine.u_first_path.search_close &&
                             !g_engine[e].u_engine.u_first_path.resolve_pending &&
                             !g_engine[e].u_engine.resolve;
   end
