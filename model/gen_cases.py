@@ -281,9 +281,9 @@ def users(root):
     paths = [Path(2, 2.0, PATTERN_SOURCE, source), Path(3, -5.0, 2 * PATTERN_SOURCE, 2 * source * flip)]
     case.symbol("s1", paths, saturating=("despread_sat",), full_power_user=3)
 
-    # Two shifts far apart. User 9's path sits at window tap 32 with no tap of the
-    # lower half above the threshold, so its first path is the head of the upper half
-    # and the fraction takes tap 31 as the tap before it.
+    # Two shifts far apart. User 9's path sits at window tap 32 with no path in the
+    # lower half, so its first path is the head of the upper half and the fraction
+    # takes tap 31 as the tap before it.
     config = table(1, 523, 8, 0x40, 1, {0: 1, 9: 7})
     case.config("far", config)
     paths = spread_paths(case.rng, config)
@@ -292,10 +292,11 @@ def users(root):
 
     # Twelve users, with user 4's path at window tap 3 and user 9's at tap 60, so that
     # the LS pass corrects a peak tap while its captured vector stays fixed. Under
-    # root 184 the first correction of user 10's tap 0 on antenna 4 has a real product
-    # one unit above a rounding step, and the next iteration's lambda carries any
-    # error there into the phases of user 10's first path.
-    config = table(3, 184, 8, 0x40, 3, {user: (user + 5) % 12 for user in range(12)})
+    # root 143 the first correction of user 9's tap 60 from user 10's peak on antenna
+    # 14 has a real product one unit above a rounding step, and any error there
+    # reaches user 9's peak power, noise floor and the phase of antenna 14 at its
+    # first path.
+    config = table(3, 143, 8, 0x40, 3, {user: (user + 5) % 12 for user in range(12)})
     case.config("edge", config)
     paths = spread_paths(case.rng, config)
     paths[4].tau = -5.0
