@@ -555,8 +555,9 @@ utilization. At one lane the tile synthesizes to 78,478 cells (16,813
 registers), and that count replaces the estimate as the tile's planned
 size.
 
-The spine synthesized at 105,070 cells, against the requirements' estimate
-of 36,000 and the 72,000 planned for the top level. Each joint engine takes
+The spine synthesizes to 105,017 cells, against the requirements' estimate
+of 36,000 and the 72,000 planned for the top level, which leaves 2,983
+cells under sign-off's size bar of 1.5 times the plan (108,000). Each joint engine takes
 about 20,000 cells (its eight-lane power unit about 5,900, the numerator
 3,000 and the first-path store with its search 4,100), the router about
 12,500, the result formatter 6,400 and the crossbar 6,500.
