@@ -29,6 +29,7 @@ module srse_tb;
   localparam int      BLOCK_CYCLES     = 1000;
   localparam int      COUNTER_MAX      = 65535;
   localparam int      SCHEDULE_LIMIT   = 22000;
+  localparam real     PATH_TOLERANCE   = 1.5;
 
   // register map
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -119,6 +120,7 @@ module srse_tb;
   realtime     core_period;
   int          error_count;
   int          mismatch_count;
+  int          mismatch_limit;
   longint      watchdog_cycles;
   bit          checks_armed;
   bit          outputs_defined;
@@ -528,7 +530,7 @@ module srse_tb;
   // ==========================================================================
 
   typedef enum {COMMAND_CONFIG, COMMAND_EXPECT, COMMAND_SYMBOL, COMMAND_FIRSTS, COMMAND_DRAIN,
-                COMMAND_STATUS, COMMAND_HOLD, COMMAND_RELEASE} command_kind_t;
+                COMMAND_STATUS, COMMAND_HOLD, COMMAND_RELEASE, COMMAND_DROP, COMMAND_PATHS} command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -541,6 +543,12 @@ module srse_tb;
   string       case_folder;
   command_t    commands [$];
   logic [63:0] group_beats [$];
+  string       group_paths [$];
+  int          expect_first [string];
+  int          expect_size [string];
+  real         path_delay [string];
+  bit          paths_read [string];
+  int          path_records_due;
   logic [31:0] symbol_re [SYMBOL_BEATS];
 
   function automatic string strip_line(input string line);
@@ -588,9 +596,43 @@ module srse_tb;
       if (lines[i].len() != 16 || $sscanf(lines[i], "%h", beat) != 1)
         report_fatal($sformatf("%s.exp line %0d is not a 64-bit beat: %s", name, i + 1, lines[i]));
       group_beats.push_back(beat);
+      group_paths.push_back("");
     end
     if ((group_beats.size() - first) % RECORD_BEATS != 0)
       report_fatal($sformatf("%s.exp holds %0d beats, not whole records", name, group_beats.size() - first));
+    expect_first[name] = first;
+    expect_size[name] = group_beats.size() - first;
+  endtask
+
+  // True first path of each user of NAME, read by the monitor when the symbol
+  // starts rather than by read_case, whose copies in the main block are slow
+  // to compile.
+  task automatic read_paths(input string name);
+    string lines [$];
+    int    user;
+    real   delay;
+    string key;
+    int    first;
+    paths_read[name] = 1'b1;
+    read_lines({case_folder, "/", name, ".path"}, lines);
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%d %f", user, delay) != 2 || user < 0 || user > 11 || delay < 0.0 || delay >= 1024.0)
+        report_fatal($sformatf("%s.path line %0d is not a user and a delay: %s", name, i + 1, lines[i]));
+      key = $sformatf("%s %0d", name, user);
+      if (path_delay.exists(key)) report_fatal($sformatf("%s.path gives user %0d twice", name, user));
+      path_delay[key] = delay;
+    end
+
+    // one line for every record
+    if (lines.size() * RECORD_BEATS != expect_size[name])
+      report_fatal($sformatf("%s.path has %0d lines for %0d records", name, lines.size(),
+                             expect_size[name] / RECORD_BEATS));
+    first = expect_first[name];
+    for (int i = 0; i < expect_size[name]; i += RECORD_BEATS) begin
+      if (!path_delay.exists($sformatf("%s %0d", name, group_beats[first + i][3:0])))
+        report_fatal($sformatf("%s.exp has a record of user %0d, %s.path has no line for it",
+                               name, group_beats[first + i][3:0], name));
+    end
   endtask
 
   task automatic read_case(input string name);
@@ -602,6 +644,12 @@ module srse_tb;
     read_lines({case_folder, "/case.txt"}, lines);
     commands = {};
     group_beats = {};
+    group_paths = {};
+    expect_first.delete();
+    expect_size.delete();
+    path_delay.delete();
+    paths_read.delete();
+    path_records_due = 0;
     pending_first = 0;
     foreach (lines[i]) begin
       split_words(lines[i], words);
@@ -619,15 +667,26 @@ module srse_tb;
           if (words.size() != 2) report_fatal($sformatf("case line: %s", lines[i]));
           read_expect(command.name);
         end
-        "symbol": begin
-          command.kind = COMMAND_SYMBOL;
-          if (words.size() != 4 && words.size() != 5) report_fatal($sformatf("case line: %s", lines[i]));
+        "symbol", "drop": begin
+          command.kind = words[0] == "drop" ? COMMAND_DROP : COMMAND_SYMBOL;
+          if (words.size() != 4 && (words.size() != 5 || command.kind == COMMAND_DROP))
+            report_fatal($sformatf("case line: %s", lines[i]));
           command.arguments[0] = words[2].atoi();
           command.arguments[1] = words[3].atoi();
           if (words.size() == 5) command.arguments[2] = words[4].atoi();
           command.group_first = pending_first;
           command.group_size = group_beats.size() - pending_first;
           pending_first = group_beats.size();
+        end
+
+        // one message for both faults, since each one adds to every copy of read_case
+        "paths": begin
+          command.kind = COMMAND_PATHS;
+          if (words.size() != 2 || !expect_first.exists(command.name))
+            report_fatal($sformatf("case line: %s (one name, after its expect)", lines[i]));
+          for (int j = 0; j < expect_size[command.name]; j++)
+            group_paths[expect_first[command.name] + j] = command.name;
+          path_records_due += expect_size[command.name] / RECORD_BEATS;
         end
         "firsts": begin
           command.kind = COMMAND_FIRSTS;
@@ -699,12 +758,15 @@ module srse_tb;
   endtask
 
   // Sends one symbol from the caller's rising core_clk edge. A reset sequence
-  // stops it through ingress_abort, and in_valid then stays high.
+  // stops it through ingress_abort, and in_valid then stays high. With
+  // follow set, the caller has just had a beat accepted and the first beat
+  // goes out on the next cycle.
   task automatic send_symbol(input string name, input int beats, input int gap,
-                             input int group_first, input int group_size, input int pause = 0);
+                             input int group_first, input int group_size, input int pause = 0,
+                             input bit follow = 1'b0);
     int waited;
     load_symbol(name);
-    core_sync();
+    if (!follow) core_sync();
     ingress_active = 1'b1;
     ingress_accepted = 0;
     for (int beat = 0; beat < beats; beat++) begin
@@ -814,6 +876,7 @@ module srse_tb;
     int          symbol;
     int          index;
     bit          symbol_end;
+    string       path_name;
   } beat_t;
 
   beat_t       expected [$];
@@ -848,6 +911,13 @@ module srse_tb;
   int          schedule_reported;
   int          symbol_records [int];
   int          records_received [int];
+  longint      first_cycle [int];
+  int          bad_records [int];
+  int          bad_record [int];
+  int          bad_beats [int];
+  int          path_records [int];
+  int          path_misses [int];
+  real         path_worst [int];
 
   task automatic clear_core_model();
     expected = {};
@@ -875,13 +945,59 @@ module srse_tb;
     return suffix;
   endfunction
 
+  // A run that sums up its mismatches by symbol raises mismatch_limit and
+  // goes on past the reported ones.
   task automatic report_mismatch(input string message);
     mismatch_count++;
-    $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, core_cycle, message);
-    if (mismatch_count >= MISMATCH_REPORTS) begin
+    if (mismatch_count <= MISMATCH_REPORTS)
+      $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, core_cycle, message);
+    if (mismatch_count == MISMATCH_REPORTS && mismatch_limit > MISMATCH_REPORTS)
+      $display("first %0d mismatches reported, later ones counted by symbol", MISMATCH_REPORTS);
+    if (mismatch_count >= mismatch_limit) begin
       $display("first %0d mismatches reported", MISMATCH_REPORTS);
       finish_run();
     end
+  endtask
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // reported delay of a record against the true first path of its user
+  task automatic check_path(input beat_t beat, input logic [63:0] data);
+    string key;
+    real   reported;
+    real   error;
+    key = $sformatf("%s %0d", beat.path_name, data[3:0]);
+    path_records[beat.symbol]++;
+    if (!path_delay.exists(key)) begin
+      report_error($sformatf("symbol %0d (%s): record of user %0d, which has no true first path",
+                             beat.symbol, beat.path_name, data[3:0]));
+      return;
+    end
+
+    // integer delay plus a signed fraction in 1/128 of a tap, cyclic in 1,024 taps
+    reported = real'(data[31:22]) + real'($signed(data[39:32])) / 128.0;
+    error = reported - path_delay[key];
+    error = error - 1024.0 * $floor((error + 512.0) / 1024.0);
+    if (magnitude(error) > magnitude(path_worst[beat.symbol])) path_worst[beat.symbol] = error;
+    if (magnitude(error) > PATH_TOLERANCE) begin
+      path_misses[beat.symbol]++;
+      $display("PATH symbol %0d (%s) user %0d: delay %0d %0d/128, %0.3f taps, true first path %0.3f, %0.3f taps off",
+               beat.symbol, beat.path_name, data[3:0], data[31:22], $signed(data[39:32]), reported,
+               path_delay[key], error);
+    end
+  endtask
+
+  task automatic report_paths(input int symbol, input string name);
+    string summary;
+    summary = $sformatf("first path, symbol %0d (%s): %0d of %0d records more than %0.1f taps from the true first path, worst %0.3f taps",
+                        symbol, name, path_misses[symbol], path_records[symbol], PATH_TOLERANCE, path_worst[symbol]);
+    if (path_records[symbol] != symbol_records[symbol])
+      report_error($sformatf("symbol %0d (%s): %0d of %0d records checked against a true first path",
+                             symbol, name, path_records[symbol], symbol_records[symbol]));
+    if (path_misses[symbol] != 0) report_error(summary);
+    else $display("%s", summary);
   endtask
 
   // group of a symbol whose in_first beat was accepted, stamped with its number
@@ -897,16 +1013,26 @@ module srse_tb;
       first = start_first.pop_front();
       size = start_size.pop_front();
     end
+    if (size != 0 && group_paths[first] != "" && !paths_read.exists(group_paths[first]))
+      read_paths(group_paths[first]);
     open_symbol = symbol_serial;
     open_records = size / RECORD_BEATS;
     symbol_records[open_symbol] = open_records;
     records_received[open_symbol] = 0;
+    first_cycle[open_symbol] = core_cycle;
+    bad_records[open_symbol] = 0;
+    bad_record[open_symbol] = -1;
+    bad_beats[open_symbol] = 0;
+    path_records[open_symbol] = 0;
+    path_misses[open_symbol] = 0;
+    path_worst[open_symbol] = 0.0;
     for (int i = 0; i < size; i++) begin
       beat.data = group_beats[first + i];
       beat.last = (i % RECORD_BEATS) == RECORD_BEATS - 1;
       beat.symbol = open_symbol;
       beat.index = i;
       beat.symbol_end = i == size - 1;
+      beat.path_name = group_paths[first + i];
       if (i % RECORD_BEATS == 0) begin
         if (case_numbering && beat.data[15:8] != 8'(symbol_number))
           report_error($sformatf("the case numbers symbol %0d as %0d, the bench counts %0d",
@@ -1051,11 +1177,19 @@ module srse_tb;
                                   result_beats - 1, res_data, res_last));
       end else begin
         beat = expected.pop_front();
-        if (res_data !== beat.data || res_last !== beat.last)
+        if (res_data !== beat.data || res_last !== beat.last) begin
+          if (bad_record[beat.symbol] != beat.index / RECORD_BEATS) begin
+            bad_record[beat.symbol] = beat.index / RECORD_BEATS;
+            bad_records[beat.symbol]++;
+          end
+          bad_beats[beat.symbol]++;
           report_mismatch($sformatf("result beat %0d (symbol %0d, beat %0d, record %0d beat %0d): expected %016h last %b, got %016h last %b",
                                     result_beats - 1, beat.symbol, beat.index, beat.index / RECORD_BEATS,
                                     beat.index % RECORD_BEATS, beat.data, beat.last, res_data, res_last));
+        end
+        if (beat.path_name != "" && beat.index % RECORD_BEATS == 0) check_path(beat, res_data);
         records_received[beat.symbol] = beat.index / RECORD_BEATS + 1;
+        if (beat.path_name != "" && beat.symbol_end) report_paths(beat.symbol, beat.path_name);
         if (beat.symbol_end) begin
           sets_busy--;
           release_cycles.push_back(core_cycle);
@@ -1157,9 +1291,16 @@ module srse_tb;
     case (command.kind)
       COMMAND_CONFIG:  apply_config(command.name);
       COMMAND_EXPECT:  ;
-      COMMAND_SYMBOL:  send_symbol(command.name, command.arguments[0], command.arguments[1],
-                                   command.group_first, command.group_size, command.arguments[2]);
-      COMMAND_FIRSTS:  send_firsts(command.arguments[0]);
+
+      // each sender called from one place, to keep the copies of run_case small
+      COMMAND_SYMBOL, COMMAND_FIRSTS, COMMAND_DROP: begin
+        if (command.kind != COMMAND_SYMBOL)
+          send_firsts(command.kind == COMMAND_DROP ? 1 : command.arguments[0]);
+        if (command.kind != COMMAND_FIRSTS)
+          send_symbol(command.name, command.arguments[0], command.arguments[1], command.group_first,
+                      command.group_size, command.arguments[2], command.kind == COMMAND_DROP);
+      end
+
       COMMAND_DRAIN:   drain();
       COMMAND_HOLD:    res_hold = 1'b1;
       COMMAND_RELEASE: res_hold = 1'b0;
@@ -1184,7 +1325,7 @@ module srse_tb;
   function automatic int count_symbols();
     int symbols;
     symbols = 0;
-    foreach (commands[i]) if (commands[i].kind == COMMAND_SYMBOL) symbols++;
+    foreach (commands[i]) if (commands[i].kind == COMMAND_SYMBOL || commands[i].kind == COMMAND_DROP) symbols++;
     return symbols;
   endfunction
 
@@ -1194,6 +1335,7 @@ module srse_tb;
     foreach (commands[i]) begin
       if (commands[i].kind == COMMAND_SYMBOL || commands[i].kind == COMMAND_FIRSTS)
         beats += commands[i].arguments[0];
+      if (commands[i].kind == COMMAND_DROP) beats += commands[i].arguments[0] + 1;
     end
     return beats;
   endfunction
@@ -1244,10 +1386,108 @@ module srse_tb;
     $display("FIGURE symbol_cycles %0d", largest);
   endtask
 
+  // Each drop command follows a whole symbol after its GAP idle cycles. Its
+  // lone in_first must come GAP + 1 cycles after that symbol's final beat and
+  // its own symbol one cycle later, and the whole symbol must report as the
+  // model does. Mismatches are summed up by gap, so that every gap is judged.
+  task automatic judge_drops();
+    int     serial;
+    int     whole;
+    int     gap;
+    int     lone;
+    int     gaps;
+    int     wrong;
+    longint expected_cycle;
+    string  verdict;
+    serial = 0;
+    whole = -1;
+    gaps = 0;
+    wrong = 0;
+    foreach (commands[i]) begin
+      case (commands[i].kind)
+        COMMAND_FIRSTS: serial += commands[i].arguments[0];
+        COMMAND_SYMBOL: begin
+          whole = serial;
+          gap = commands[i].arguments[1];
+          serial++;
+        end
+        COMMAND_DROP: begin
+          lone = serial;
+          if (whole < 0) report_fatal("drop_sweep: a drop before any whole symbol");
+          gaps++;
+
+          // cycles of the two in_first beats
+          expected_cycle = final_cycle[whole] + 1 + gap;
+          if (first_cycle[lone] != expected_cycle || first_cycle[lone + 1] != expected_cycle + 1)
+            report_error($sformatf("gap %0d: in_first beats at cycles %0d and %0d, expected %0d and %0d after the final beat of symbol %0d at %0d",
+                                   gap, first_cycle[lone], first_cycle[lone + 1], expected_cycle,
+                                   expected_cycle + 1, whole, final_cycle[whole]));
+
+          // records of the whole symbol before the drop
+          verdict = $sformatf("gap %0d: symbol %0d, final at cycle %0d, lone in_first at %0d dropped at %0d: %0d of %0d records differ from the model (%0d beats)",
+                              gap, whole, final_cycle[whole], first_cycle[lone], first_cycle[lone + 1],
+                              bad_records[whole], symbol_records[whole], bad_beats[whole]);
+          if (bad_records[whole] != 0) begin
+            report_error(verdict);
+            wrong++;
+          end else begin
+            $display("%s", verdict);
+          end
+          whole = lone + 1;
+          gap = commands[i].arguments[1];
+          serial += 2;
+        end
+        default: ;
+      endcase
+    end
+
+    // the symbol after the last drop
+    if (whole >= 0 && bad_records[whole] != 0) begin
+      report_error($sformatf("symbol %0d after the last drop: %0d of %0d records differ from the model",
+                             whole, bad_records[whole], symbol_records[whole]));
+      wrong++;
+    end
+    if (gaps == 0) report_error("drop_sweep: the case has no drop");
+    $display("%0d gaps, %0d with records that differ from the model", gaps, wrong);
+  endtask
+
+  // Every record of a symbol with a paths command is checked against its
+  // user's true first path as it arrives.
+  task automatic judge_first_paths();
+    int checked;
+    int missed;
+    checked = 0;
+    missed = 0;
+    foreach (path_records[symbol]) begin
+      checked += path_records[symbol];
+      missed += path_misses[symbol];
+    end
+    if (path_records_due == 0 || checked != path_records_due)
+      report_error($sformatf("%0d records checked against a true first path, %0d due", checked, path_records_due));
+    $display("%0d records checked against their true first paths, %0d more than %0.1f taps off",
+             checked, missed, PATH_TOLERANCE);
+  endtask
+
+  // The plain cases share one call of run_case. The simulator copies every
+  // task into the main block at each call, and the C++ compiler's time on that
+  // block grows much faster than its size, so the judging after a case runs
+  // in a process of its own.
+  event judge_start;
+  bit   judge_done;
+
+  always @(judge_start) begin
+    if (test_name == "drop_sweep") judge_drops();
+    if (test_name == "first_path") judge_first_paths();
+    judge_done = 1'b1;
+  end
+
   task automatic run_plain_case(input string name);
     read_case(name);
     set_watchdog(stall ? 2 * count_symbols() : count_symbols());
+    if (name == "drop_sweep") mismatch_limit = 1_000_000;
     run_case(name);
+    -> judge_start;
+    wait (judge_done);
   endtask
 
   task automatic run_irregular();
@@ -1806,6 +2046,8 @@ module srse_tb;
   task automatic clear_bench_state();
     error_count          = 0;
     mismatch_count       = 0;
+    mismatch_limit       = MISMATCH_REPORTS;
+    judge_done           = 1'b0;
     watchdog_cycles      = 500_000;
     checks_armed         = 1'b0;
     outputs_defined      = 1'b0;
@@ -1869,8 +2111,8 @@ module srse_tb;
     if (test_name != "reset_both" && test_name != "reset_order") power_on_reset();
     case (test_name)
       "workload":     run_workload();
-      "configs":      run_plain_case("configs");
-      "users":        run_plain_case("users");
+      "configs", "users", "drop_sweep", "first_path":
+                      run_plain_case(test_name);
       "irregular":    run_irregular();
       "limits":       run_limits();
       "backpressure": run_backpressure();
