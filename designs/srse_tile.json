@@ -63,7 +63,8 @@
       "+test=reset_core +seed=2",
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
-      "+test=commit_reset +seed=5"
+      "+test=commit_reset +seed=5",
+      "+test=drop_sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -415,6 +415,41 @@ def limits(root):
 CASES["limits"] = limits
 
 
+# ============================================================================
+# Drop after a final beat
+# ============================================================================
+
+DROP_GAPS = 65
+
+
+# A lone in_first, then at once the in_first of the symbol, which drops the lone one
+def dropping_symbol(case, name, paths, gap):
+    case.core.send_symbol(None, 1)
+    case.symbol(name, paths, gap=gap)
+    case.commands[-1] = "drop " + case.commands[-1].split(" ", 1)[1]
+
+
+def drop_sweep(root):
+    case = CaseWriter("drop_sweep", root, 700)
+    shifts = (7, 4, 2, 8, 10, 3, 0, 6, 5, 9, 11, 1)
+    config = table(0, 646, 1, 0x51, 2, dict(enumerate(shifts)))
+    case.config("twelve", config)
+
+    # Symbol g is followed by g idle cycles and a lone in_first that symbol g + 1
+    # drops on the next cycle, so each whole symbol closes one gap and opens the next.
+    case.symbol("s0", spread_paths(case.rng, config))
+    for index in range(1, DROP_GAPS + 1):
+        gap = index if index < DROP_GAPS else 0
+        dropping_symbol(case, f"s{index}", spread_paths(case.rng, config), gap)
+
+    case.drain()
+    case.status((DROP_GAPS + 1, DROP_GAPS, 0))
+    return case
+
+
+CASES["drop_sweep"] = drop_sweep
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the SRSE test cases")
     parser.add_argument("--out", type=pathlib.Path, default=CASES_ROOT, help="folder of the cases")

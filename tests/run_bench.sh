@@ -39,6 +39,7 @@ runs=(
   "+test=commit_reset +seed=5"
   "+test=reset_order +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
   "+test=reset_sweep +seed=7"
+  "+test=drop_sweep"
 )
 
 failed=0

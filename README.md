@@ -100,7 +100,7 @@ in (no such row is open).
 |---|---|
 | `make model` | model self-test and cycle schedule |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make bench` | the twelve top-level bench runs in Verilator |
+| `make bench` | the top-level bench runs in Verilator |
 | `make units` | the unit benches of tile, spine and router |
 | `make route` | both levels from RTL to GDS, with the tile's views |
 | `make check-tile check-top` | floorplan and scan targets on the placed levels |
