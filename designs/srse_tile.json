@@ -64,7 +64,8 @@
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
       "+test=commit_reset +seed=5",
-      "+test=drop_sweep"
+      "+test=drop_sweep",
+      "+test=first_path"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,7 +77,8 @@
       "+test=commit_reset +seed=5",
       "+test=reset_order +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_sweep +seed=7",
-      "+test=drop_sweep"
+      "+test=drop_sweep",
+      "+test=first_path"
     ],
     "timescale": "1ns/1ps"
   },

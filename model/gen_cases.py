@@ -450,6 +450,109 @@ def drop_sweep(root):
 CASES["drop_sweep"] = drop_sweep
 
 
+# ============================================================================
+# First-path accuracy
+# ============================================================================
+
+# path levels 20 log10(A / s), A the amplitude per RE and s the noise deviation of I and Q
+SINGLE_LEVELS  = (-10, 0, 10, 20, 30)
+PAIR_LEVELS    = (0, 10, 20)
+
+# active users of the second single-path symbol at each level
+FEW_USERS      = (1, 2, 5, 8, 11)
+
+# first path after the window start, in taps
+PATH_EARLIEST  = 1.0
+PATH_LATEST    = 25.0
+
+# stronger path of a pair, its distance after the first and its amplitude
+PAIR_DISTANCE  = (3.0, 8.0)
+PAIR_GAIN      = 2.0
+
+# complex noise magnitude, in s, that the amplitude budget leaves room for
+NOISE_TAIL     = 6.0
+
+
+def level_name(level):
+    return f"m{-level}" if level < 0 else f"p{level}"
+
+
+def random_table(rng, count):
+    users = sorted(rng.choice(model.USERS, count, replace=False).tolist())
+    shifts = rng.permutation(12)[:count].tolist()
+    return table(int(rng.integers(4)), int(rng.integers(1, model.ZC_LENGTH)), 8, 0x40, 3,
+                 dict(zip(users, shifts)))
+
+
+def phased(rng, amplitude):
+    return amplitude * np.exp(2j * np.pi * rng.random(model.ANTENNAS))
+
+
+# Whole taps 1, 5, 9, 13, 17 and 21 and one delay anywhere in the four taps
+# after each, so that twelve users cover the range.
+def spread_delays(rng, count):
+    whole = np.arange(PATH_EARLIEST, PATH_LATEST, 4.0)
+    delays = np.concatenate([whole, whole + 4.0 * rng.random(whole.size)])
+    return rng.permutation(delays)[:count]
+
+
+def path_symbol(case, name, config, level, delays, distances=None):
+    users = config.active_users()
+    ratio = 10 ** (-level / 20)
+    per_user = 1.0 + (PAIR_GAIN if distances is not None else 0.0)
+    amplitude = NORMAL_BUDGET / (len(users) * per_user + NOISE_TAIL * ratio)
+    sigma = amplitude * ratio
+
+    # The stronger path comes last, where the peak check looks for it.
+    paths = []
+    lines = []
+    for index, user in enumerate(users):
+        tau = delays[index] - config.precursor
+        paths.append(Path(user, tau, amplitude, phased(case.rng, amplitude)))
+        if distances is not None:
+            strong = PAIR_GAIN * amplitude
+            paths.append(Path(user, tau + distances[index], strong, phased(case.rng, strong)))
+        lines.append(f"{user} {(config.window_start(user) + delays[index]) % model.POINTS:.4f}")
+
+    case.config(name, config)
+    case.symbol(name, paths, noise=sigma * np.sqrt(2))
+    case.commands.insert(-1, f"paths {name}")
+    case.files[f"{name}.path"] = lines
+
+    # The synthesizer clips to 16 bits without counting, so the budget is checked here.
+    words = np.array([int(line, 16) for line in case.files[f"{name}.hex"]], dtype=np.int64)
+    re, im = model.unpack_re(words)
+    if max(np.abs(re).max(), np.abs(im).max()) >= 32767:
+        sys.exit(f"{case.name}/{name}: the input reaches 16-bit full scale")
+
+
+def first_path(root):
+    case = CaseWriter("first_path", root, 800)
+
+    # one path per user
+    for level, few in zip(SINGLE_LEVELS, FEW_USERS):
+        for count in (12, few):
+            config = random_table(case.rng, count)
+            path_symbol(case, f"single_{level_name(level)}_u{count}", config, level,
+                        spread_delays(case.rng, count))
+
+    # a first path below a stronger one, every distance in whole taps and six between
+    for level in PAIR_LEVELS:
+        config = random_table(case.rng, 12)
+        low, high = PAIR_DISTANCE
+        distances = np.concatenate([np.arange(low, high + 1), low + (high - low) * case.rng.random(6)])
+        distances = case.rng.permutation(distances)
+        delays = PATH_EARLIEST + (PATH_LATEST - distances - PATH_EARLIEST) * case.rng.random(12)
+        path_symbol(case, f"pair_{level_name(level)}", config, level, delays, distances)
+
+    case.drain()
+    case.status((case.symbols, 0, 0))
+    return case
+
+
+CASES["first_path"] = first_path
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the SRSE test cases")
     parser.add_argument("--out", type=pathlib.Path, default=CASES_ROOT, help="folder of the cases")

@@ -40,6 +40,7 @@ runs=(
   "+test=reset_order +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
   "+test=reset_sweep +seed=7"
   "+test=drop_sweep"
+  "+test=first_path"
 )
 
 failed=0
