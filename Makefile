@@ -573,5 +573,5 @@ ir-top-selftest: $(TOP)/final/srse_top.def $(TILE)/views/srse_tile.lef
 # Continuous integration
 # ============================================================================
 
-ci: model signoff-function route check-tile check-top check-final-tile check-final-top \
+ci: model bench signoff-function route check-tile check-top check-final-tile check-final-top \
     equiv-tile equiv-top scan-shift early-tile early-top

@@ -63,9 +63,7 @@
       "+test=reset_core +seed=2",
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
-      "+test=commit_reset +seed=5",
-      "+test=drop_sweep",
-      "+test=first_path"
+      "+test=commit_reset +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

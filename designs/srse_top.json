@@ -76,9 +76,7 @@
       "+test=reset_both +seed=4",
       "+test=commit_reset +seed=5",
       "+test=reset_order +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_sweep +seed=7",
-      "+test=drop_sweep",
-      "+test=first_path"
+      "+test=reset_sweep +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -85,7 +85,8 @@ or the project's checks judge it:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, sign-off's lock, design and bench checks on both levels and the
+self-test, the fourteen bench runs (`make bench`), sign-off's lock, design
+and bench checks on both levels and the
 mutants at the top, the flow at full size through detailed routing and GDS
 at both levels, the floorplan checks, the gate on each routed level
 (`check-final-*`), the equivalence proofs, the scan shift simulation and
@@ -100,7 +101,7 @@ in (no such row is open).
 |---|---|
 | `make model` | model self-test and cycle schedule |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make bench` | the top-level bench runs in Verilator |
+| `make bench` | the fourteen top-level bench runs in Verilator; sign-off's bench list holds twelve of them (its limit), without `drop_sweep` and `first_path` |
 | `make units` | the unit benches of tile, spine and router |
 | `make route` | both levels from RTL to GDS, with the tile's views |
 | `make check-tile check-top` | floorplan and scan targets on the placed levels |
