@@ -813,3 +813,46 @@ SS, and hold +7.0 ps at FF. Every port meets its budget; the thinnest is
 ``in_ready`` (+37.8 ps at SS). The tile boundaries have at least +55.2 ps
 of setup at SS (out of ``u_tile0``, ``tr_data[105]``), where run K's
 layouts had +51.4 ps.
+
+Layouts of runs N and N, commit 9fc29fd
+=======================================
+
+``make flat-timing`` on the tile of ``tile_route`` run N (the frozen
+outline as constants) and the top of ``top_route`` run N (the bump mesh
+and the mended spine). The script's verdict at both corners: no check with
+negative slack.
+
+The register clock latency per level in functional mode (late arrival,
+rising edge, means in ps, offset against the spine's mean):
+
+======== ========= ========= ========= =========
+group    SS mean   SS offset FF mean   FF offset
+======== ========= ========= ========= =========
+spine    601.9     0.0       371.1     0.0
+u_tile0  598.1     -3.8      378.8     +7.7
+u_tile1  608.9     +7.0      377.1     +6.0
+u_tile2  598.6     -3.3      379.2     +8.1
+u_tile3  610.8     +8.9      376.8     +5.7
+======== ========= ========= ========= =========
+
+The worst slack of each group of ports in functional mode (ps):
+
+=========================== ============ =========== ============ ===========
+ports                       SS setup     SS hold     FF setup     FF hold
+=========================== ============ =========== ============ ===========
+in_valid, in_first, in_data 53.0         60.2        213.9        29.0
+in_ready                    58.7         88.8        217.9        21.5
+res_ready                   21.8         76.3        203.9        42.2
+res_valid, res_last,        33.1         88.5        185.2        23.5
+res_data
+core_rst_n                  78.2         78.7        219.9        37.0
+APB inputs                  4,148.5      48.2        4,575.4      15.4
+APB outputs                 4,750.6      129.4       4,869.6      54.6
+=========================== ============ =========== ============ ===========
+
+All paths: setup +3.7 ps and hold +24.1 ps at SS, setup +66.5 ps and hold
++7.0 ps at FF in functional mode; shift mode +4,148.5 ps and +24.1 ps at
+SS, and hold +7.0 ps at FF. Every port meets its budget; the thinnest is
+``res_ready`` (+21.8 ps at SS, into the result unit's skid register). The
+tile boundaries have at least +51.8 ps of setup at SS (into ``u_tile1``,
+``cor_data``).

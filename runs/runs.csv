@@ -56,3 +56,4 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24T19:56,8bc4abb,srse_top,final run L on the tile of run M,13.1,0.0,8.3,n/a,0,n/a
 2026-12-24T20:37,1fa0fcc,srse_top,final run M M8 at the M7 pitch (tile run M),9.5,0.0,7.1,1,0,21251.2
 2026-12-25T11:06,3b3934a,srse_tile,final run N frozen outline as constants,5.0,0.0,7.0,n/a,0,14476.5
+2026-12-25T11:58,9fc29fd,srse_top,final run N bump mesh and mended spine (tile run N),3.7,0.0,8.5,1,0,21603.9

@@ -302,3 +302,37 @@ equiv-top`` pass on run M (register skew 33.9 ps at SS and 38.2 ps at
 FF, the tiles' clock pins 217.3 to 230.6 ps ahead of the spine's
 registers at FF), and so does flat timing at SS and FF in both modes
 (runs/flat_timing.rst). Run M is the top's layout from commit 1fa0fcc on.
+
+Run N: the bump mesh and the mended spine
+=========================================
+
+Fed at the bumps that the specification gives, run M's M8 and M9 straps
+(1.6 um at 10.8 and 21.6 um) dropped 4.65% on VDD against 2.5% in
+sign-off's drop check (*Top: whole sign-off run*, section Bump feed). Both
+layers now carry straps of 2 um, a VDD and VSS pair every 6 um (commit
+fedd200), the mesh that a trial had laid out on run M's tile. The spine's
+RTL changed with it: the router's drop clears only the dropped symbol's
+waiting words, and the engines' report pass reads taps 0 to 31 a second
+time for the new first-path search. Synthesis gave 105,017 cells (105,408
+before), 28,191 of them registers. Run N ran every stage from synthesis,
+on the tile of run N.
+
+====================================== =================== ===================
+figure (flow)                          run M               run N
+====================================== =================== ===================
+global routing overflow                1 track             1 track
+global routing, WNS (repaired)         +8.0 ps             +5.3 ps
+final extraction, setup / hold         +9.5 / +7.1 ps      +3.7 / +8.5 ps
+router violations                      0                   0
+cells                                  126,960             134,114
+SLVT share                             24.0%               24.0%
+====================================== =================== ===================
+
+The same mesh on run M's spine RTL gave 131,256 cells and +3.5 / +8.3 ps
+in this session, so 4,296 of the 7,154 added cells come with the mesh and
+the rest with the RTL; which stages added them was not traced. ``make check-top
+check-final-top check-clocks-top equiv-top flat-timing scan-shift
+fourstate`` pass on run N (register skew 34.3 ps at SS and 38.8 ps at FF,
+the tiles' clock pins 224.6 to 232.5 ps ahead of the spine's registers at
+FF), and flat timing meets at SS and FF in both modes
+(runs/flat_timing.rst). Run N is the top's layout from commit 9fc29fd on.
