@@ -114,12 +114,12 @@ level  mode   SS setup SS hold TT setup TT hold FF setup FF hold
 ====== ====== ======== ======= ======== ======= ======== =======
 tile   func   5.0      24.1    50.8     12.9    66.1     7.0
 tile   shift  4,477.4  24.1    4,638.7  12.9    4,729.3  7.0
-top    func   9.4      23.5    151.7    14.0    200.9    7.1
-top    shift  4,083.9  23.5    4,376.0  14.0    4,533.8  7.1
+top    func   3.7      25.8    136.3    13.8    188.8    8.5
+top    shift  4,148.3  25.8    4,410.2  13.8    4,516.3  8.5
 ====== ====== ======== ======= ======== ======= ======== =======
 
-These are the readings on the tile of ``tile_route`` run M and the top of
-``top_route`` run M. The tile's worst setup at SS is a bank read path, as
+These are the readings on the tile of ``tile_route`` run N and the top of
+``top_route`` run N. The tile of run N has the figures of run M. The tile's worst setup at SS is a bank read path, as
 in the flow and in sign-off. The output ``tr_data[168]`` reads +27.3 ps
 there, and sign-off +64.6 ps. On the tile of run L, before the ECO stage
 repaired the outputs with a margin of 35 ps (*Hand-off read-back against
@@ -180,7 +180,7 @@ stage repairs the outputs against a budget 35 ps tighter, it keeps
 +27.3 ps, and +22.6 ps under the worst of the ten registers nearest the
 mean clock arrival taken as the reference. The flat run, which times the
 spine registers that capture the tile outputs, has every path out of the
-tiles met, the least by 55.2 ps at SS on run M (section Per-tile budgets).
+tiles met, the least by 51.8 ps at SS on run N (section Per-tile budgets).
 
 Not checked are the GDS pin shapes against the abstract, and the resolved
 constraints against the project's constraints line by line. The abstract
@@ -210,18 +210,18 @@ out. The tile's figure is its mean from its clock pin, which the view
 stage writes beside the views as
 ``build/srse_tile/views/srse_tile_{ss,ff}.latency`` (279.8 ps at TT). The
 other figures are the flat run's means, with each tile's offset against the
-spine's (*Flat timing of the top*, section Layouts of runs M and M). All
+spine's (*Flat timing of the top*, section Layouts of runs N and N). All
 offsets are within the project's skew limit of 40 ps.
 
 ====================================== ================ ================
 figure                                 SS (ps)          FF (ps)
 ====================================== ================ ================
 tile registers from the tile's pin     371.4            228.5
-spine registers, flat                  614.3            369.9
-``u_tile0`` registers, flat            622.4 (+8.1)     391.7 (+21.8)
-``u_tile1`` registers, flat            621.3 (+7.0)     386.2 (+16.3)
-``u_tile2`` registers, flat            621.2 (+6.9)     390.8 (+20.9)
-``u_tile3`` registers, flat            628.6 (+14.3)    385.8 (+15.9)
+spine registers, flat                  601.9            371.1
+``u_tile0`` registers, flat            598.1 (-3.8)     378.8 (+7.7)
+``u_tile1`` registers, flat            608.9 (+7.0)     377.1 (+6.0)
+``u_tile2`` registers, flat            598.6 (-3.3)     379.2 (+8.1)
+``u_tile3`` registers, flat            610.8 (+8.9)     376.8 (+5.7)
 ====================================== ================ ================
 
 Every port budget counts from the mean clock arrival at the registers of
@@ -246,10 +246,10 @@ until the pin's arrival plus the tile's latency file meets the spine
 registers' mean at SS, within half a buffer. On run K the tree stage put
 one buffer ahead of the clock pins of ``u_tile1`` and ``u_tile3`` and none
 ahead of the others, which left the tiles within -6.5 to +1.7 ps of the
-registers' mean (*Top: tree to GDS*, section Run K). On run M, the
-layout of the figures above, it put one buffer ahead of each tile's
-clock pin, which left the tiles within -3.2 to +4.0 ps of the registers'
-mean, and routing moved them to the offsets above. A top
+registers' mean (*Top: tree to GDS*, section Run K). On run N, the
+layout of the figures above, the tiles' clock pins lead the spine's
+registers by 369.8 to 377.2 ps at SS and 224.6 to 232.5 ps at FF
+(``make check-clocks-top``), and routing left them at the offsets above. A top
 level built around the tile must place its clock pins in the same way.
 
 Resets
@@ -306,7 +306,7 @@ pattern generation must allow for it. The reset synchronizer flops are on
 no chain, so shifting cannot reset the design (*BUCKSAW-SRSE floorplan*,
 section Scan chains). The scan shift run shifted all 12 tile chains and all
 64 top chains on the routed netlists. In the flat run's shift mode the scan
-ports have at least 4,154.4 ps of setup slack at SS and 15.6 ps of hold
+ports have at least 4,183.8 ps of setup slack at SS and 30.1 ps of hold
 slack at FF.
 
 Power
@@ -395,21 +395,21 @@ Slack in the flat run
 
 The worst slack through the inputs and the outputs of each tile instance in
 the flat run, functional mode, is listed below in ps. All paths across the
-tile edges meet, the least setup slack being 55.2 ps at SS out of
-``u_tile0`` and the least hold slack 24.6 ps at FF out of ``u_tile1``
-(tile of ``tile_route`` run M, top of ``top_route`` run M).
+tile edges meet, the least setup slack being 51.8 ps at SS into
+``u_tile1`` and the least hold slack 22.7 ps at FF out of ``u_tile3``
+(tile of ``tile_route`` run N, top of ``top_route`` run N).
 
 ========= ====== ======== ======= ======== =======
 instance  side   SS setup SS hold FF setup FF hold
 ========= ====== ======== ======= ======== =======
-u_tile0   into   110.4    127.0   430.9    34.0
-u_tile0   out of 55.2     159.4   341.9    86.7
-u_tile1   into   96.0     165.0   444.3    53.6
-u_tile1   out of 114.1    46.1    413.5    24.6
-u_tile2   into   102.7    115.6   421.6    30.6
-u_tile2   out of 79.8     147.3   337.0    85.3
-u_tile3   into   82.6     145.2   448.6    50.1
-u_tile3   out of 125.1    68.7    417.5    30.2
+u_tile0   into   52.9     172.9   423.3    54.2
+u_tile0   out of 65.9     133.0   345.2    68.9
+u_tile1   into   51.8     176.1   419.4    65.0
+u_tile1   out of 82.9     58.9    416.3    22.8
+u_tile2   into   55.0     131.8   420.6    41.4
+u_tile2   out of 63.0     170.4   318.2    94.0
+u_tile3   into   81.3     181.6   423.0    65.7
+u_tile3   out of 78.6     65.1    412.9    22.7
 ========= ====== ======== ======= ======== =======
 
 Spine to bank
@@ -428,30 +428,30 @@ in the flat run, is listed below in ps.
 corner stage                            u_tile0 u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile3
                                         setup   hold    setup   hold    setup   hold    setup   hold
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
-SS     spine edge to input register     319.1   162.7   96.0    382.0   342.5   155.8   143.2   345.1
+SS     spine edge to input register     235.3   212.9   74.7    317.9   217.7   179.4   91.8    345.6
 SS     input to tap bank register       98.4    142.6   98.4    142.6   98.4    142.6   98.4    142.6
-SS     tap bank register to tap bank    271.0   118.6   271.0   118.6   271.1   118.6   271.0   118.6
+SS     tap bank register to tap bank    269.9   117.7   270.9   118.6   269.8   117.6   271.0   118.6
 SS     input to grid bank register      65.2    176.9   65.2    176.9   65.2    176.9   65.2    176.9
-SS     grid bank register to grid bank  291.0   108.7   291.0   108.7   291.0   108.8   291.0   108.8
-SS     tap bank to multiplexer          8.6     148.5   8.6     148.5   8.7     148.6   8.6     148.6
-SS     grid bank to multiplexer         48.9    185.6   48.9    185.6   49.0    185.7   49.0    185.7
+SS     grid bank register to grid bank  289.9   107.9   290.9   108.7   289.8   107.8   291.0   108.8
+SS     tap bank to multiplexer          7.7     147.4   8.6     148.5   7.6     147.3   8.6     148.6
+SS     grid bank to multiplexer         48.0    184.5   48.9    185.6   48.0    184.4   49.0    185.7
 SS     multiplexer to output register   124.6   53.3    124.6   53.3    124.6   53.3    124.6   53.3
-SS     output register to spine edge    55.2    159.4   274.5   46.1    79.8    147.3   262.0   68.7
-FF     spine edge to input register     579.4   42.3    445.2   170.3   591.2   36.9    462.5   158.3
+SS     output register to spine edge    65.9    133.0   230.8   58.9    63.0    170.4   232.4   65.1
+FF     spine edge to input register     532.7   69.0    432.4   138.7   528.0   52.9    443.4   150.6
 FF     input to tap bank register       424.2   60.4    424.2   60.4    424.2   60.4    424.2   60.4
-FF     tap bank register to tap bank    507.8   26.1    507.8   26.2    507.9   26.2    507.9   26.2
+FF     tap bank register to tap bank    507.0   25.4    507.8   26.1    507.0   25.4    507.9   26.2
 FF     input to grid bank register      371.4   98.5    371.4   98.5    371.4   98.5    371.4   98.5
-FF     grid bank register to grid bank  526.7   18.5    526.7   18.5    526.8   18.6    526.8   18.6
-FF     tap bank to multiplexer          67.2    159.9   67.2    159.9   67.3    160.0   67.3    160.0
-FF     grid bank to multiplexer         92.0    188.0   92.1    188.0   92.1    188.0   92.1    188.0
+FF     grid bank register to grid bank  525.9   17.8    526.7   18.5    525.9   17.8    526.8   18.6
+FF     tap bank to multiplexer          66.5    159.1   67.2    159.9   66.5    159.1   67.3    160.0
+FF     grid bank to multiplexer         91.3    187.2   92.0    188.0   91.3    187.1   92.1    188.0
 FF     multiplexer to output register   462.8   16.3    462.8   16.3    462.8   16.3    462.8   16.3
-FF     output register to spine edge    341.9   86.7    483.4   24.6    337.0   85.3    485.9   30.2
+FF     output register to spine edge    345.2   68.9    507.2   22.8    318.2   94.0    510.2   22.7
 ====== ================================ ======= ======= ======= ======= ======= ======= ======= =======
 
-The stages inside the tile agree between the instances within 0.1 ps,
+The stages inside the tile agree between the instances within 1.1 ps,
 while the two stages across the pins differ by instance. The least setup
 slack on the path is the tap bank's read data into the multiplexer
-register, 8.6 ps at SS, and the least hold slack is the multiplexer
+register, 7.6 ps at SS, and the least hold slack is the multiplexer
 register to the output register, 16.3 ps at FF. The four stages that start or end at a
 bank are estimates (section Estimates).
 
@@ -468,7 +468,7 @@ SRAM timing views  every stage of section Spine to bank that starts or ends at a
                    bank, and every other tile path from or to an SRAM pin, the
                    tile's worst setup path at FF among them
 SRAM power         the static drop of both levels
-tile abstract      the top's timing in its flow (+9.5 ps at SS), in the hand-off
+tile abstract      the top's timing in its flow (+3.7 ps at SS), in the hand-off
                    read-back and in its sign-off run
 tile latency file  the placement of the tiles' clock pins by the top's tree
 one extraction     the SS, TT and FF figures of both levels
