@@ -420,3 +420,53 @@ windows were not checked in this run. Mutants: 30 of 30 and 19 of 20 in
 control, the survivor being mutant 102, as before. Coverage 99.0% of
 lines and 99.1% of branches. The bench runs took 63 s under the load of
 the other work (load about 15 on 15 cores).
+
+Thirteenth run: commit 9fc29fd, layout N
+========================================
+
+The layout of ``tile_route`` run N, built at the frozen outline as
+constants (the figures of run M), with the spine's mended router and the
+new first-path rule in the bench, and the locked limits' new goal on
+``die_area_um2``. ``signoff run signoff/srse_tile.toml -j 10 --record``
+ran in the checkout of commit 9fc29fd from 12:21 to 13:06, beside a
+clean-clone CI run and the project's checks, and ended ``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, equiv,
+          bench (13 of 13), coverage, electrical (13 of 13), parasitics,
+          slack (36 of 36), corners, lvs, macros, rtl, power, exceptions,
+          constrained, clocks, sdc, ir, gatesim (20 of 20), routing, drc,
+          mutants, goals (2 of 2)
+    SIGNOFF PASS srse_tile: 28 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults, record
+
+================================ ================ ================
+figure                           twelfth, M       thirteenth, N
+================================ ================ ================
+setup slack at SS                +9.1 ps          +9.1 ps
+hold slack (shift, FF)           +4.4 ps          +4.4 ps
+``tr_data[168]`` output at SS    +64.6 ps         +64.6 ps
+die area (goal 82,755 to 82,756) not a goal       82,755.6 um2
+workload power                   243.28 mW        243.28 mW
+static drop, VDD / VSS           0.297% / 0.408%  0.297% / 0.408%
+mutants, all / control           30 / 19 of 20    28 of 30 / 19 of 20
+bench runs                       63 s             81 s
+================================ ================ ================
+
+DRC ran on 174 of the die's 870 windows and found nothing; the other
+windows were not checked in this run. Coverage 99.0% of lines and 99.1% of
+branches. The bench runs took 81 s under the load of the CI run beside it.
+
+Two mutants that the twelfth run caught now survive, both in the window
+unit: mutant 2 (``u_window.part_k2[1]`` stuck at 1 in the LS sum of
+``sum_re``, line 407) and mutant 15 (``stored == '0`` inverted in the
+logic of ``u_window.idle``, line 150). Mutant 2 had reached the records
+through the users case's edge symbol, whose first path lay on a side lobe
+at tap 0 under the old rule; that symbol moved to root 143, where an
+emulation of the mutant in the model changed a record, yet sign-off's
+mutant survives, so the emulation did not match it. Why mutant 15 no
+longer shows was not traced. Mutant 102 in
+control (``u_window.cut_tap[5]`` inverted) survives as before. The bars
+are met, but each survivor is owed a better test, which was not written in
+this run.
