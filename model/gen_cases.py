@@ -125,7 +125,7 @@ class CaseWriter:
         self.commands.append(f"config {name}")
 
     def symbol(self, name, paths, beats=model.SYMBOL_BEATS, gap=0, saturating=(), noise=NOISE_SIGMA,
-               first_paths=None, full_power_user=None, pause=0, rng=None):
+               first_paths=None, full_power_user=None, fine_fraction=False, pause=0, rng=None):
         rng = self.rng if rng is None else rng
         captured = self.core.table if self.core.table is not None else model.SymbolConfig()
         re, im = synthesize(rng, captured, paths, noise)
@@ -133,6 +133,8 @@ class CaseWriter:
         results = self.core.send_symbol(beats_from_words(rng, words, self.comb), beats)
         if full_power_user is not None:
             self.check_full_power(name, final_taps(captured, re, im), full_power_user)
+        if fine_fraction:
+            self.check_fine_fraction(name, final_taps(captured, re, im), results)
 
         expected = []
         for result in results:
@@ -188,6 +190,18 @@ class CaseWriter:
             if not (power[lane == head] >= 2 ** 30).any():
                 sys.exit(f"{self.name}/{name}: user {user} has no tap of power 2^30 on lane {head}, "
                          f"largest {power[lane == head].max()}")
+
+    # Bit 11 of the parabola's numerator must be clear and worth at least one step of
+    # 1/128 tap, so that a stuck bit there moves the fraction.
+    def check_fine_fraction(self, name, taps, results):
+        for rep in (rep for result in results for rep in result.reports):
+            power = [int(value) for value in model.profile(*taps[rep.user])]
+            before, here, after = power[rep.first - 1:rep.first + 2]
+            num = after - before
+            den = 2 * (2 * here - before - after)
+            if num & 2 ** 11 or not 0 < den <= 2 ** 18:
+                sys.exit(f"{self.name}/{name}: user {rep.user} has a fraction numerator of {num} "
+                         f"and denominator of {den}, the case needs bit 11 clear and at most 2^18")
 
     def drain(self):
         self.commands.append("drain")
@@ -314,8 +328,31 @@ def users(root):
     case.config("wrap", config)
     case.symbol("s5", [Path(3, 1.6, 7000), Path(7, 3.2, 7000)])
 
+    # Users 2 and 3 share shift 5, so neither has a neighbour and the LS pass sends no
+    # correction word. The tiles are then idle before the drain starts. Both windows
+    # hold the same weak path at window tap 39.6, so the first path is the peak at tap
+    # 40 in the upper half, and tap 39 also rises and clears the guard. The profile
+    # powers stay below 2^15, where the low bits of the parabola's numerator still move
+    # the fraction.
+    config = table(2, 77, 8, 0x40, 1, {2: 5, 3: 5})
+    case.config("shared", config)
+    case.symbol("s6", [Path(2, 31.6, 32), Path(3, 31.6, 32)], first_paths={2: 40, 3: 40},
+                fine_fraction=True)
+
+    # Twelve users with their path at window tap 3 or 4, inside the zone that the LS
+    # pass corrects from the lower neighbour, so that the peak power and phases report
+    # corrected taps. This symbol draws from a stream of its own. Under root 300 and
+    # stream 50 the first LS pass corrects user 10's tap 4 on antenna 24 with a real
+    # product exactly on a rounding step, and an error of two units there reaches the
+    # records of users 0, 5 and 10.
+    config = table(1, 300, 8, 0x40, 3, {user: (7 * user + 2) % 12 for user in range(12)})
+    case.config("early", config)
+    early_rng = np.random.default_rng(50)
+    paths = [Path(user, -5.0 + early_rng.random(), NORMAL_BUDGET / 12) for user in range(12)]
+    case.symbol("s7", paths, rng=early_rng)
+
     case.drain()
-    case.status((6, 0, 0))
+    case.status((8, 0, 0))
     return case
 
 
