@@ -359,3 +359,60 @@ Still resting on reading the code:
 - The engine's two concurrent checks (``read_valid`` timing and the
   divider's stable divisor) are left out of its proof.
 - Engines 0 to 2 were not run, and the mutant is in engine 3 only.
+
+Survivors under the new first-path rule
+=======================================
+
+The first-path rule of the specification's section Report changed, and the
+cases were written again under it. Sign-off's draws then left new
+survivors: at the top, mutant 5 (``fraction_num[11]`` of engine 3's
+first-path unit stuck at 1) and mutant 98 in control (``high_climbs``
+inverted in engine 2, the local-maximum test of taps 32 to 63), beside the
+proved survivors 0 and 107 (clean-clone CI run of commit 9fc29fd); at the
+tile, mutants 2 (``u_window.part_k2[1]`` stuck at 1 in the LS sum) and 15
+(``stored == '0`` inverted in the logic of ``u_window.idle``), beside
+mutant 102 as before (the tile's thirteenth whole run,
+*Tile: whole sign-off run*).
+
+Under the new rule every first path of the listed cases lay at its peak,
+with profile powers near 2^30, so no case reached a first path in taps 32
+to 63 or a numerator whose bit 11 counts. The users case gained two
+symbols (commit 534638d):
+
+============ ===============================================================
+symbol       contents
+============ ===============================================================
+s6, shared   users 2 and 3 on one shift, one iteration, so no correction
+             word is sent; one weak path (amplitude 32) at window tap 39.6,
+             so that the first path is the peak at tap 40, tap 39 also
+             clears the guard, and the profile powers stay under 2^15
+s7, early    twelve users with paths at window taps 3 and 4, three
+             iterations, root 300; in the first LS pass user 10's tap 4 on
+             antenna 24 has a product exactly on a rounding step
+============ ===============================================================
+
+The bench binaries that sign-off built with every mutant compiled in were
+run from a checkout with the new cases, each mutant switched on alone:
+
+======== ================================ ========= =========================================
+mutant   change                           before    after (run ``test=users``)
+======== ================================ ========= =========================================
+top 5    ``fraction_num[11]`` stuck at 1  survived  caught, user 3's fraction -31 to -25 (s6)
+top 98   ``!high_climbs`` inverted        survived  caught, user 2 at tap 39, not 40 (s6)
+tile 15  ``stored == '0`` inverted        survived  caught, the tiles never read idle after
+                                                    the empty correction pass, time-out (s6)
+tile 2   ``part_k2[1]`` stuck at 1        survived  caught, users 0, 5 and 10 change (s7)
+tile 102 ``cut_tap[5]`` inverted          survived  survived
+======== ================================ ========= =========================================
+
+With no mutant the users run passes on both binaries, and ``make bench``
+passes all fourteen runs. The users run grew from 178,224 to 235,559 core
+cycles, about 1.7 s. Mutant 102 inverts the top bit of the window cut's
+tap count, which only changes the order in which the cut visits the taps
+(32, 1, 34, 3 and so on): each tap written still carries its own delay
+tap, all 64 taps of every user are written once, and the cut ends in the
+same cycle, with no tap read able to reach the banks during it. Sign-off's
+proof of it gave no verdict. Symbol s7 rests on one exact rounding
+coincidence that the generator does not check, so a model change could
+lose that catch without a failure; s6's conditions are checked by the
+generator.
