@@ -416,3 +416,17 @@ proof of it gave no verdict. Symbol s7 rests on one exact rounding
 coincidence that the generator does not check, so a model change could
 lose that catch without a failure; s6's conditions are checked by the
 generator.
+
+``signoff run --only bench,mutants,coverage`` at commit 534638d, each level
+in a folder of its own, then gave the figures below.
+
+======== =========== ============= ==============================================
+level    all         control       survivors
+======== =========== ============= ==============================================
+tile     30 of 30    19 of 20      102 (control); 1 other proved equivalent
+top      29 of 30    19 of 20      0 (all), 107 (control); 2 set aside, 2 proved
+======== =========== ============= ==============================================
+
+Coverage at the top was 99.9% of lines and 99.7% of branches, and the
+bench runs took 80 s (tile) and 83 s (top) in all, beside the top's whole
+run.
