@@ -104,3 +104,16 @@ the top's whole sign-off run, and again on commit f87893f, whose top
 configuration feeds the drop check at the bumps, from 23:20 to 00:06. Both
 ended with exit code 0, every step passing, and in both the final DEF of
 each level equals that of the layouts of record byte for byte.
+
+CI from a clean clone with layouts N
+====================================
+
+``.ci/run`` ran on a clean clone of commit 9fc29fd (tile run N, top run
+N, the mended router and the new first-path rule), with an empty home and
+build folder, from 12:21 to about 13:23 beside the tile's whole sign-off
+run. It ran every step to the last, sign-off's early run on the placed top,
+and printed no error; its exit code was not captured. The model's
+self-test, the fourteen bench runs, lock, design, bench and coverage at
+both levels and the mutant check at the top (1,256 s) passed, and the
+final DEF of each level equals that of the layouts of record byte for
+byte.
