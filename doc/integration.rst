@@ -321,9 +321,9 @@ level supply pins                             share measured
 ===== ======================================= ===== =================================
 tile  VDD and VSS on M6 straps across the     0.5%  0.30% on VDD, 0.41% on VSS
       tile, 0.288 um at a pitch of 4.32 um
-top   M8 and M9 mesh, 1.6 um at pitches of    2.5%  see below
-      10.8 um (M8) and 21.6 um (M9),
-      reaching the tiles through M7
+top   M8 and M9 mesh, 2 um straps, a VDD      2.5%  1.89% on VDD, 2.00% on VSS,
+      and VSS pair every 6 um on both               fed at the bumps
+      layers, reaching the tiles through M7
 ===== ======================================= ===== =================================
 
 The SRAMs are modelled by assumed powers of 4.5 mW for each grid bank
@@ -343,15 +343,14 @@ centre and the ends of each of its supply pin shapes, so each tile's
 current enters the top's grid on three lines across the tile; the own
 check gives the same layout and powers to the layout tool's solver.
 
-On the layout of record (``top_route`` run M) the top misses its share:
-sign-off reads 4.65% on VDD at ``u_tile0`` and 3.98% on VSS at ``u_tile1``,
-and the own check 5.78% and 3.90%, against 2.5%. Fed over all of its M9
-metal instead of at the bumps, the same grid read 1.98% and 1.64% in
-sign-off. The top's M8 and M9 mesh, 1.6 um straps at 10.8 and 21.6 um,
-carries the bumps' current too far sideways; a denser mesh is being tried
-(*Top: whole sign-off run*, section Bump feed). An integrator's own drop
-analysis of the top should feed it at the real bumps and spread each
-tile's current over its M6 straps, or use the tile's instance powers.
+On the layout of record (``top_route`` run N) sign-off reads 1.89% on VDD
+at ``u_tile0`` and 2.00% on VSS at ``u_tile1``, and the own check 0.73% and
+1.11%, against 2.5%. The mesh's straps are the widest that M8 and M9
+allow, because each bump's current spreads sideways through them to the
+tiles: straps of 1.6 um at 10.8 and 21.6 um read 4.65% on VDD (*Top: whole
+sign-off run*, section Bump feed). An integrator's own drop analysis of
+the top should feed it at the real bumps and spread each tile's current
+over its M6 straps, or use the tile's instance powers.
 
 Per-tile budgets
 ================

@@ -556,8 +556,9 @@ registers), and that count replaces the estimate as the tile's planned
 size.
 
 The spine synthesizes to 105,017 cells, against the requirements' estimate
-of 36,000 and the 72,000 planned for the top level, which leaves 2,983
-cells under sign-off's size bar of 1.5 times the plan (108,000). Each joint engine takes
+of 36,000 and the 72,000 planned for the top level. Sign-off's size check
+counts 104,760 of them, buffers and ties aside, which leaves 3,240 cells
+under its bar of 1.5 times the plan (108,000). Each joint engine takes
 about 20,000 cells (its eight-lane power unit about 5,900, the numerator
 3,000 and the first-path store with its search 4,100), the router about
 12,500, the result formatter 6,400 and the crossbar 6,500.

@@ -542,8 +542,62 @@ and ``make ir-top`` reads 0.733% on VDD and 1.109% on VSS. A second
 passed all six: grid (7 of 7), electrical (13 of 13), slack (36 of 36;
 setup +10.0 ps, hold +8.1 ps), lvs (7 of 7), clocks (16 of 16) and drc
 (nothing found on 766 of the die's 3,828 windows; the others were not
-checked). That grid is not in the layout of record: the top's whole
-sign-off has not run on it, and the flat run, the hand-off and the own
-checks have not been repeated; the top's flow setup fell from +9.5 to
-+3.5 ps, while sign-off's reads +10.0 ps. Until it lands, ``srse_top:ir`` stands in
-signoff/pending as a design miss, not a tool row.
+checked). That grid was not yet in the layout of record: the top's whole
+sign-off had not run on it, and the flat run, the hand-off and the own
+checks had not been repeated; the top's flow setup fell from +9.5 to
++3.5 ps, while sign-off's read +10.0 ps. Until it landed, ``srse_top:ir`` stood in
+signoff/pending as a design miss, not a tool row. It is the grid of the
+eleventh run below.
+
+Eleventh run: commit 9fc29fd, layouts N and N
+=============================================
+
+The tile of ``tile_route`` run N (the frozen outline as constants, the
+figures of run M) and the top of ``top_route`` run N, which carries the
+mesh of the section above (2 um M8 and M9 straps, a VDD and VSS pair every
+6 um), the router whose drop clears only the dropped symbol's words, and
+the engines' new first-path search. The configuration feeds the drop check
+at the bumps (3,861 points on VDD and 3,762 on VSS, written from run N's
+DEF by ``make bump-sources``), and ``srse_top:ir`` left the pending list
+before the run. The tile's thirteenth run had ended ``SIGNOFF PASS`` just
+before. ``signoff run signoff/srse_top.toml -j 10 --record`` ran in the
+checkout of commit 9fc29fd from 13:07 to 15:04, beside the project's
+checks, the function checks of the next commit and a CI run, and ended
+``SIGNOFF PASS``:
+
+::
+
+    PASS  lock, placement, size, design, structure, bench (16 of 16),
+          crossings, coverage, equiv, parasitics, electrical, slack (36 of
+          36), corners, grid, macros, clocks (16 of 16), sdc (21 of 21),
+          lvs, rtl, power, gatesim (24 of 24), ir, routing, mutants, drc,
+          levels, goals
+          ir: drop/VDD 1.8927 % (at most 2.5), 13.2 mV at u_tile0
+              (250.708, 420.004); drop/VSS 1.9974 %, 14 mV at u_tile1
+              (250.18, 130.424); VDD at the 3861 points of power.sources,
+              VSS at the 3762 points of power.sources
+    SIGNOFF PASS srse_top: 29 passed; not applicable: frozen, antenna,
+          rebuilt, faults, record
+
+================================ ================ ================
+figure                           tenth, M         eleventh, N
+================================ ================ ================
+setup slack at SS                +9.9 ps          +11.5 ps
+hold slack                       +7.2 ps          +8.5 ps
+synthesized cells                105,404          105,013
+placed cells                     126,960          134,114
+workload power                   1,005.5 mW       1,006.0 mW
+drop feed                        all M9 metal     the bumps
+static drop, VDD / VSS           1.98% / 1.64%    1.89% / 2.00%
+mutants, all / control           29 / 19 of 20    28 / 18 of 20
+bench runs                       86 s, loaded     56 s
+================================ ================ ================
+
+DRC ran on 766 of the die's 3,828 windows and found nothing; the other
+windows were not checked in this run. Coverage 99.9% of lines and 99.7% of
+branches. The mutants left were 0 and 107, proved equivalent by the
+project's own proofs, and 5 and 98 in the new first-path search, which the
+users case's new symbols catch (runs/mutants.rst, section Survivors under
+the new first-path rule). ``make ir-top`` on the same layout, with this
+run's instance powers, reads 0.733% on VDD and 1.109% on VSS, and its
+self-test fails at five times the powers (3.66% and 5.55%).

@@ -12,75 +12,69 @@ a spine (`srse_top`), 112 SRAM macros in all.
 
 <img src="doc/images/srse_top_routed.png" width="360" alt="routed top level: four tile abstracts around the routed spine">
 
-The tile is **signed off**: its whole sign-off run on its final layout
-ends `SIGNOFF PASS` with all 27 checks passed (runs/signoff_tile.rst,
-twelfth run). The top is **not signed off**. Its whole run on its final
-layout (runs/signoff_top.rst, tenth run) ended `SIGNOFF PASS`, with its
-drop check fed over all of the top's M9 metal (1.98% on VDD). The
-specification feeds the top at the SoC's bumps, 16 um pads on a 50 um grid
-a rail, and the sign-off configuration gained those points after that run
-(`make bump-sources`). Fed there, sign-off's drop check reads 4.65% on VDD
-and 3.98% on VSS against 2.5% (`--only ir`), and the project's own drop
-check 5.78% and 3.90%: the top's M8 and M9 mesh is too sparse for bump
-feed, and the item stands open in `signoff/pending`
-(runs/signoff_top.rst, section Bump feed). Every other check of the tenth
-run passed. Flat timing across both levels meets at SS and FF in both
-modes, and the project's other checks pass on the final layouts. Release
-1.0 is not cut: the tile's outline has not yet joined the locked limits as
-a goal, and the top's drop is open. The RTL is frozen at one lane
-(doc/specification.rst, RTL freeze).
+Both levels are **signed off**. The tile's thirteenth whole sign-off run
+ends `SIGNOFF PASS` with all 28 checks passed, its outline goal among them
+(runs/signoff_tile.rst), and the top's eleventh ends `SIGNOFF PASS` with
+all 29 checks passed, its drop check fed at the SoC's bumps as the
+specification gives them (runs/signoff_top.rst). Flat timing across both
+levels meets at SS and FF in both modes, and the project's other checks
+pass on the final layouts. Release 1.0 is not cut. The RTL is frozen at
+one lane (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Layout figures come from commit fd538fc: the tile of runs/tile_route.rst
-run M and the top of runs/top_route.rst run M, which the CI run of commit
-fe3e146 rebuilt bit for bit. The project's checks were run on those layouts
-at that commit (`make check-tile check-top check-final-tile
+Layout figures come from commit 9fc29fd: the tile of runs/tile_route.rst
+run N and the top of runs/top_route.rst run N, which a clean-clone CI run
+of the same commit rebuilt bit for bit. The project's checks were run on
+those layouts (`make check-tile check-top check-final-tile
 check-final-top check-clocks-tile check-clocks-top flat-timing
-tap-latency scan-shift fourstate equiv-tile equiv-top handoff`), and `make
-ir-top ir-top-selftest` at commit e31aa89, which feeds the own drop check
-at the bumps. Sign-off figures come from the tile's twelfth whole run
-(commit 7fb12f6) and the top's tenth (commit 4d0922e), both on those
-layouts, and the top's bump-fed drop from `signoff run
-signoff/srse_top.toml --only ir` with the bump points of commit e31aa89.
-runs/runs.csv holds every layout run and runs/*.rst the runs that decided
-something.
+tap-latency scan-shift fourstate equiv-tile equiv-top handoff ir-top
+ir-top-selftest`). Sign-off figures come from the tile's thirteenth and
+the top's eleventh whole runs, both in a checkout of commit 9fc29fd. The
+users case gained two symbols after them (commit 534638d), and sign-off's
+bench, coverage and mutant checks ran again on both levels at that commit
+(`--only bench,mutants,coverage`). runs/runs.csv holds every layout run
+and runs/*.rst the runs that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +9.9 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +9.5 ps; flat: +8.6 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +7.2 ps; flat +7.0 ps at FF | same |
-| port budgets in the flat run | every port meets | worst `in_ready` +37.8 ps at SS, `in_valid` +47.0 ps, `res_ready` +65.5 ps; the tile's outputs keep +22.6 ps or more in the tile's read-back whichever of the ten registers nearest the mean is the reference | runs/flat_timing.rst, runs/handoff_gap.rst |
-| tiles' registers against the spine's, flat | within 40 ps | +6.9 to +14.3 ps at SS, +15.9 to +21.8 ps at FF | runs/flat_timing.rst |
-| results against the reference model | bit for bit | 12 of 12 bench runs; tile gate runs 20 of 20 and top gate runs 24 of 24 on the routed netlists | sign-off `bench`, `gatesim` |
-| symbol time at one lane | under 22,000 cycles | 19,427 cycles (model 19,605) | bench run `test=workload`, `FIGURE symbol_cycles` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs/mutants.rst, runs/signoff_top.rst |
+| core clock at SS, 5% OCV, 25 ps uncertainty | 813.8 ps, no negative slack | sign-off: tile +9.1 ps, top +11.5 ps (36 of 36 slack items each); flow: tile +5.0 ps, top +3.7 ps; flat: +3.7 ps | runs/signoff_tile.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| hold, every corner and mode | no negative slack | sign-off: tile +4.4 ps, top +8.5 ps; flat +7.0 ps at FF | same |
+| port budgets in the flat run | every port meets | worst `res_ready` +21.8 ps at SS, `res_valid` and `res_data` +33.1 ps, `in_valid` +53.0 ps, `in_ready` +58.7 ps; the tile's outputs keep +22.6 ps or more in the tile's read-back whichever of the ten registers nearest the mean is the reference | runs/flat_timing.rst, runs/handoff_gap.rst |
+| tiles' registers against the spine's, flat | within 40 ps | -3.8 to +8.9 ps at SS, +5.7 to +8.1 ps at FF | runs/flat_timing.rst |
+| results against the reference model | bit for bit | 14 of 14 bench runs (`make bench`); sign-off's bench 13 of 13 (tile) and 16 of 16 (top) items; gate runs 20 of 20 (tile) and 24 of 24 (top) on the synthesized and routed netlists | `make bench`, sign-off `bench`, `gatesim` |
+| first-path delay, one path per user at -10 to 30 dB and a first path 6 dB below a stronger path 3 to 8 taps later | where the first path is, not on a side lobe (the test allows 1.5 taps) | 123 of 123 records within 0.26 taps of the planted first path; before the rule changed, 104 of 123 were more than 1.5 taps early, by up to 15 taps | bench run `test=first_path`, doc/specification.rst (Report) |
+| a drop 0 to 64 cycles after a whole symbol's final beat | only the open symbol is dropped | 65 of 65 gaps give the completed symbol's records as the model does; gaps 0 to 19 failed before the router was mended | bench run `test=drop_sweep` |
+| symbol time at one lane | under 22,000 cycles | 19,812 cycles (model 19,927) | bench run `test=workload`, `FIGURE symbol_cycles` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 (commit 534638d) | runs/mutants.rst |
 | tap read latency | exactly 10 cycles | 10 cycles on every read of every tile and bank, on RTL and on the assembled routed netlists | `make tap-latency NETLIST=final`, runs/tap_latency.rst |
 | equivalence of netlists and RTL | proved | proved at both levels, synthesized and routed | `make equiv-tile equiv-top` |
 | scan shift | every chain | 12 tile chains and 64 top chains shift on the routed netlists | `make scan-shift` |
-| no control output or register with a reset value unknown after reset | four-state run, 415 registers | passes, 8 seeds; the self-test fails on a closed clock gate | `make fourstate` |
+| no control output or register with a reset value unknown after reset | four-state run, 427 registers | passes, 8 seeds; the self-test fails on a closed clock gate | `make fourstate` |
+| size as placed | about 284,000 cells and 112 SRAM macros | 4 x 100,130 tile cells and 134,114 spine cells (534,634), 112 macros; synthesized 78,450 a tile and 105,013 in the spine against estimates of 62,000 and 36,000, since the engines (about 20,000 cells each), router, crossbar and one-lane transform came out larger than the estimates allowed (doc/specification.rst, Sizing); the spine keeps 3,240 cells under sign-off's size bar of 1.5 x 72,000 = 108,000 (104,760 counted, buffers and ties aside) | sign-off `size`, final stage reports |
 | tile utilization | 66% | outline sized at 66% from the scan netlist; 67.58% routed | doc/specification.rst, RTL freeze |
-| tile outline | near square, fixed at freeze | 292.464 x 282.96 um (82,755.6 um2), aspect 1.034 | doc/floorplan.rst |
+| tile outline | near square, fixed at freeze | 292.464 x 282.96 um (82,755.6 um2), aspect 1.034, built as constants; sign-off goal `die_area_um2` 82,755 to 82,756 passes | doc/floorplan.rst, sign-off `goals` |
 | channel between tile rows | at most 10 um | 4.32 um | `make check-top` |
 | SLVT share per level | at most 25% | 20.0% tile, 24.0% top | final stage reports |
 | SRAM clock lead (project's own goal) | 50 to 90 ps at SS, at least 20 ps at FF | 52.3 to 76.6 ps at SS, 24.9 to 46.9 ps at FF | `make check-clocks-tile`, runs/check_clocks.rst |
-| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 33.9 ps SS, 38.2 ps FF | `make check-clocks-tile check-clocks-top`, runs/check_clocks.rst, runs/top_route.rst (run M) |
+| clock skew (project's own limit) | at most 40 ps | tile 16.0 ps SS, 25.0 ps FF; top 34.3 ps SS, 38.8 ps FF | `make check-clocks-tile check-clocks-top`, runs/check_clocks.rst |
 | router violations | none | tile 0, top 0 | runs/tile_route.rst, runs/top_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top fed at the bumps: sign-off 4.65% VDD, 3.98% VSS (open), own check 5.78% and 3.90%; fed over all M9 metal: sign-off 1.98% and 1.64% | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.30% VDD, 0.41% VSS; top fed at the bumps: sign-off 1.89% VDD, 2.00% VSS, own check 0.73% and 1.11% | sign-off `ir`, `make ir-top`, runs/signoff_*.rst |
 | DRC and LVS | clean | tile DRC and LVS pass (174 of 870 windows drawn); top LVS passes, DRC passes (766 of 3,828 windows drawn) | sign-off `drc`, `lvs` |
-| power for the workload | reported | tile 243.3 mW, top 1,005.5 mW (SRAM powers assumed) | sign-off `power` |
-| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass, the tile's worst setup at SS +5.0 ps at a bank read path, output `tr_data[168]` +27.3 ps (-3.8 ps on tile run L, before the ECO stage's output margin) | `make handoff`, runs/handoff_gap.rst |
+| power for the workload | reported | tile 243.3 mW, top 1,006.0 mW (SRAM powers assumed) | sign-off `power` |
+| hand-off views | built and read back | LEF, Liberty at three corners, GDS of both levels (112 SRAMs in the top), netlists, SPEF per corner, SDC per mode; timing and GDS read-back pass, the tile's worst setup at SS +5.0 ps at a bank read path, output `tr_data[168]` +27.3 ps | `make handoff`, runs/handoff_gap.rst |
 
 Open items, each also in `signoff/pending` with its figure where sign-off
 or the project's checks judge it:
 
 | item | figure | why it is open |
 |---|---|---|
-| top static drop, fed at the bumps | sign-off 4.65% VDD, 3.98% VSS against 2.5%; own check 5.78% and 3.90% | the M8 and M9 mesh (1.6 um straps at 10.8 and 21.6 um) carries each bump's current too far; a denser mesh is on trial (runs/signoff_top.rst, section Bump feed) |
-| bench run time | 63 s (tile check) and 86 s (top check) against 40 s guidance in the last whole runs, under load; 54 s and 56 s in the runs before, without the case 3 symbol | `commit_reset` alone takes about 23 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
-| surviving mutants | tile: 1 of 20 in control (proved equivalent); top: mutants 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | the router proof holds the data outputs equal only under their valid flags, so that the tiles and the sequencer read them only then rests on reading the code; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst, section Top survivors 0 and 107) |
+| bench run time | sign-off's twelve runs take 81 s (tile) and 56 s (top) in the whole runs, 80 s and 83 s in the function checks of commit 534638d, against 40 s guidance | `commit_reset` alone takes about 28 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
+| runs outside sign-off's bench | `drop_sweep` (about 90 s) and `first_path` (about 20 s) | sign-off takes at most twelve bench runs and the top's list is full, so these two run in `make bench` and CI, not in sign-off's bench, gate or mutant checks |
+| surviving mutants | tile: 102 in control; top: 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | mutant 102 only reorders the window cut's taps, with the same words written in the same cycles, and sign-off's proof gave no verdict; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst) |
+| an earlier path behind a stronger one in taps 32 to 63 | in a model study of 30,720 reports, 6 missed an earlier path 6 dB down, each with the stronger path at window taps 32.06 to 32.41 | the noise floor is taken from taps 32 to 63, so a strong path there raises it, and with it the threshold and the guard (doc/specification.rst, Report) |
 | shapes past the top's outline | 0.023 um on `VSS` at its north and south edges | the tiles' edge rows and grid rails cross the tile outline by up to 0.023 um and the top's M9 straps end 0.009 um past its edges; where a tile edge is the top's edge they lie outside the top, and a block abutted there could touch them (doc/integration.rst, runs/handoff_gap.rst) |
-| release 1.0 | not cut | the tile's outline is not yet a goal of the locked limits, and the top's drop is open |
+| release 1.0 | not cut | the tile's outline is now a goal of the locked limits; the release runs (a clean-checkout `make signoff` and `--release` at each level) were not made |
 
 ## Using the repository
 
