@@ -24,8 +24,8 @@ one lane (doc/specification.rst, RTL freeze).
 ## Targets and results
 
 Layout figures come from commit 9fc29fd: the tile of runs/tile_route.rst
-run N and the top of runs/top_route.rst run N, which a clean-clone CI run
-of the same commit rebuilt bit for bit. The project's checks were run on
+run N and the top of runs/top_route.rst run N, whose final DEFs a
+clean-clone CI run of the same commit rebuilt byte for byte. The project's checks were run on
 those layouts (`make check-tile check-top check-final-tile
 check-final-top check-clocks-tile check-clocks-top flat-timing
 tap-latency scan-shift fourstate equiv-tile equiv-top handoff ir-top
@@ -69,7 +69,7 @@ or the project's checks judge it:
 
 | item | figure | why it is open |
 |---|---|---|
-| bench run time | sign-off's twelve runs take 81 s (tile) and 56 s (top) in the whole runs, 80 s and 83 s in the function checks of commit 534638d, against 40 s guidance | `commit_reset` alone takes about 28 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
+| bench run time | sign-off's bench runs take 81 s (tile, ten runs) and 56 s (top, twelve runs) in the whole runs, 80 s and 83 s in the function checks of commit 534638d, against 40 s guidance | `commit_reset` alone takes about 28 s, and the simulator spends about 40% of each run on the 202 gated clocks (runs/signoff_top.rst, section Bench run time) |
 | runs outside sign-off's bench | `drop_sweep` (about 90 s) and `first_path` (about 20 s) | sign-off takes at most twelve bench runs and the top's list is full, so these two run in `make bench` and CI, not in sign-off's bench, gate or mutant checks |
 | surviving mutants | tile: 102 in control; top: 0 and 107, each proved equivalent by a proof of the project's own (`make formal-ingress formal-engine`) | mutant 102 only reorders the window cut's taps, with the same words written in the same cycles, and sign-off's proof gave no verdict; the engine proof's assumptions on its inputs are checked in the spine bench only (runs/mutants.rst) |
 | an earlier path behind a stronger one in taps 32 to 63 | in a model study of 30,720 reports, 6 missed an earlier path 6 dB down, each with the stronger path at window taps 32.06 to 32.41 | the noise floor is taken from taps 32 to 63, so a strong path there raises it, and with it the threshold and the guard (doc/specification.rst, Report) |
