@@ -117,3 +117,9 @@ self-test, the fourteen bench runs, lock, design, bench and coverage at
 both levels and the mutant check at the top (1,256 s) passed, and the
 final DEF of each level equals that of the layouts of record byte for
 byte.
+
+A second run, on a clean clone of commit 17ba031 (the users case with its
+two added symbols), ran from 14:23 to 15:21 beside the top's whole
+sign-off run and ended with exit code 0. Every step passed, the mutant
+check at the top in 1,111 s, and the final DEF of each level again equals
+that of the layouts of record byte for byte.
